@@ -1,0 +1,435 @@
+# ============================================================================
+# test_model.py : checks of the reference model and its vectors
+# ============================================================================
+
+from __future__ import annotations
+
+import random
+import tempfile
+import unittest
+from pathlib import Path
+
+import gen_cases
+from mxu_model import (
+    CTRL_APPLY, DEPTH_LIMIT, ENTRIES, ENTRY_WIDTH, ERR_ALL, ERR_DEPTH, ERR_OP,
+    ERR_TILE, LANES, MASK32, OP_ACC, OP_READ, OP_RESERVED, OP_ZERO, REG_CONFIG,
+    REG_CTRL, REG_ERRCLR, REG_MU, REG_Q, REG_QINV, REG_STATUS, STATUS_APPLIED,
+    SUM_WIDTH, SabalMxu, barrett, barrett_mu, modulus_constants,
+    montgomery_product, montgomery_qinv,
+)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# ============================================================================
+# Moduli and operands
+# ============================================================================
+
+MODULI = [
+    (1 << 30) + 3,
+    (1 << 30) + 7,
+    0x40000F01,
+    0x5A5A5A5B,
+    0x78000001,
+    (1 << 31) - 19,
+    (1 << 31) - 1,
+]
+
+ZEROS = (0, 0, 0, 0)
+
+
+def random_modulus(rng: random.Random) -> int:
+    return rng.randrange((1 << 30) + 1, 1 << 31, 2)
+
+
+def applied_model(q: int = (1 << 31) - 1) -> SabalMxu:
+    model = SabalMxu(ENTRIES)
+    q, qinv, mu = modulus_constants(q)
+    model.write(REG_Q, q)
+    model.write(REG_QINV, qinv)
+    model.write(REG_MU, mu)
+    model.write(REG_CTRL, CTRL_APPLY)
+    return model
+
+
+def expected_row(q: int, products: list[tuple]) -> tuple[int, ...]:
+    """Row of a tile by plain modular arithmetic: sum of a*b*2^-32 mod q."""
+    r_inverse = pow(1 << 32, -1, q)
+    return tuple(sum(a * b[j] for a, b in products) * r_inverse % q
+                 for j in range(LANES))
+
+
+# ============================================================================
+# Montgomery product
+# ============================================================================
+
+
+class MontgomeryTest(unittest.TestCase):
+
+    def check_product(self, a, b, q):
+        qinv = montgomery_qinv(q)
+        u = montgomery_product(a, b, q, qinv)
+        m = ((a * b) & MASK32) * qinv & MASK32
+        self.assertEqual(u << 32, a * b + m * q, (a, b, q))
+        self.assertLess(u, 2 * q, (a, b, q))
+        self.assertEqual(u % q, a * b * pow(1 << 32, -1, q) % q, (a, b, q))
+
+    def test_product_below_q(self):
+        rng = random.Random(1)
+        for q in MODULI + [random_modulus(rng) for _ in range(8)]:
+            edges = [0, 1, 2, q // 2, q - 2, q - 1]
+            for a in edges:
+                for b in edges:
+                    self.check_product(a, b, q)
+            for _ in range(2000):
+                self.check_product(rng.randrange(q), rng.randrange(q), q)
+
+    def test_all_ones_needs_33_bits(self):
+        q = (1 << 31) - 1
+        u = montgomery_product(MASK32, MASK32, q, montgomery_qinv(q))
+        self.assertEqual(u, (1 << 32) + (1 << 30) - 2)
+        self.assertLess(u, 1 << SUM_WIDTH)
+
+    def test_any_inputs_below_2_33(self):
+        rng = random.Random(2)
+        cases = [(MASK32, MASK32, MASK32, MASK32), (MASK32, MASK32, MASK32, 1)]
+        for _ in range(5000):
+            cases.append(tuple(rng.getrandbits(32) for _ in range(4)))
+        for a, b, q, qinv in cases:
+            self.assertLess(montgomery_product(a, b, q, qinv), 1 << SUM_WIDTH)
+
+    def test_carry_term_from_low_half(self):
+        q = (1 << 31) - 1
+        qinv = montgomery_qinv(q)
+        self.assertEqual(montgomery_product(0, 5, q, qinv), 0)
+        self.assertEqual(montgomery_product(1 << 16, 1 << 16, q, qinv), 1)
+        self.assertEqual(montgomery_product(1, 1, q, qinv),
+                         ((qinv * q) >> 32) + 1)
+
+
+# ============================================================================
+# Constants and Barrett readout
+# ============================================================================
+
+
+class ConstantsTest(unittest.TestCase):
+
+    def test_qinv(self):
+        for q in MODULI + [3, MASK32]:
+            self.assertEqual(q * montgomery_qinv(q) % (1 << 32), MASK32)
+        with self.assertRaises(ValueError):
+            montgomery_qinv(1 << 30)
+
+    def test_mu_fits_15_bits(self):
+        for q in MODULI:
+            mu = barrett_mu(q)
+            self.assertEqual(mu, (1 << 45) // q)
+            self.assertTrue((1 << 14) <= mu < (1 << 15), hex(q))
+        self.assertEqual(barrett_mu((1 << 30) + 3), 0x7FFF)
+        self.assertEqual(barrett_mu((1 << 31) - 1), 0x4000)
+
+    def test_valid_modulus_range(self):
+        for q in (1 << 30, (1 << 30) + 1 - 2, 1 << 31, (1 << 31) + 1, 0x60000000):
+            with self.assertRaises(ValueError):
+                modulus_constants(q)
+
+    def test_depth_bound(self):
+        q = (1 << 31) - 1
+        self.assertLess(DEPTH_LIMIT * (2 * q - 1), 1 << ENTRY_WIDTH)
+        self.assertGreaterEqual(DEPTH_LIMIT * (2 * (q + 2) - 1), 1 << ENTRY_WIDTH)
+
+
+class BarrettTest(unittest.TestCase):
+
+    def check_readout(self, x, q):
+        self.assertEqual(barrett(x, q, barrett_mu(q)), x % q, (hex(x), hex(q)))
+
+    def test_readout_edges(self):
+        top = (1 << ENTRY_WIDTH) - 1
+        for q in MODULI:
+            edges = [0, 1, q - 1, q, q + 1, 2 * q - 1, 2 * q, 3 * q - 1, 3 * q,
+                     top, top - 1, DEPTH_LIMIT * (2 * q - 1)]
+            edges += [k * (1 << 29) + d for k in (1, 2, 0x7FFF) for d in (-1, 0, 1)]
+            edges += [top // q * q + d for d in (-1, 0, 1)]
+            for x in edges:
+                self.check_readout(x, q)
+
+    def test_readout_random(self):
+        rng = random.Random(3)
+        for q in MODULI + [random_modulus(rng) for _ in range(8)]:
+            for _ in range(3000):
+                self.check_readout(rng.getrandbits(ENTRY_WIDTH), q)
+
+
+# ============================================================================
+# Depth guard
+# ============================================================================
+
+
+class DepthGuardTest(unittest.TestCase):
+
+    def setUp(self):
+        self.q = (1 << 31) - 1
+        self.model = applied_model(self.q)
+        self.rng = random.Random(4)
+        self.products = {}
+
+    def accumulate(self, tile, count, expect_error=0):
+        for _ in range(count):
+            a = tuple(self.rng.randrange(self.q) for _ in range(LANES))
+            b = tuple(self.rng.randrange(self.q) for _ in range(LANES))
+            outcome = self.model.command(OP_ACC, tile, 0, 0, a, b)
+            self.assertEqual(outcome.error, expect_error)
+            if not outcome.refused:
+                for row in range(LANES):
+                    self.products.setdefault((tile, row), []).append((a[row], b))
+
+    def read(self, tile, row):
+        outcome = self.model.command(OP_READ, tile, row, 0, ZEROS, ZEROS)
+        expected = expected_row(self.q, self.products.pop((tile, row), []))
+        self.assertEqual(outcome.lanes, expected)
+
+    def zero(self, tile):
+        self.model.command(OP_ZERO, tile, 0, 0, ZEROS, ZEROS)
+        for row in range(LANES):
+            self.products.pop((tile, row), None)
+
+    def refused_all_ones(self, tile):
+        outcome = self.model.command(OP_ACC, tile, 0, 0, (MASK32,) * 4,
+                                     (MASK32,) * 4)
+        self.assertEqual(outcome.error, ERR_DEPTH)
+
+    def test_limit_with_reads_and_zeros(self):
+        guarded = 3
+        self.accumulate(guarded, 100)
+        self.zero(guarded)
+
+        # ACCs with READs and ZEROs of other tiles between them
+        for step in range(DEPTH_LIMIT - 1):
+            self.accumulate(guarded, 1)
+            if step % 97 == 0:
+                self.accumulate(5, 1)
+                self.read(5, step % LANES)
+            if step % 301 == 0:
+                self.accumulate(6, 2)
+                self.zero(6)
+                self.read(6, step % LANES)
+            if step in (1000, 1001, 1002, 2000):
+                self.read(guarded, step % LANES)
+        self.assertEqual(self.model.depth[guarded], DEPTH_LIMIT - 1)
+
+        # 4096 accepted, 4097 refused
+        self.read(guarded, 0)
+        self.read(guarded, 1)
+        self.accumulate(guarded, 1)
+        self.refused_all_ones(guarded)
+        self.assertEqual(self.model.status(), STATUS_APPLIED | ERR_DEPTH)
+
+        # Two rows read, count held
+        self.read(guarded, 2)
+        self.read(guarded, 3)
+        self.refused_all_ones(guarded)
+
+        # Remaining rows read, count cleared
+        self.read(guarded, 0)
+        self.read(guarded, 1)
+        self.assertEqual(self.model.depth[guarded], 0)
+        self.accumulate(guarded, 1)
+        for row in range(LANES):
+            self.read(guarded, row)
+
+    def test_zero_clears_count_at_limit(self):
+        self.accumulate(1, DEPTH_LIMIT)
+        self.accumulate(1, 1, expect_error=ERR_DEPTH)
+        self.zero(1)
+        self.accumulate(1, 1)
+        self.read(1, 2)
+
+    def test_acc_clears_rows_read(self):
+        self.accumulate(2, 10)
+        for row in (0, 1, 2):
+            self.read(2, row)
+        self.accumulate(2, 1)
+        self.read(2, 3)
+        self.assertEqual(self.model.depth[2], 11)
+        self.assertEqual(self.model.rows_read[2], 0b1000)
+
+
+# ============================================================================
+# Commands, errors and registers
+# ============================================================================
+
+
+class CommandTest(unittest.TestCase):
+
+    def setUp(self):
+        self.model = applied_model()
+        self.row = (3, 5, 7, 11)
+        self.column = (13, 17, 19, 23)
+        self.model.command(OP_ACC, 0, 0, 0, self.row, self.column)
+        self.sums = [list(entries) for entries in self.model.accumulators[0]]
+
+    def assert_untouched(self):
+        self.assertEqual(self.model.accumulators[0], self.sums)
+        self.assertEqual(self.model.depth[0], 1)
+
+    def test_reserved_code(self):
+        for tile in (0, 8, 15):
+            outcome = self.model.command(OP_RESERVED, tile, 0, 0, self.row,
+                                         self.column)
+            self.assertEqual(outcome.error, ERR_OP)
+        self.assert_untouched()
+        self.assertEqual(self.model.status(), STATUS_APPLIED | ERR_OP)
+
+    def test_tile_at_and_above_entries(self):
+        for tile in range(ENTRIES, 16):
+            for op in (OP_ACC, OP_READ, OP_ZERO):
+                outcome = self.model.command(op, tile, 0, 0, self.row,
+                                             self.column)
+                self.assertEqual(outcome.error, ERR_TILE)
+                self.assertIsNone(outcome.lanes)
+        self.assert_untouched()
+        self.assertEqual(self.model.status(), STATUS_APPLIED | ERR_TILE)
+
+    def test_tile_error_before_depth(self):
+        self.model.depth[0] = DEPTH_LIMIT
+        outcome = self.model.command(OP_ACC, ENTRIES, 0, 0, self.row, self.column)
+        self.assertEqual(outcome.error, ERR_TILE)
+        self.assertEqual(self.model.errors, ERR_TILE)
+
+    def test_error_clear_selects_bits(self):
+        self.model.command(OP_RESERVED, 0, 0, 0, ZEROS, ZEROS)
+        self.model.command(OP_ACC, 9, 0, 0, ZEROS, ZEROS)
+        self.model.errors |= ERR_DEPTH
+
+        self.model.write(REG_ERRCLR, 0x3 | ~ERR_ALL & MASK32)
+        self.assertEqual(self.model.read(REG_STATUS), STATUS_APPLIED | ERR_ALL)
+        self.model.write(REG_ERRCLR, ERR_OP)
+        self.assertEqual(self.model.read(REG_STATUS),
+                         STATUS_APPLIED | ERR_DEPTH | ERR_TILE)
+        self.model.write(REG_ERRCLR, ERR_DEPTH | ERR_TILE)
+        self.assertEqual(self.model.read(REG_STATUS), STATUS_APPLIED)
+        self.assert_untouched()
+
+    def test_read_clears_row(self):
+        first = self.model.command(OP_READ, 0, 0, 0x2A, ZEROS, ZEROS)
+        second = self.model.command(OP_READ, 0, 0, 0x15, ZEROS, ZEROS)
+        self.assertEqual(first.tag, 0x2A)
+        self.assertEqual(first.lanes, expected_row((1 << 31) - 1,
+                                                   [(self.row[0], self.column)]))
+        self.assertEqual(second.tag, 0x15)
+        self.assertEqual(second.lanes, ZEROS)
+
+    def test_zero_clears_tile(self):
+        self.model.command(OP_ZERO, 0, 2, 0, self.row, self.column)
+        for row in range(LANES):
+            outcome = self.model.command(OP_READ, 0, row, 0, ZEROS, ZEROS)
+            self.assertEqual(outcome.lanes, ZEROS)
+
+    def test_field_widths(self):
+        for fields in ((4, 0, 0, 0), (0, 16, 0, 0), (0, 0, 4, 0), (0, 0, 0, 64)):
+            with self.assertRaises(ValueError):
+                self.model.command(*fields, ZEROS, ZEROS)
+        with self.assertRaises(ValueError):
+            self.model.command(OP_ACC, 0, 0, 0, (1 << 32, 0, 0, 0), ZEROS)
+
+    def test_nothing_accepted_before_apply(self):
+        with self.assertRaises(RuntimeError):
+            SabalMxu(ENTRIES).command(OP_ACC, 0, 0, 0, ZEROS, ZEROS)
+
+
+class RegisterTest(unittest.TestCase):
+
+    def test_register_reads(self):
+        model = SabalMxu(ENTRIES)
+        self.assertEqual(model.read(REG_CONFIG), ENTRIES)
+        self.assertEqual(model.read(REG_STATUS), 0)
+        model.write(REG_MU, 0xABCD1234)
+        self.assertEqual(model.read(REG_MU), 0x1234)
+        model.write(REG_Q, 0x87654321)
+        self.assertEqual(model.read(REG_Q), 0x87654321)
+        model.write(REG_CTRL, 0x2)
+        model.write(0xF, MASK32)
+        for address in [REG_CTRL, REG_ERRCLR] + list(range(7, 16)):
+            self.assertEqual(model.read(address), 0)
+        self.assertEqual(model.read(REG_STATUS), 0)
+
+    def test_apply_needs_staged_constants(self):
+        model = SabalMxu(ENTRIES)
+        model.write(REG_Q, (1 << 31) - 1)
+        with self.assertRaises(RuntimeError):
+            model.write(REG_CTRL, CTRL_APPLY)
+
+    def test_apply_clears_and_switches_modulus(self):
+        model = applied_model((1 << 31) - 1)
+        for tile in range(ENTRIES):
+            model.command(OP_ACC, tile, 0, 0, (5, 6, 7, 8), (9, 10, 11, 12))
+        model.command(OP_RESERVED, 0, 0, 0, ZEROS, ZEROS)
+
+        q, qinv, mu = modulus_constants((1 << 30) + 3)
+        model.write(REG_Q, q)
+        model.write(REG_QINV, qinv)
+        model.write(REG_MU, mu)
+        self.assertEqual(model.q, (1 << 31) - 1)
+        model.write(REG_CTRL, CTRL_APPLY)
+
+        self.assertEqual((model.q, model.qinv, model.mu), (q, qinv, mu))
+        self.assertEqual(model.depth, [0] * ENTRIES)
+        self.assertEqual(model.read(REG_STATUS), STATUS_APPLIED | ERR_OP)
+        for tile in range(ENTRIES):
+            outcome = model.command(OP_READ, tile, 0, 0, ZEROS, ZEROS)
+            self.assertEqual(outcome.lanes, ZEROS)
+
+        model.command(OP_ACC, 1, 0, 0, (5, 6, 7, 8), (9, 10, 11, 12))
+        outcome = model.command(OP_READ, 1, 3, 0, ZEROS, ZEROS)
+        self.assertEqual(outcome.lanes, expected_row(q, [(8, (9, 10, 11, 12))]))
+
+
+# ============================================================================
+# Generated vectors
+# ============================================================================
+
+
+class VectorTest(unittest.TestCase):
+
+    def setUp(self):
+        self.entries = gen_cases.package_entries()
+
+    def test_committed_cases_are_current(self):
+        names = sorted(path.name for path in CASES.glob("*.*"))
+        with tempfile.TemporaryDirectory() as scratch:
+            fresh = gen_cases.generate(Path(scratch), self.entries)
+            self.assertEqual(names, sorted(path.name for path in fresh))
+            for path in fresh:
+                self.assertEqual((CASES / path.name).read_text(),
+                                 path.read_text(), path.name)
+
+    def test_replay_gives_expected_lines(self):
+        for name in gen_cases.CASES:
+            vec = (CASES / f"{name}.vec").read_text().splitlines()
+            exp = (CASES / f"{name}.exp").read_text().splitlines()
+            self.assertTrue(vec[0].startswith(gen_cases.HEADER))
+            self.assertTrue(exp[0].startswith(gen_cases.HEADER))
+            results = [line for line in exp if not line.startswith("#")]
+            self.assertEqual(gen_cases.replay(vec, self.entries), results, name)
+
+    def test_workload_stream(self):
+        lines = (CASES / "workload.vec").read_text().splitlines()
+        items = [line.split() for line in lines if not line.startswith("#")]
+        commands = [item for item in items if item[0] == "C"]
+        first = items.index(commands[0])
+        stream = items[first:first + DEPTH_LIMIT]
+        self.assertTrue(all(item[:2] == ["C", "0"] for item in stream))
+
+        longest = run = 1
+        for previous, item in zip(stream, stream[1:]):
+            run = run + 1 if item[2] == previous[2] else 1
+            longest = max(longest, run)
+        self.assertGreaterEqual(longest, 64)
+
+        reads = [item for item in commands if item[1] == "1"]
+        self.assertEqual(len(reads), 4 * self.entries)
+        self.assertEqual(reads, items[items.index(reads[0]):][:len(reads)])
+
+
+if __name__ == "__main__":
+    unittest.main()
