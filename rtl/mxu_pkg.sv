@@ -5,7 +5,7 @@
 package mxu_pkg;
 
   // Sizes
-  localparam int ENTRIES          = 8;
+  localparam int ENTRIES          = 16;
   localparam int ENTRY_BITS       = $clog2(ENTRIES);
   localparam int ENTRY_WIDTH      = 44;
   localparam int RESIDUE_WIDTH    = 32;

@@ -1,0 +1,151 @@
+// ============================================================================
+// mxu_readout.sv : row select, Barrett lanes and result register
+// ============================================================================
+
+module mxu_readout
+  import mxu_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // READ from P1
+  input  logic                         read_valid,
+  input  logic [1:0]                   read_row,
+  input  logic [5:0]                   read_tag,
+
+  // Modulus, taken at LOAD
+  input  logic                         load,
+  input  logic [31:0]                  load_q,
+  input  logic [15:0]                  load_mu,
+
+  // Tile out_data by [row][column]
+  input  logic [3:0][3:0][ENTRY_WIDTH-1:0] tile_data,
+
+  // Result port
+  output logic                         res_valid,
+  output logic [127:0]                 res_data,
+  output logic [5:0]                   res_tag
+);
+
+  // P1 to S11 of the tile
+  localparam int TILE_STAGES = 12;
+
+  // R0 to R3
+  localparam int LANE_STAGES = 4;
+
+  logic [TILE_STAGES-1:0]           valid_line;
+  logic [1:0]                       row_line [TILE_STAGES];
+  logic [5:0]                       tag_line [LANE_STAGES+TILE_STAGES];
+  logic [LANE_STAGES-1:0]           lane_valid;
+
+  logic [31:0]                      q_held;
+  logic [32:0]                      q_negated;
+  logic [15:0]                      mu_held;
+  logic [3:0][ENTRY_WIDTH-1:0]      selected;
+  logic [3:0][31:0]                 lane_result;
+
+  // ==========================================================================
+  // Modulus copy
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      q_held    <= load_q;
+      q_negated <= 33'd0 - 33'(load_q);
+      mu_held   <= load_mu;
+    end
+  end
+
+  // ==========================================================================
+  // READ delay through the tile
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_line <= '0;
+      lane_valid <= '0;
+    end else begin
+      valid_line <= {valid_line[TILE_STAGES-2:0], read_valid};
+      lane_valid <= {lane_valid[LANE_STAGES-2:0], valid_line[TILE_STAGES-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_line[0] <= read_row;
+    tag_line[0] <= read_tag;
+    for (int s = 1; s < TILE_STAGES; s++) begin
+      row_line[s] <= row_line[s-1];
+    end
+    for (int s = 1; s < LANE_STAGES + TILE_STAGES; s++) begin
+      tag_line[s] <= tag_line[s-1];
+    end
+  end
+
+  // ==========================================================================
+  // R0 row select
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      selected[j] <= tile_data[row_line[TILE_STAGES-1]][j];
+    end
+  end
+
+  // ==========================================================================
+  // R1 to R3 Barrett lanes
+  // ==========================================================================
+
+  mxu_barrett u_barrett_0 (
+    .clk       (clk),
+    .x         (selected[0]),
+    .q         (q_held),
+    .q_negated (q_negated),
+    .mu        (mu_held),
+    .result    (lane_result[0])
+  );
+
+  mxu_barrett u_barrett_1 (
+    .clk       (clk),
+    .x         (selected[1]),
+    .q         (q_held),
+    .q_negated (q_negated),
+    .mu        (mu_held),
+    .result    (lane_result[1])
+  );
+
+  mxu_barrett u_barrett_2 (
+    .clk       (clk),
+    .x         (selected[2]),
+    .q         (q_held),
+    .q_negated (q_negated),
+    .mu        (mu_held),
+    .result    (lane_result[2])
+  );
+
+  mxu_barrett u_barrett_3 (
+    .clk       (clk),
+    .x         (selected[3]),
+    .q         (q_held),
+    .q_negated (q_negated),
+    .mu        (mu_held),
+    .result    (lane_result[3])
+  );
+
+  // ==========================================================================
+  // R4 result register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= lane_valid[LANE_STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_data <= lane_result;
+    res_tag  <= tag_line[LANE_STAGES+TILE_STAGES-1];
+  end
+
+endmodule
