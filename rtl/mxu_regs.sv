@@ -44,6 +44,7 @@ module mxu_regs
   logic        transfer_address;
   logic        held;
   logic        answer;
+  logic [31:0] read_q;
   logic        write;
   logic        apply_write;
   logic        clear_write;
@@ -141,9 +142,15 @@ module mxu_regs
   end
 
   always_ff @(posedge reg_clk) begin
-    if (answer) begin
-      reg_rdata <= read_data;
+    if (answer && !reg_we) begin
+      read_q <= read_data;
+    end else begin
+      read_q <= '0;
     end
   end
+
+  // Gated by the acknowledge, so that the bus is zero at once when the
+  // register-port reset cuts an answer short.
+  assign reg_rdata = read_q & {32{reg_ack}};
 
 endmodule
