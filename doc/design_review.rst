@@ -1,0 +1,133 @@
+.. ============================================================================
+.. design_review.rst : Sabal-MXU plan review findings
+.. ============================================================================
+
+==========================
+Sabal-MXU design review
+==========================
+
+1. Plan review
+==============
+
+The plan of Sabal-MXU was reviewed before design work by readers who had no
+part in it. They worked concrete cases through the plan, recomputed its
+budgets and reported only faults that they could show. The plan was then
+fixed. Each finding is listed below with its failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. Tests named
+``+test=NAME`` are those of the top-level testbench (Sabal-MXU specification,
+section 8).
+
+===  ========================================  ========  ========================================  ==============================
+Id   Failing case                              Severity  Fix or reason for none                    Covered by
+===  ========================================  ========  ========================================  ==============================
+R1   An APPLY is open and ``reg_rst_n``        high      Staging registers have no reset, and      ``+test=reg_reset``:
+     falls, or the host rewrites Q, in the 20            writes to them and to CTRL wait while a   ``reg_rst_n`` at its minimum
+     ns before the LOAD reads the staged                 transfer is open. The core copies Q,      length from each ``reg_clk``
+     values. The tiles load zeros or a mix of            QINV, MU and the mask in the first cycle  cycle between the APPLY write
+     bits, and STATUS reports a modulus                  it sees the request and uses only that    and the acknowledge, with
+     applied that nobody wrote.                          copy.                                     traffic. ``+test=apply``.
+
+R2   ``rst_n`` falls while ``cmd_valid`` and   high      The reset synchronizers use the kit's     ``+test=core_reset``,
+     ``cmd_ready`` are high. The synchronizer            asynchronous-reset flops, so the          ``+test=reg_reset`` and
+     delays the reset by two edges and                   synchronized reset asserts at once.       ``+test=reset_min``: each
+     ``cmd_ready`` is a register, so READs               ``cmd_ready`` and ``reg_ack`` are gated   reset at several phases with
+     accepted during the reset never return.             by it after their registers.              ``cmd_valid`` and ``reg_req``
+     ``reg_ack`` likewise completes writes in                                                      high, once with ``reg_clk``
+     reset, without end if ``reg_clk`` stops.                                                      stopped. The bench checks both
+                                                                                                   outputs in every cycle.
+
+R3   A STATUS read just after an APPLY write   high      BUSY is register-port state, set by the   ``+test=status``: STATUS read
+     shows BUSY 0 and APPLIED 1, so software             write and cleared when the acknowledge    in every ``reg_clk`` cycle
+     issues work that the APPLY then clears.             falls. The core updates APPLIED and the   across an APPLY at several
+     APPLIED rising and BUSY falling can be              errors a cycle before it acknowledges.    clock phases, and the first
+     seen a cycle apart, and a register-port             The status synchronizers have no reset.   read after ``reg_rst_n`` ends.
+     reset clears the status synchronizers
+     while the pipeline runs.
+
+O1   READs and ZEROs take command slots, so a  high      None to the datapath. The specified       ``+test=workload``: ``FIGURE
+     run that returns its results cannot                 throughput is one rank-one update per     macs_per_cycle`` (goal 16) and
+     average 16 multiply-accumulates per                 cycle on a single-issue interface, so     ``FIGURE tile_read_cycles``
+     cycle over all commands.                            the figure is taken over a stream of at   (goal 4).
+                                                         least 4,096 ACCs offered every cycle,
+                                                         and readout has a figure of its own. A
+                                                         second read port was not taken, since
+                                                         reads alongside updates are not asked
+                                                         for.
+
+O2   The stage count left out the input        medium    Latency stated as 13 with one spare       ``+test=directed`` checks the
+     register. An ACC on the pins in cycle n             stage, kept for the arithmetic, and READ  cycles from an ACC to its READ
+     is in its entry from n + 13, not n + 12,            latency as 19. The broadcast needs no     result. The netlist check that
+     and READ returns in n + 19, so spending             register of its own.                      counts registers from
+     both claimed spare stages gives 15                                                            ``opa_data`` to an entry has
+     against the limit of 14.                                                                      not yet run.
+
+O3   READ of row 1 of tile 2 in cycle n and    medium    The read register loads at edge 12 from   ``+test=directed``: N ACCs, a
+     ACC to tile 5 in n + 1. A read register             the entry mux that feeds the adder, in    READ, then at once an ACC to
+     loaded at edge 13 captures the cleared              the cycle of the clear. S11 is a second   another tile, and two
+     entry or entry 5, never the sum.                    register at the tile pins.                back-to-back READs of one row
+                                                                                                   (the sum, then 0).
+
+O4   Operands at or above q give U above 2^32  medium    U is kept at 33 bits. The specification   ``+test=directed`` with
+     (``a = b = 2^32 - 1`` with ``q = 2^31 -             defines the result for such operands by   operands at ``2^32 - 1``,
+     1`` gives ``2^32 + 2^30 - 2``), and a               the model's arithmetic and limits the     compared with the model.
+     32-bit adder input drops bit 32.                    no-overflow bound to operands below q.
+
+B1   At about 1.6 W/mm² with bumps 50 um       medium    Shares set to 0.5% in the tile and 2.5%   Sign-off IR-drop check at both
+     apart, a top fed at one point per bump              at the top. Each bump feeds the mesh      levels, the two figures adding
+     drops about 2.7%, over a 2% share, while            across its width.                         to at most 3%. Not yet run,
+     a tile drops about 0.2% of a 1% share.                                                        and no record in ``runs/``
+                                                                                                   yet.
+
+B2   The cell target counts placed cells, but  medium    ``ENTRIES`` is set from the first         A trial tile through placement
+     ``ENTRIES`` is set at synthesis. Repair,            synthesis, with the growth measured at    and clock tree, placed against
+     the tree and hold buffers add 11% to                the first placement and tree. A count     synthesized cells, recorded in
+     17%, so 24,000 synthesized cells per                still off is met by correcting the        ``runs/``. Not yet run.
+     tile place at about 27,500 and the die              planned size, never by padding or
+     at 450,000 or more, while ``ENTRIES``               cutting function.
+     moves the total by only -1.5% to +3%.
+
+B3   The P1-to-S0 and S11-to-R0 crossings      medium    The tile's insertion delay is taken from  Flat timing at SS and FF with
+     share only the clock root, so 5% OCV                the routed tile's views, written one      both levels' netlists and each
+     acts on about 420 ps of latency at SS               corner per run without a driving cell on  tile copy's parasitics,
+     and 200 ps at FF. Hold at FF leaves                 the clock. Crossing skew budget 15 ps at  reading the worst hold on P1
+     about 14 ps for skew, while tile views              SS and FF, and the top's hold repair      to S0 in column 0 and on S11
+     can be off by 25 ps to 40 ps, and a top             keeps a 25 ps margin on those endpoints.  to R0 and the clock arrival
+     balanced to such views misses hold.                                                           difference. Not yet run, and
+                                                                                                   no record in ``runs/`` yet.
+===  ========================================  ========  ========================================  ==============================
+
+The reviewers also recomputed the following and found them sound: the
+per-stage logic budget, three stages for each multiply, the 44-bit loop even
+at 16 entries, the input, output and command port paths, the Barrett stages,
+the pin counts of the top's west edge and of the tile faces, the channel
+capacity, the SLVT share, the depth guard at 4,095 to 4,097 updates with
+READs and ZEROs interleaved, the low-half carry, and the modulus drain with
+READs in flight.
+
+2. Second review of the plan
+============================
+
+A second review of the plan, made after the fixes above, found the cases
+below. Each is listed with the same columns.
+
+===  ========================================  ========  ========================================  ==============================
+Id   Failing case                              Severity  Fix or reason for none                    Covered by
+===  ========================================  ========  ========================================  ==============================
+S1   The top's balanced tree puts the result   high      Port budgets count from the mean clock    Sign-off's clock and timing
+     registers a full insertion delay after              arrival at the block's registers. The     checks once the tree is built.
+     the clock pin. Counted from the pin,                chip delivers the clock with the block's  Not yet run.
+     that delay takes most of the 311 ps left            published insertion delay, and the port
+     to the result outputs.                              registers are held within 30 ps of the
+                                                         mean.
+
+S2   The request to the core carried no type,  high      The request carries its type and its      ``+test=status``: an error
+     so clearing a sticky error ran the APPLY            mask. An error clear changes only the     clear between ACCs and the
+     sequence. It reloaded the modulus,                  selected error bits and leaves            READs that check them.
+     dropped ``cmd_ready`` and wiped every               ``cmd_ready``, the entries, the depth
+     accumulator.                                        counts and the modulus alone.
+
+S3   A write refused while a transfer is open  high      Writes are held. ``reg_ack`` is withheld  ``+test=status``: back-to-back
+     is lost, so a host that rewrites Q, QINV            until the transfer closes, and then the   modulus changes.
+     and MU around an APPLY can leave a mixed            write is performed. No write is refused.
+     set of constants staged.
+===  ========================================  ========  ========================================  ==============================

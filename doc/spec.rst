@@ -1,0 +1,538 @@
+.. ============================================================================
+.. spec.rst : Sabal-MXU specification
+.. ============================================================================
+
+.. |entries| replace:: 16
+
+========================
+Sabal-MXU specification
+========================
+
+1. Design
+=========
+
+Sabal-MXU is the modular outer-product unit of a server processor core,
+built in ASAP7 for 1.125 GHz at the slow corner (SS, 0.63 V, 100 C). Every
+cycle it can take a row vector ``a[0..3]`` and a column vector ``b[0..3]`` of
+32-bit residues below an odd modulus q (2^30 < q < 2^31) and add the 16
+Montgomery products ``a[i]·b[j]·2^-32 mod q``, each left in [0, 2q), into one
+named accumulator tile. An accumulator tile is a 4 x 4 matrix of 44-bit
+entries. One row of a tile is read out per cycle through four Barrett
+reducers as four canonical residues in [0, q), and the entries read are
+cleared.
+
+The block has two levels. The physical tile ``mxu_tile`` holds element
+(i, j) of every accumulator tile and does the multiply, the Montgomery
+reduction and the accumulation for that element. It is hardened once and
+placed 16 times as a 4 x 4 grid, with instance ``u_tile_<i>_<j>`` at row i
+and column j. The top ``sabal_mxu`` holds the input stage, the depth guard,
+the readout reducers, the register port and the clock-domain crossings.
+
+The number of accumulator tiles, ``ENTRIES``, is the parameter that moves the
+size of the block most. It may take any value from 4 to 16. The value in force
+is ``ENTRIES`` = |entries|, to be confirmed by the first synthesis as
+described in section 7.3. Every unit is built at full size from that first
+synthesis. The fixed sizes are listed below.
+
+======================  ================  ==============================================
+Parameter               Value             Use
+======================  ================  ==============================================
+``ENTRIES``             |entries|         accumulator tiles, entries per physical tile
+``ENTRY_BITS``          clog2(ENTRIES)    entry index inside the tile
+Entry width             44                accumulator entry
+Residue width           32                operands, q, q', results
+Montgomery sum width    33                U
+Scan chains, top        8                 ``scan_in``, ``scan_out``
+Scan chains, tile       2                 per physical tile
+======================  ================  ==============================================
+
+The ports, the command set, the register map and every outcome that can be
+observed at them are given in the Sabal-MXU interface specification.
+
+2. Function
+===========
+
+2.1 Commands
+------------
+
+Commands arrive on a valid and ready interface from the core's issue queue,
+one per cycle. ACC accumulates the outer product of the operands into tile
+``cmd_tile``. READ returns row ``cmd_row`` of tile ``cmd_tile`` on the result
+bus and clears it. ZERO clears tile ``cmd_tile``. A fourth code is reserved.
+A command with a reserved code, a tile index at or above ``ENTRIES``, or an
+ACC that the depth guard refuses has no effect and raises ``cmd_err``. The
+throughput is one rank-one update, 16 modular multiply-accumulates, per
+cycle, including back-to-back updates to the same tile. A tile reads out in
+four cycles.
+
+The modulus and its constants are written through a register port on its own
+clock and applied to the pipeline by a handshake between the clock domains.
+Commands are accepted only after a modulus has been applied.
+
+2.2 Montgomery multiply-accumulate
+----------------------------------
+
+Each element uses Montgomery reduction with R = 2^32 and the constant
+``q' = -q^-1 mod 2^32``, which exists because q is odd. This is the
+single-word case of the separated multiply and reduce formulation given in
+Kırbıyık et al., *Efficient Parallelization of Large-Scale Modular
+Multiplication via Low-Latency LogJumps*, section II-B (Algorithm 2 with one
+limb). For operands a and b the tile computes::
+
+    T = a·b                          (64 bits)
+    m = (T mod 2^32)·q' mod 2^32
+    U = (T + m·q) / 2^32
+
+Because ``m·q ≡ -(T mod 2^32) (mod 2^32)``, the division is exact and
+``U ≡ a·b·2^-32 (mod q)``. For a, b < q the sum is bounded by
+``T + m·q < q^2 + 2^32·q``, so ``U < q·(1 + q/2^32) < 2q``. The result is
+left in [0, 2q) without the final conditional subtraction. The same step, an
+input below q·R reduced once into [0, 2q), is the final reduction of section
+III-A of that paper. Since q/2^32 < 1/2, U in fact stays below 1.5q, but the
+depth guard of section 2.5 keeps the round bound 2q.
+
+The hardware never adds the low halves. Write ``T = T_hi·2^32 + T_lo`` and
+``m·q = (m·q)_hi·2^32 + (m·q)_lo``. Both low halves lie in [0, 2^32) and
+their sum is a multiple of 2^32, so it is either 0 or exactly 2^32. If
+``T_lo = 0`` then m = 0, ``(m·q)_lo = 0`` and the sum is 0. If ``T_lo ≠ 0``
+then ``(m·q)_lo = 2^32 - T_lo`` and the sum is 2^32. The carry out of the low
+half is therefore ``(T_lo ≠ 0)``, and the tile computes::
+
+    U = T_hi + (m·q)_hi + (T_lo ≠ 0)
+
+The high half ``T_hi`` is merged into the partial-product array of m·q, and
+the carry enters as that array's carry-in. This removes a 32-bit
+carry-propagate add from stages S7 to S9.
+
+U is held at 33 bits. For any 32-bit inputs ``T_hi ≤ 2^32 - 2`` and
+``(m·q)_hi ≤ 2^32 - 2``, so ``U ≤ 2^33 - 3``. With q in range and any
+operands, ``(m·q)_hi ≤ q - 1`` and U can exceed 2^32 (``a = b = 2^32 - 1``
+with ``q = 2^31 - 1`` gives ``2^32 + 2^30 - 2``), which a 32-bit adder input
+would truncate.
+
+Each ACC adds U into its entry modulo 2^44. An entry therefore holds a value
+congruent to ``Σ a·b·2^-32 mod q``. A host that keeps one operand in
+Montgomery form (``a·2^32 mod q``) reads plain sums of products.
+
+2.3 Barrett readout
+-------------------
+
+A READ reduces each 44-bit entry x to [0, q) with the constant
+``MU = floor(2^45 / q)``. For 2^30 < q < 2^31, MU lies in [2^14, 2^15) and
+fits in 15 bits. The register holds 16 bits and the readout uses all 16. The
+readout computes::
+
+    x1   = x >> 29                       (15 bits)
+    qhat = (x1·MU) >> 16
+    r    = (x - qhat·q) mod 2^33
+    if r ≥ q: r = r - q                  (33-bit compare)
+    if r ≥ q: r = r - q
+    result = r mod 2^32
+
+The estimate qhat never exceeds the true quotient. Since ``x1 ≤ x/2^29`` and
+``MU ≤ 2^45/q``, ``x1·MU/2^16 ≤ x/q``, and qhat, the floor of the left side,
+is at most ``floor(x/q)``. So ``x - qhat·q ≥ 0``.
+
+The estimate falls short of x/q by less than 2. Write ``x = x1·2^29 + x0``
+with ``0 ≤ x0 < 2^29``, and ``MU = 2^45/q - e`` with ``0 ≤ e < 1``. Then::
+
+    x/q - qhat  <  x/q - x1·MU/2^16 + 1
+                =  x0/q + x1·e/2^16 + 1
+                <  2^29/q + x1/2^16 + 1
+
+The first term is below 1/2 because q > 2^30. The second is below 1/2
+because x < 2^44 gives x1 < 2^15. The third is the truncation of the final
+shift. The error is therefore below 2, and ``x - qhat·q < 2q``. The remainder
+before correction lies in [0, 2q), well inside the [0, 3q) that two
+conditional subtractions correct, and ``r < 2q < 2^32`` keeps the 33-bit
+arithmetic exact. For valid constants the first subtraction completes the
+reduction. The second keeps the result canonical when MU is one below
+``floor(2^45/q)``, where the second term stays below 1 and the error below
+2.5.
+
+Bounding the accumulated value first and taking the number of conditional
+subtractions from that bound follows Kırbıyık et al., section III-A
+(accumulation and bounds), where the count of subtractions of N·R is derived
+in the same way.
+
+2.4 Operands at or above q and wrong constants
+----------------------------------------------
+
+The hardware does not check its operands or its constants. The tiles use Q
+and QINV as 32-bit values, and the readout uses Q and the 16 bits of MU. For
+every input, including operands at or above q, a q outside (2^30, 2^31), an
+even q, a q' that is not ``-q^-1 mod 2^32`` and an MU that is not
+``floor(2^45/q)``, the result is defined bit for bit by the formulas of
+sections 2.2 and 2.3 as the reference model computes them. U is then any
+33-bit value that the formula gives, entries wrap modulo 2^44, and the
+readout result is ``r mod 2^32`` after two conditional subtractions, which
+can be at or above q. None of the bounds of sections 2.2, 2.3 and 2.5 holds
+for such inputs, and a result need not be congruent to the sum of the
+products.
+
+2.5 Depth guard
+---------------
+
+The top counts accepted ACCs per accumulator tile and refuses an ACC that
+would take the count past 4,096. For operands below q each U is at most
+2q - 1, and with q ≤ 2^31 - 1 the sum of 4,096 of them from a cleared entry
+is at most::
+
+    4096·(2q - 1) ≤ 2^12·(2^32 - 3) = 2^44 - 12,288
+                  = 17,592,186,032,128 < 2^44 = 17,592,186,044,416
+
+No entry can therefore overflow before it is read. The count needs 13 bits
+to hold 4,096. Every accumulator tile also has a 4-bit mask of the rows read
+since its last ACC. An accepted ACC increments the count and clears the mask.
+A READ sets its row's bit, and when all four bits are set every entry of the
+tile has been cleared, so the count and the mask clear. ZERO clears both, and
+APPLY clears every count and mask. An ACC to a tile whose count is 4,096 is
+refused with ``ERR_DEPTH``. The exact rules and the error priorities are in
+the Sabal-MXU interface specification, section 3.
+
+3. Pipeline
+===========
+
+Every command flows through one in-order pipeline of fixed depth. ACC, READ
+and ZERO all act on the entries at the same edge, so commands to one tile take
+effect in command order with no hazard logic. Cycle n is the clock period
+that ends at edge n, and a command in cycle n is sampled at edge n with
+``cmd_valid`` and ``cmd_ready`` high. A register loaded at edge k shows its
+value in cycle k + 1. The stages are listed below, with edges counted from
+the edge that samples the command.
+
+=====  =====  ===============  ==================================================
+Edge   Stage  Place            Work
+=====  =====  ===============  ==================================================
+0      P0     top, west pins   command and operand input registers, loaded on
+                               every accepted command
+
+1      P1     top, west strip  decode, depth guard, error, per-tile control,
+                               broadcast drivers and the ``cmd_err`` register
+
+2      S0     tile input       tile input registers
+
+3-5    S1-S3  tile             ``T = a·b``, 64 bits
+
+6-8    S4-S6  tile             ``m = T_lo·q' mod 2^32``, low half only
+
+9-11   S7-S9  tile             ``U = T_hi + (m·q)_hi + (T_lo ≠ 0)``, 33 bits,
+                               per-entry write enables registered at edge 11
+
+12     S10    tile             accumulate loop: entry read mux, 44-bit add,
+                               write-back. READ loads the read register and
+                               clears the entry, ZERO clears, LOAD clears all
+
+13     S11    tile output      ``out_data`` register at the tile pins
+
+14     R0     top              per column, the tile of the addressed row selected
+
+15-17  R1-R3  top              Barrett reduction per lane
+
+18     R4     top, west pins   result register: ``res_valid``, ``res_data``,
+                               ``res_tag``
+=====  =====  ===============  ==================================================
+
+An ACC sampled at edge n is in its entry from cycle n + 13. There are 13
+register stages from ``opa_data`` to an entry (edges 0 to 12) against the
+limit of 14, and the spare stage is kept for the arithmetic. A READ sampled
+at edge n raises ``res_valid`` in cycle n + 19, in command order and without
+back-pressure. ``cmd_err`` is high in cycle n + 2. The operand broadcast from
+P1 to S0 spans up to about 500 um, which is about 300 ps of buffered wire at
+SS, so it needs no register of its own.
+
+The accumulate loop at S10 closes in one cycle without a timing exception.
+The 44-bit entry is selected from ``ENTRIES`` registers, added to U and
+written back. The per-entry write enables are decoded one stage early, so
+each entry's clock gate gets a registered enable. A READ loads the read
+register at edge 12 from the same entry mux that feeds the adder, in the
+cycle in which the entry is cleared. A READ that directly follows an ACC to
+the same tile therefore returns the sum, and a READ followed at once by an
+ACC to another tile still returns the entry of the READ.
+
+A LOAD is an internal command issued by APPLY through P1. It carries q on all
+row lanes and q' on all column lanes. At edge 3 each tile copies its S0
+operands into its q and q' registers, which have no reset, and at edge 12 it
+clears all its entries.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other.
+
+===========  ==============  ==============  ========================================
+Clock        Period, func    Period, shift   Domain
+===========  ==============  ==============  ========================================
+``clk``      889 ps          10 ns           pipeline, depth guard, core side of the
+                                             handshake
+
+``reg_clk``  5 ns            10 ns           register port, register side of the
+                                             handshake
+===========  ==============  ==============  ========================================
+
+Signals cross between the domains only through two-flop synchronizers
+(``mxu_sync``) and a four-phase handshake. The request carries its type
+(apply or error clear) and the error-clear mask, and Q, QINV, MU, the type and
+the mask are stable while the request is high. In the first cycle in which the
+core sees the synchronized request it copies them into its own registers and
+uses only that copy. The core's APPLIED flag and sticky errors are read in the
+register domain through two-flop synchronizers that have no reset.
+
+4.2 Resets
+----------
+
+Each reset is asynchronous at its port and active low. Its synchronizer
+(``mxu_reset_sync``) is two of the kit's asynchronous-reset flops, so the
+synchronized reset asserts at once and deasserts at the second clock edge
+after the port rises. In ``scan_mode`` the synchronized reset is the port.
+Every other register that needs a reset is reset synchronously from the
+synchronized reset, because the kit's scan flops have no asynchronous reset.
+Datapath registers (operands, pipeline data, entries, staging registers,
+readout data, the tiles' q and q') have none. The tile's own ``rst_n`` is a
+synchronous reset driven by a register tree at the top, one stage per tile
+row, that copies the synchronized core reset.
+
+Each reset acts on its own domain as the table below shows.
+
+=============  ==============================  ==============================  ================
+Reset          Clears                          Keeps                           Minimum length
+=============  ==============================  ==============================  ================
+``rst_n``      pipeline valid bits, depth      register port, staging          4 ``clk``
+               counts and masks, APPLIED,      registers and BUSY, entries     cycles,
+               sticky errors, the core side    (undefined until the next       ``reg_clk`` need
+               of the handshake (acknowledge   LOAD), the tiles' q and q'      not run
+               low). ``cmd_ready`` is low at
+               once
+
+``reg_rst_n``  ``reg_ack`` (low at once),      staging registers, status       4 ``reg_clk``
+               BUSY, the request, any held     synchronizers, the pipeline     cycles, ``clk``
+               write                           with its applied constants      need not run
+=============  ==============================  ==============================  ================
+
+After a core reset the modulus must be applied again, and ``cmd_ready`` stays
+low until that APPLY completes. A transfer that is open across a core reset
+completes after the reset ends, because the core's request synchronizer has no
+reset and the core sees the request again. After a register-port reset the
+port starts no new transfer until the core has finished any operation that it
+took before the reset. When both resets are asserted together, each must meet
+its own minimum.
+
+The core reset's minimum follows from its deepest register. A top register
+clears at the first ``clk`` edge at which the synchronized reset is low, and a
+tile register at the second, through the tile's reset register. The
+synchronized reset stays low until two edges after the port rises, so a pulse
+that covers one edge already reaches every register. The minimum of four
+cycles (3.6 ns) keeps two cycles of margin for the distribution of the reset
+and the removal window of the synchronizer. The core reset needs nothing from
+``reg_clk``.
+
+The register-port reset clears its registers at the first ``reg_clk`` edge,
+and its minimum of four cycles (20 ns) keeps the same margin. An operation
+that the core took before the reset is finished by the core with its copy.
+The core holds a level from the copy until its acknowledge has fallen, and the
+register side, which sees it through a synchronizer, keeps the transfer open
+meanwhile. The acknowledge of that operation can therefore never close a
+transfer started after the reset, whether or not ``clk`` runs. The outcomes
+are listed in the Sabal-MXU interface specification, section 9.
+
+4.3 Modes
+---------
+
+The block has two modes, set by two ports that are static within a mode.
+
+=========  ===========  =============  ========================================
+Mode       ``scan_en``  ``scan_mode``  Clocks
+=========  ===========  =============  ========================================
+``func``   0            0              ``clk`` 889 ps, ``reg_clk`` 5 ns
+``shift``  1            1              both at 10 ns
+=========  ===========  =============  ========================================
+
+The block is full scan. Every register except the synchronizer flops
+(instances ``u_sync_*``) and the reset synchronizer flops is on a chain. The
+top has 8 chains and each tile 2. ``scan_en`` is also the test enable of every
+clock gate. The chains are stitched by location after the first global
+placement, and until then ``scan_out`` is tied low.
+
+5. Floorplan and power
+======================
+
+5.1 Tile
+--------
+
+The tile is square at 58% starting utilization. At the mean cell area of
+0.136 um² taken for the tile, about nine placement sites of 0.054 x 0.27 um,
+24,000 cells cover 3,264 um², and 3,264 / 0.58 = 5,628 um² is a square of
+75 um. The side is set from the cell area of the first synthesis.
+
+The row operand, control and read-data pins face west, and the column-operand
+pins face the channel that brings them. Their positions are set by the pin
+script from the data flow. The tile has 119 + ``ENTRY_BITS`` signal pins
+(``in_a`` 32, ``in_b`` 32, ``out_data`` 44, ``in_entry``, four command valids,
+``clk``, ``rst_n``, ``scan_en`` and four scan pins) on a perimeter of 300 um.
+
+5.2 Top
+-------
+
+The 16 tiles sit in a 4 x 4 grid with plain channels of 12 um, one on each
+side of every tile row and column. The array is 4 x 75 + 5 x 12 = 360 um on a
+side. A west strip of about 30 um holds P0, P1, the depth guard, the readout
+and the result registers, with the P0 and R4 registers within about 20 um of
+their pins. A south strip of about 15 um holds the register port, the
+crossings and the scan ports. With a 5 um margin on every side the top is
+5 + 30 + 360 + 5 = 400 um wide and 5 + 15 + 360 + 5 = 385 um tall, about
+400 x 390 um. Top standard-cell rows run through the channels and hold
+repeaters.
+
+Row operands run east in the horizontal channels. Column operands run east
+along a channel to their column and then north and south in the vertical
+channel beside it. Read data returns west along the row's channel to R0.
+
+The core-facing interfaces stand on the west edge and the register port and
+scan on the south edge. The west edge carries 410 signal pins (operands 256,
+result 135, command 17, ``clk`` and ``rst_n``) on 390 um, a pin every 0.95 um
+or about 20 tracks of M4. The south edge carries 91 (register port 73,
+scan 18).
+
+5.3 Routing layers and power grid
+---------------------------------
+
+The tile routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. Signals use M2 and above, and M1 holds the cell pins and rails.
+
+The tile grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins
+are on M6. The top adds M7 straps over the whole die, which reach the tiles'
+M6 pins, and a mesh on M8 and M9 fed from the chip's bumps, which stand on a
+50 um grid. Each bump feeds the M9 mesh at points across its width rather than
+at one point, since a point feed adds a local drop that the bump does not
+have.
+
+The static drop limit is 3% of 0.63 V per rail, 18.9 mV. The drops of the two
+levels add, so the limit is shared as 0.5% (3.15 mV) inside the tile and 2.5%
+(15.75 mV) at the top. At the planned 1.6 W/mm² the die of 0.156 mm² draws
+about 250 mW. At that density a tile drops about 0.2%, while a top fed at one
+point per bump drops about 2.7%, so the top takes the larger share and is fed
+across each bump's width.
+
+6. Clocking
+===========
+
+``clk`` enters at the middle of the west edge. The top's tree feeds its own
+registers and the 16 tile clock pins with equal-length branches and allows for
+the tile's own insertion delay, which is taken from the routed tile's timing
+views. Those views are written one corner per run, from a constraint file
+without a driving cell on the clock. ``reg_clk`` enters on the south edge and
+serves the south strip only.
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The chip's clock tree must deliver ``clk``
+to the block's pin early by the block's published insertion delay, so that
+the mean arrival at the block's registers matches the chip's own registers.
+The registers that launch or capture a port path (P0, R4, the command and
+register-port registers) are held within 30 ps of that mean.
+
+The P1-to-S0 and S11-to-R0 crossings share little of the clock path, so OCV
+acts on nearly all of their clock latency, about 420 ps at SS and 200 ps at
+FF. Their clock skew is budgeted at 15 ps at SS and FF. The top's hold repair
+keeps a 25 ps margin on those endpoints, which covers the 15 ps of skew and
+the 10 ps that 5% OCV takes from 200 ps of latency at FF. Flat timing of both
+levels judges them.
+
+7. Sizes and margins
+====================
+
+7.1 Stage budget
+----------------
+
+At SS the period leaves about 700 ps of logic per stage. The LVT scan flop
+(``SDFHx1``) has a clock-to-output of about 80 ps and a setup of about 30 ps
+in the kit's SS library, at the 20 ps to 40 ps slews and the loads of the
+datapath. A 5% OCV on the path, clock-to-output included, takes
+about 40 ps::
+
+    889 - 27 (uncertainty) - 40 (OCV) - 80 (clock to output) - 30 (setup)
+        = 712 ps
+
+A 32 x 32 multiply fits in three such stages (Booth partial products,
+compression, carry-propagate add), so each of the three dependent multiplies
+gets three. The S10 loop, a mux of up to 16 entries, a 44-bit add and the
+write-back, fits in one. Placed timing at SS with scan, clock gates, OCV and
+uncertainty must be within about 5% of the period before the layout goes on.
+
+7.2 Port budgets
+----------------
+
+The port budgets are given as the delay outside the block, and the rest of the
+period is the block's own.
+
+==================  ========  ========  ==================================================
+Interface           Outside   Inside    Use of the inside budget
+==================  ========  ========  ==================================================
+Operands, input     578 ps    311 ps    27 ps uncertainty and 30 ps setup leave 254 ps for
+                                        the pin buffer and up to 20 um of wire to P0
+
+Result, output      578 ps    311 ps    80 ps clock to output and 27 ps uncertainty leave
+                                        204 ps from R4 to the pin
+
+Command             400 ps    489 ps    P0 capture, and the ``cmd_ready`` gate after its
+                                        register
+
+Register port       2 ns      3 ns      40% of the 5 ns period outside
+
+Scan, shift         4 ns      6 ns      40% of the 10 ns period outside
+==================  ========  ========  ==================================================
+
+The input budget leaves no room for the fan-out of an operand to its four
+tiles, so P0 sits at the pins and the fan-out takes the whole P1-to-S0 stage.
+
+7.3 Cells and ``ENTRIES``
+-------------------------
+
+The placed cell budget is 16 x 24,000 + 17,000 = 401,000 cells. Synthesis
+gives fewer cells than placement keeps, because repair, the clock tree and
+hold buffers added 11% to 17% on this kit. The synthesized target is
+therefore 401,000 / 1.17 to 401,000 / 1.11, that is 343,000 to 361,000 cells.
+
+``ENTRIES`` is set from the first synthesis, and the growth is measured at the
+first placement and clock tree. Each entry costs about 90 cells per tile (44
+flops, a share of the read mux, a clock gate), 1,440 cells over the 16 tiles.
+Over the accepted range, 16 entries cost 11,520 cells more than 8, and 4
+entries 5,760 fewer, that is +2.9% and -1.4% of the budget. The lever spans only a few percent, so a count still
+far off is met by correcting the planned size, never by padding or cutting
+function. LVT is the main threshold flavour, and SLVT is held to 28% of the
+cells.
+
+8. Verification and sign-off
+============================
+
+The RTL must match the Python reference model bit for bit for every input.
+The self-checking testbench of the top reads vectors that the model writes
+into ``tests/cases/`` and checks every output in every cycle. Its tests are
+selected with ``+test=NAME`` (``directed``, ``workload``, ``depth``,
+``apply``, ``status``, ``core_reset``, ``reg_reset``, ``reset_min``).
+
+The workload test offers at least 4,096 ACCs, one every cycle with same-tile
+runs included, and prints ``FIGURE macs_per_cycle``, 16 times the accepted
+ACCs over the cycles from the first to the last. It also prints
+``FIGURE tile_read_cycles``, the cycles from the first to the last
+``res_valid`` of a tile's four READs offered back to back, plus one. The goals
+are 16 and 4. This run also gives the activity for power.
+
+Each level is signed off in modes ``func`` and ``shift`` at SS and FF with
+extracted parasitics and 5% OCV. The project's own checks cover the scan shift
+through every chain, the four-state reset simulation, flat timing across the
+levels, utilization, the SLVT share, clock slew, skew and insertion delay, and
+the latency bound of 14 register stages. The findings of the plan review and
+the tests that cover them are listed in the Sabal-MXU design review, section 1.
+
+9. References
+=============
+
+S. Kırbıyık, M. Czupryńko, F. Krieger, F. Hirner and S. Sinha Roy,
+*Efficient Parallelization of Large-Scale Modular Multiplication via
+Low-Latency LogJumps*, Graz University of Technology. Section II-B gives the
+Montgomery reduction used in section 2.2, and section III-A the bounds
+reasoning behind deferred reduction and a bounded count of conditional
+subtractions used in sections 2.2 and 2.3.
