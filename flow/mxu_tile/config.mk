@@ -1,0 +1,50 @@
+# ============================================================================
+# config.mk : flow settings of the hardened tile
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME     = mxu_tile
+export DESIGN_NICKNAME = mxu_tile
+export PLATFORM        = asap7
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The netlist comes from the project's own synthesis step
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/mxu_tile/synth/mxu_tile.v
+export VERILOG_FILES       = $(addprefix $(PROJECT_DIR)/rtl/, \
+                               mxu_pkg.sv mxu_clock_gate.sv mxu_montmul.sv mxu_accum.sv mxu_tile.sv)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/mxu_tile.func.sdc
+
+# LVT first: it gives the taps, ties, fill and hold buffers
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Square core at this starting utilization, sized from the netlist
+export TILE_UTILIZATION = 58
+export TILE_CORE_MARGIN = 1.08
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/tile_outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/tile_scan.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export PDN_TCL = $(FLOW_SCRIPTS)/tile_pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Density a little above the floor that the scan flops and taps set
+export PLACE_DENSITY_LB_ADDON = 0.08
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

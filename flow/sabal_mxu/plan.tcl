@@ -1,0 +1,120 @@
+# ============================================================================
+# plan.tcl : floorplan sizes of the top, derived from the tile
+# ============================================================================
+
+# Every hook of the top sources this file, so that the die, the tiles, the
+# pins, the blockages and the grid follow from one set of numbers. Sizes are
+# kept in database units and snapped to the placement grid (site width in x,
+# row height in y).
+
+namespace eval plan {
+  variable block [ord::get_db_block]
+  variable dbu   [$block getDbUnitsPerMicron]
+
+  proc dbu {microns} {
+    variable dbu
+    expr {round($microns * $dbu)}
+  }
+
+  proc microns {value} {
+    variable dbu
+    expr {double($value) / $dbu}
+  }
+
+  # Largest multiple of step that is not above value, both in database units
+  proc snap_down {value step} {
+    expr {($value / $step) * $step}
+  }
+
+  proc snap {value step} {
+    expr {round(double($value) / $step) * $step}
+  }
+}
+
+# ============================================================================
+# Placement grid
+# ============================================================================
+
+foreach library [[ord::get_db] getLibs] {
+  set found [$library findSite $::env(PLACE_SITE)]
+  if {$found ne "NULL"} {
+    set plan::site $found
+  }
+}
+set plan::site_width [$plan::site getWidth]
+set plan::row_height [$plan::site getHeight]
+
+# ============================================================================
+# Tile
+# ============================================================================
+
+set plan::tile_master [[$plan::block findInst u_tile_0_0] getMaster]
+set plan::tile_width  [$plan::tile_master getWidth]
+set plan::tile_height [$plan::tile_master getHeight]
+set plan::rows        4
+set plan::columns     4
+
+# ============================================================================
+# Channels and strips
+# ============================================================================
+
+# Channels between tiles are 12 um at most, rounded down to whole sites and
+# rows (11.988 um across, 11.88 um high), so that top rows run through them.
+set plan::channel_x [plan::snap_down [plan::dbu 12.0] $plan::site_width]
+set plan::channel_y [plan::snap_down [plan::dbu 12.0] $plan::row_height]
+
+# The west strip holds P0, P1, the depth guard, the readout and the result
+# registers. At 30 um the P0 and R4 registers stay within 20 um of their pins
+# and the strip's own logic fills under a quarter of its rows.
+set plan::west_strip [plan::snap [plan::dbu 30.0] $plan::site_width]
+
+# The south strip holds the register port, the clock-domain crossings and
+# the scan ports, and carries a[0] and the row 0 read data under the array.
+set plan::south_strip [plan::snap [plan::dbu 15.0] $plan::row_height]
+
+# b[3] runs north and south east of column 3, in a margin as wide as a channel
+set plan::east_margin $plan::channel_x
+
+# The north row of tiles is flush with the core, since nothing leaves the
+# tiles northward and rows shorter than the tap distance would get no taps.
+set plan::north_margin 0
+
+# Rows stop this far from every tile: room for the tile's edge pins and its
+# own rails, with over 9.7 um of rows left in each channel for repeaters.
+set plan::halo_x [expr {20 * $plan::site_width}]
+set plan::halo_y [expr {4 * $plan::row_height}]
+
+# Pins sit on the die edge with 1.08 um to the first row
+set plan::core_margin_x [expr {20 * $plan::site_width}]
+set plan::core_margin_y [expr {4 * $plan::row_height}]
+
+# ============================================================================
+# Die and core
+# ============================================================================
+
+set plan::pitch_x [expr {$plan::tile_width + $plan::channel_x}]
+set plan::pitch_y [expr {$plan::tile_height + $plan::channel_y}]
+
+set plan::core_width [expr {$plan::west_strip + $plan::columns * $plan::tile_width \
+  + ($plan::columns - 1) * $plan::channel_x + $plan::east_margin}]
+set plan::core_height [expr {$plan::south_strip + $plan::rows * $plan::tile_height \
+  + ($plan::rows - 1) * $plan::channel_y + $plan::north_margin}]
+
+set plan::core_x0 $plan::core_margin_x
+set plan::core_y0 $plan::core_margin_y
+set plan::core_x1 [expr {$plan::core_x0 + $plan::core_width}]
+set plan::core_y1 [expr {$plan::core_y0 + $plan::core_height}]
+set plan::die_x1  [expr {$plan::core_x1 + $plan::core_margin_x}]
+set plan::die_y1  [expr {$plan::core_y1 + $plan::core_margin_y}]
+
+# Row 0 of the array is the south row, column 0 the west column
+proc plan::tile_origin {row column} {
+  variable core_x0
+  variable core_y0
+  variable west_strip
+  variable south_strip
+  variable pitch_x
+  variable pitch_y
+  list [expr {$core_x0 + $west_strip + $column * $pitch_x}] \
+       [expr {$core_y0 + $south_strip + $row * $pitch_y}]
+}
