@@ -1,0 +1,64 @@
+{
+  "top": "mxu_tile",
+  "files": [
+    "rtl/mxu_pkg.sv",
+    "rtl/mxu_clock_gate.sv",
+    "rtl/mxu_montmul.sv",
+    "rtl/mxu_accum.sv",
+    "rtl/mxu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sabal_mxu_tb",
+    "files": [
+      "rtl/mxu_sync.sv",
+      "rtl/mxu_reset_sync.sv",
+      "rtl/mxu_depth_guard.sv",
+      "rtl/mxu_ingress.sv",
+      "rtl/mxu_barrett.sv",
+      "rtl/mxu_readout.sv",
+      "rtl/mxu_handshake.sv",
+      "rtl/mxu_regs.sv",
+      "rtl/sabal_mxu.sv",
+      "tb/sabal_mxu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=directed"
+    ],
+    "instance": "dut.u_tile_0_0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mxu_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mxu_tile/config.mk",
+    "sdc": [
+      "constraints/mxu_tile.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
