@@ -18,6 +18,7 @@ module mxu_handshake (
 );
 
   logic request;
+  logic request_out;
   logic request_core;
   logic acknowledge;
   logic acknowledge_reg;
@@ -56,13 +57,18 @@ module mxu_handshake (
   // acknowledge of the old one.
   assign transfer_open = request | acknowledge_reg | engaged_reg;
 
+  // The register-port reset asserts at once, but the request register only
+  // clears at a reg_clk edge. Gating it here keeps a request that powers up
+  // high from reaching the core before reg_clk has run.
+  assign request_out = request & reg_rst_n;
+
   // ==========================================================================
   // Core side
   // ==========================================================================
 
   mxu_sync u_sync_request (
     .clk (clk),
-    .d   (request),
+    .d   (request_out),
     .q   (request_core)
   );
 
