@@ -1,0 +1,117 @@
+# ============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ============================================================================
+
+ifndef PNR_BATCH
+include tools/tools.mk
+endif
+
+CHECK_DIR     := build/checks
+CHECK_THREADS ?= 4
+
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+.PHONY: tile-equiv reset-sim vt-share tile-scan-sim
+
+# ============================================================================
+# Netlist of the tile's CI flow
+# ============================================================================
+
+TILE_CI_DB      ?= build/mxu_tile/orfs/results/asap7/mxu_tile/ci/3_3_place_gp.odb
+TILE_CI_NETLIST := $(CHECK_DIR)/tile_ci/mxu_tile.v
+
+$(TILE_CI_NETLIST): NUM_CORES = $(CHECK_THREADS)
+$(TILE_CI_NETLIST): $(TILE_CI_DB) flow/scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	DB_FILE=$< NETLIST_FILE=$@ $(PNR_BATCH) flow/scripts/write_netlist.tcl > $(@D)/write_netlist.log
+
+# ============================================================================
+# Tile equivalence (eqcheck)
+# ============================================================================
+
+EQUIV_RTL      ?= $(call design_files,mxu_tile)
+EQUIV_NETLIST  ?= $(TILE_CI_NETLIST)
+EQUIV_BUDGET_S ?= 600
+
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the resolved folder with its inputs in in/. Scan
+# shifts nothing with scan_en held low, and scan_out goes from both sides.
+tile-equiv: $(EQUIV_NETLIST)
+	@work=$$(mkdir -p $(CHECK_DIR)/tile_equiv && cd $(CHECK_DIR)/tile_equiv && pwd -P) || exit 1 ; \
+	rm -rf $$work/in $$work/report.json $$work/eqcheck.log ; \
+	mkdir -p $$work/in ; \
+	gatesyn ref --top mxu_tile $(addprefix --lib ,$(SLOW_LIBS)) --threads $(CHECK_THREADS) \
+	  --remove-port scan_out --findings $$work/in/findings.txt -o $$work/in/ref.v \
+	  $(EQUIV_RTL) > $$work/ref.log 2>&1 || { cat $$work/ref.log ; exit 1 ; } ; \
+	python3 tools/equiv_job.py --netlist $(EQUIV_NETLIST) --work $$work --top mxu_tile \
+	  --clock clk --hold scan_en=0 --remove-port scan_out --libs $(SLOW_LIBS) \
+	  --findings $$work/in/findings.txt --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET_S) || exit 1 ; \
+	start=$$(date +%s) ; \
+	(cd $$work && eqcheck --config job.yaml > equiv.log 2>&1) ; status=$$? ; \
+	grep -h "Verdict" $$work/equiv.log | sed 's/^.*\] //' ; \
+	echo "tile-equiv: exit $$status after $$(( $$(date +%s) - start )) s, log in $$work/equiv.log" ; \
+	exit $$status
+
+# ============================================================================
+# Reset from X (poppy)
+# ============================================================================
+
+RESET_SIM_RTL    ?= $(call design_files,sabal_mxu)
+RESET_SIM_MODELS := tb/models/asap7_cells.sv
+
+# Delays of the first clk and reg_clk edges after the resets, in ps
+RESET_SIM_PHASES ?= 300:1700 50:4950 850:20 444:2600
+
+reset-sim:
+	@mkdir -p $(CHECK_DIR)/reset_sim
+	@for phases in $(RESET_SIM_PHASES); do \
+	  log=$(CHECK_DIR)/reset_sim/phase_$$phases.log ; \
+	  poppy sim --threads 1 --build-threads $(CHECK_THREADS) --top reset_x_tb \
+	    $(RESET_SIM_MODELS) $(RESET_SIM_RTL) tb/reset_x_tb.sv \
+	    +clk_phase_ps=$${phases%:*} +reg_phase_ps=$${phases#*:} > $$log 2>&1 ; status=$$? ; \
+	  if [ $$status -ne 0 ] || ! grep -q "^RESET-X PASS" $$log; then \
+	    head -20 $$log ; echo "reset-sim: FAIL at phases $$phases (exit $$status), log in $$log" ; exit 1 ; \
+	  fi ; \
+	  grep "^RESET-X PASS" $$log ; \
+	done
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+# A DEF or a netlist; VT_BLOCKS lists hardened blocks as NAME=FILE
+VT_DESIGN ?= $(TILE_CI_NETLIST)
+VT_BLOCKS ?=
+VT_LIMIT  ?=
+
+vt-share: $(VT_DESIGN)
+	python3 scripts/check_vt.py $(VT_DESIGN) $(addprefix --block ,$(VT_BLOCKS)) $(if $(VT_LIMIT),--limit $(VT_LIMIT))
+
+# ============================================================================
+# Scan shift through the tile's chains (poppy)
+# ============================================================================
+
+SCAN_NETLIST ?= $(TILE_CI_NETLIST)
+SCAN_ARGS    ?=
+
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
+# have the same functions, so their models are the RVT ones under their names.
+CELL_MODELS     := $(CHECK_DIR)/models/asap7_cells.v
+CELL_MODELS_DIR := $(PLATFORM_DIR)/verilog/stdcell
+
+$(CELL_MODELS):
+	mkdir -p $(@D)
+	for flavour in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS_DIR)/asap7sc7p5t_*_RVT_*.v $(CELL_MODELS_DIR)/empty.v ; \
+	done > $@
+
+tile-scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan_sim
+	@flops=$$(grep -cE '^\s*SDF' $(SCAN_NETLIST)) ; log=$(CHECK_DIR)/scan_sim/mxu_tile.log ; \
+	poppy sim -nospecify --threads 1 --build-threads $(CHECK_THREADS) --top scan_shift_tb \
+	  $(CELL_MODELS) rtl/mxu_pkg.sv $(SCAN_NETLIST) tb/scan_shift_tb.sv \
+	  +scan_flops=$$flops $(SCAN_ARGS) > $$log 2>&1 ; status=$$? ; \
+	cat $$log ; \
+	if [ $$status -ne 0 ] || ! grep -q "^SCAN-SHIFT PASS" $$log; then \
+	  echo "tile-scan-sim: FAIL on $(SCAN_NETLIST) (exit $$status)" ; exit 1 ; \
+	fi
