@@ -1,0 +1,23 @@
+.. ============================================================================
+.. index.rst : Sabal-MXU run table
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed in the table below, failed runs
+included, with a record of its own. Slack is at SS with 5% OCV and the
+specification's uncertainty. Placed runs use ideal clocks, since no clock tree
+is built before the tree stage. Overflow and DRC are blank where the run
+stopped before global and detailed routing.
+
+=====  ===================================  ===========  ========  ========  ========  ========  =====  ===========  ========================
+Run    What                                 Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC    Area (um2)   Record
+=====  ===================================  ===========  ========  ========  ========  ========  =====  ===========  ========================
+r01    Tile, ENTRIES 8, first synthesis     synthesis    +4 (est)  0                                   1,281.5      `r01 <r01_first_synthesis.rst>`_
+r01    Tile, ENTRIES 16, synthesis          synthesis    0 (est)   0                                   1,418.5      `r01 <r01_first_synthesis.rst>`_
+r02    Tile, ENTRIES 8, placed              placement    +48.3     0                                                `r02 <r02_tile_placement.rst>`_
+r02    Tile, ENTRIES 16, in_b on north      placement    +42.0     0         +9.3                                   `r02 <r02_tile_placement.rst>`_
+r02    Tile, ENTRIES 16, in_b on east       placement    +25.9     0         +3.9                        1,605.0      `r02 <r02_tile_placement.rst>`_
+=====  ===================================  ===========  ========  ========  ========  ========  =====  ===========  ========================
