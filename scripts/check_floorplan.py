@@ -166,7 +166,7 @@ if "clk" in pins:
 # Scan flops
 flops = [(name, master) for name, master, _ in components if re.match(r"(DFF|SDF)", master)]
 plain = [name for name, master in flops if not master.startswith("SDF")
-         and not re.search(r"u_sync|u_reset_sync", name)]
+         and not re.search(r"u_sync|reset_sync\.", name)]
 judge(not plain, f"every flop outside the synchronizers is a scan flop ({len(plain)} plain of {len(flops)})")
 
 if args.level == "mxu_tile":

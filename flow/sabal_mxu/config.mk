@@ -14,7 +14,7 @@ export PLATFORM              = asap7
 export SYNTH_NETLIST_FILES  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/sabal_mxu/synth/sabal_mxu.v)
 export SDC_FILE             := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu.func.sdc)
 
-# The placed tile's abstract and its slow-corner view
+# The routed tile's abstract and its slow-corner view
 export ADDITIONAL_LEFS      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/mxu_tile/final/mxu_tile.lef)
 export ADDITIONAL_LIBS      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/mxu_tile/final/mxu_tile_SS.lib)
 
@@ -30,9 +30,10 @@ export ASAP7_USE_VT          = LVT SLVT
 # ============================================================================
 
 export PRE_FLOORPLAN_TCL    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/floorplan.tcl
+export POST_FLOORPLAN_TCL   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../scripts/tile_scan.tcl)
 export IO_CONSTRAINTS       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/pins.tcl
 export MACRO_PLACEMENT_TCL  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/tiles.tcl
-export POST_MACRO_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/strips.tcl
+export POST_MACRO_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/regions.tcl
 export TAPCELL_TCL          := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/tapcell.tcl
 export PDN_TCL              := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/pdn.tcl
 
@@ -47,6 +48,8 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_release.tcl
+export POST_RESIZE_TCL      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_repair.tcl
 export POST_DETAIL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_report.tcl
 
 # ============================================================================

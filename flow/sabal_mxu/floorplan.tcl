@@ -8,4 +8,4 @@ set ::env(DIE_AREA)  [list 0 0 [plan::microns $plan::die_x1] [plan::microns $pla
 set ::env(CORE_AREA) [list [plan::microns $plan::core_x0] [plan::microns $plan::core_y0] \
   [plan::microns $plan::core_x1] [plan::microns $plan::core_y1]]
 
-utl::info FLW 903 "Die $::env(DIE_AREA), core $::env(CORE_AREA)"
+utl::info FLW 930 "Die $::env(DIE_AREA), core $::env(CORE_AREA)"

@@ -44,7 +44,7 @@ foreach net {VDD VSS} {
   }
   set first [tcl::mathfunc::min {*}$columns]
   foreach shift {-5.6 0.0 5.6} {
-    add_pdn_stripe -grid top -layer M9 -nets $net -width 1.6 -pitch [expr {2 * $bump_offset}] \
+    add_pdn_stripe -grid top -layer M9 -nets $net -width 1.6 -pitch $bump_pitch \
       -offset [expr {$first + $shift - $core_x0}]
   }
 }

@@ -25,44 +25,58 @@ proc place_south {pin x} {
   place_pin -pin_name $pin -layer M5 -location [list [plan::microns $x] 0] -force_to_die_boundary
 }
 
-# Pins {pin target}, sorted by target, are set at least pitch apart between
-# lower and upper, each moved as little as the order allows.
-proc pack {pins pitch lower upper} {
-  set places {}
-  set last [expr {$lower - $pitch}]
-  foreach item $pins {
-    lassign $item pin target
-    set last [expr {max($target, $last + $pitch)}]
-    lappend places [list $pin $last]
+# Groups {pins start}, sorted by start, are moved apart so that each keeps
+# its pins in order at the pitch, between lower and upper and as near its
+# aimed start as the others allow. Returns {pin y} for every pin.
+proc pack {groups pitch lower upper} {
+  set starts {}
+  set next $lower
+  foreach group $groups {
+    lassign $group pins start
+    set start [expr {max($start, $next)}]
+    lappend starts $start
+    set next [expr {$start + [llength $pins] * $pitch}]
   }
-  set packed {}
-  set next [expr {$upper + $pitch}]
-  foreach item [lreverse $places] {
-    lassign $item pin y
-    set next [expr {min($y, $next - $pitch)}]
-    if {$next < $lower} {
-      utl::error FLW 901 "No room on the west edge for $pin"
+  set limit [expr {$upper + $pitch}]
+  for {set index [expr {[llength $groups] - 1}]} {$index >= 0} {incr index -1} {
+    set pins [lindex $groups $index 0]
+    set start [expr {min([lindex $starts $index], $limit - [llength $pins] * $pitch)}]
+    if {$start < $lower} {
+      utl::error FLW 931 "No room on the west edge for [lindex $pins 0]"
     }
-    set packed [linsert $packed 0 [list $pin $next]]
+    lset starts $index $start
+    set limit $start
   }
-  return $packed
+  set places {}
+  foreach group $groups start $starts {
+    foreach pin [lindex $group 0] {
+      lappend places [list $pin $start]
+      set start [expr {$start + $pitch}]
+    }
+  }
+  return $places
 }
 
 # ============================================================================
-# Middle of the west edge: clock, command and column operands
+# Middle of the west edge: clock, column operands, command and results
 # ============================================================================
 
 # b[j] runs east in the middle channel and then north and south beside its
-# column, so the column operands and the command decode that steers all
-# tiles sit at the middle, with clk exactly halfway up the edge.
+# column, so the column operands sit at the middle, with clk exactly halfway
+# up the edge. The command decode, which steers every tile and the readout,
+# comes next. A result lane gathers the four tiles of its column from every
+# row, so the readout also sits at the middle of the west strip, and its R4
+# registers need their pins near: lanes 0 and 1 with valid and tag at the
+# south end of the group, lanes 2 and 3 at the north end.
 set middle [expr {$plan::die_y1 / 2}]
 place_west clk $middle
 
 set below [concat \
-  [bus_bits cmd_tag 5 0] [bus_bits cmd_row 1 0] [bus_bits cmd_tile 3 0] [bus_bits cmd_op 1 0] \
+  [bus_bits opb_data 63 0] \
   cmd_valid cmd_ready cmd_err \
-  [bus_bits opb_data 63 0]]
-set above [concat rst_n [bus_bits opb_data 64 127]]
+  [bus_bits cmd_op 1 0] [bus_bits cmd_tile 3 0] [bus_bits cmd_row 1 0] [bus_bits cmd_tag 5 0] \
+  [bus_bits res_tag 5 0] res_valid [bus_bits res_data 63 0]]
+set above [concat rst_n [bus_bits opb_data 64 127] [bus_bits res_data 64 127]]
 
 set y $middle
 foreach pin $below {
@@ -79,52 +93,33 @@ foreach pin $above {
 set middle_upper [expr {$y + $pitch}]
 
 # ============================================================================
-# Row operands and results
+# Row operands
 # ============================================================================
 
-# a[i] enters beside its own tile row: each bit of opa lane i is aimed at the
-# in_a pin of tile (i, 0) that it reaches through P0 and P1.
-set targets {}
+# a[i] enters beside its own tile row: opa lane i is aimed at the in_a pins
+# of tile (i, 0), which it reaches through P0 and P1, in their order.
+set south_lanes {}
+set north_lanes {}
 for {set row 0} {$row < $plan::rows} {incr row} {
   set tile_y [lindex [plan::tile_origin $row 0] 1]
+  set bits {}
   for {set bit 0} {$bit < 32} {incr bit} {
     set box [[$plan::tile_master findMTerm "in_a\[$bit\]"] getBBox]
-    set pin_y [expr {$tile_y + ([$box yMin] + [$box yMax]) / 2}]
-    lappend targets [list "opa_data\[[expr {32 * $row + $bit}]\]" $pin_y]
+    lappend bits [list "opa_data\[[expr {32 * $row + $bit}]\]" [expr {$tile_y + [$box yMin]}]]
   }
-}
-
-# A result lane gathers the four tiles of its column from every row, so the
-# lanes take the two outer channels that the row operands leave: lanes 0 and
-# 1 with valid and tag at channel 1, lanes 2 and 3 at channel 3.
-proc channel_centre {row} {
-  expr {[lindex [plan::tile_origin $row 0] 1] - $plan::channel_y / 2}
-}
-
-set lower_results [concat [bus_bits res_data 0 63] res_valid [bus_bits res_tag 0 5]]
-set upper_results [bus_bits res_data 64 127]
-foreach {group row} [list $lower_results 1 $upper_results 3] {
-  set start [expr {[channel_centre $row] - ([llength $group] - 1) * $pitch / 2}]
-  foreach pin $group {
-    lappend targets [list $pin $start]
-    set start [expr {$start + $pitch}]
-  }
-}
-
-set south_targets {}
-set north_targets {}
-foreach item [lsort -real -index 1 $targets] {
-  if {[lindex $item 1] < $middle} {
-    lappend south_targets $item
+  set bits [lsort -integer -index 1 $bits]
+  set lane [list [lmap item $bits {lindex $item 0}] [lindex $bits 0 1]]
+  if {[lindex $lane 1] < $middle} {
+    lappend south_lanes $lane
   } else {
-    lappend north_targets $item
+    lappend north_lanes $lane
   }
 }
 
-foreach item [pack $south_targets $pitch $edge_clear $middle_lower] {
+foreach item [pack $south_lanes $pitch $edge_clear $middle_lower] {
   place_west {*}$item
 }
-foreach item [pack $north_targets $pitch $middle_upper [expr {$plan::die_y1 - $edge_clear}]] {
+foreach item [pack $north_lanes $pitch $middle_upper [expr {$plan::die_y1 - $edge_clear}]] {
   place_west {*}$item
 }
 

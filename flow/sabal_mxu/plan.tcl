@@ -2,10 +2,9 @@
 # plan.tcl : floorplan sizes of the top, derived from the tile
 # ============================================================================
 
-# Every hook of the top sources this file, so that the die, the tiles, the
-# pins, the blockages and the grid follow from one set of numbers. Sizes are
-# kept in database units and snapped to the placement grid (site width in x,
-# row height in y).
+# Every hook of the top sources this file, so that die, tiles, pins, regions
+# and grid follow from one set of numbers. Sizes are in database units, on
+# the placement grid (site width in x, row height in y).
 
 namespace eval plan {
   variable block [ord::get_db_block]
@@ -21,7 +20,6 @@ namespace eval plan {
     expr {double($value) / $dbu}
   }
 
-  # Largest multiple of step that is not above value, both in database units
   proc snap_down {value step} {
     expr {($value / $step) * $step}
   }
@@ -55,36 +53,34 @@ set plan::rows        4
 set plan::columns     4
 
 # ============================================================================
-# Channels and strips
+# Channels, strips and margins
 # ============================================================================
 
-# Channels between tiles are 12 um at most, rounded down to whole sites and
-# rows (11.988 um across, 11.88 um high), so that top rows run through them.
+# Channels are 12 um at most, rounded down to whole sites across (11.988 um)
+# and whole rows high (11.88 um)
 set plan::channel_x [plan::snap_down [plan::dbu 12.0] $plan::site_width]
 set plan::channel_y [plan::snap_down [plan::dbu 12.0] $plan::row_height]
 
-# The west strip holds P0, P1, the depth guard, the readout and the result
-# registers. At 30 um the P0 and R4 registers stay within 20 um of their pins
-# and the strip's own logic fills under a quarter of its rows.
+# West strip: P0, P1, depth guard, readout and R4. At 30 um the P0 and R4
+# registers stay within 20 um of their pins, and the strip's logic fills
+# about a third of its rows.
 set plan::west_strip [plan::snap [plan::dbu 30.0] $plan::site_width]
 
-# The south strip holds the register port, the clock-domain crossings and
-# the scan ports, and carries a[0] and the row 0 read data under the array.
+# South strip: register port, crossings and scan ports, 15 um
 set plan::south_strip [plan::snap [plan::dbu 15.0] $plan::row_height]
 
 # b[3] runs north and south east of column 3, in a margin as wide as a channel
 set plan::east_margin $plan::channel_x
 
-# The north row of tiles is flush with the core, since nothing leaves the
-# tiles northward and rows shorter than the tap distance would get no taps.
+# Nothing leaves the tiles northward, so row 3 is flush with the core
 set plan::north_margin 0
 
-# Rows stop this far from every tile: room for the tile's edge pins and its
-# own rails, with over 9.7 um of rows left in each channel for repeaters.
+# Rows stop 1.08 um from every tile, which leaves over 9.7 um of rows in each
+# channel for repeaters
 set plan::halo_x [expr {20 * $plan::site_width}]
 set plan::halo_y [expr {4 * $plan::row_height}]
 
-# Pins sit on the die edge with 1.08 um to the first row
+# Pins on the die edge, 1.08 um from the first row
 set plan::core_margin_x [expr {20 * $plan::site_width}]
 set plan::core_margin_y [expr {4 * $plan::row_height}]
 
@@ -95,6 +91,8 @@ set plan::core_margin_y [expr {4 * $plan::row_height}]
 set plan::pitch_x [expr {$plan::tile_width + $plan::channel_x}]
 set plan::pitch_y [expr {$plan::tile_height + $plan::channel_y}]
 
+# Width: west strip, four columns, three channels and the east margin.
+# Height: south strip, four rows and three channels.
 set plan::core_width [expr {$plan::west_strip + $plan::columns * $plan::tile_width \
   + ($plan::columns - 1) * $plan::channel_x + $plan::east_margin}]
 set plan::core_height [expr {$plan::south_strip + $plan::rows * $plan::tile_height \
