@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : tile stages from synthesis through placement
+# flow.mk : tile stages from synthesis to GDS and views
 # ============================================================================
 
 include tools/tools.mk
@@ -17,7 +17,8 @@ TILE_RESULTS   = $(TILE_WORK)/results/asap7/$(TILE)/$(1)
 TILE_FLOW      = $(FLOW) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(TILE_WORK) \
                  FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: tile-synth tile-floorplan tile-place tile-timing tile-picture tile-ci FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-cts tile-route tile-final \
+        tile-final-views tile-timing tile-picture tile-final-picture tile-signoff tile-ci FORCE
 
 # ============================================================================
 # Content stamps
@@ -70,11 +71,12 @@ $(TILE_FLOORPLAN): $(TILE_DIR)/stamps/floorplan.sum
 # ============================================================================
 
 TILE_PLACED := $(TILE_DIR)/place/$(TILE).odb
+PLACE_SCRIPTS := $(addprefix flow/scripts/, tile_stitch.tcl tile_rc.tcl)
 
 tile-place: $(TILE_PLACED) $(TILE_DIR)/place/$(TILE).def
 
 $(TILE_DIR)/stamps/place.sum: $(TILE_FLOORPLAN) FORCE
-	$(call refresh_sum,$@,$(TILE_FLOORPLAN) $(TILE_CONFIG),$(PNR_SETTINGS))
+	$(call refresh_sum,$@,$(TILE_FLOORPLAN) $(TILE_CONFIG) $(PLACE_SCRIPTS),$(PNR_SETTINGS))
 
 $(TILE_PLACED): $(TILE_DIR)/stamps/place.sum
 	mkdir -p $(@D)
@@ -87,7 +89,128 @@ $(TILE_DIR)/place/$(TILE).def: $(TILE_PLACED)
 	DB_FILE=$< DEF_FILE=$@ $(PNR_BATCH) flow/scripts/write_def.tcl
 
 # ============================================================================
-# Placed timing and picture
+# Constraint variants
+# ============================================================================
+
+# Both are derived from the functional constraints at build time. From the
+# clock tree on, the flow times the scan enable as a free input, so that
+# repair also covers the shift paths that sign-off checks in its own mode.
+# Views leave out set_driving_cell, because the timing model would otherwise
+# count the port's driver into every arc.
+TILE_SDC_DIR  := $(TILE_DIR)/sdc
+TILE_FLOW_SDC := $(TILE_SDC_DIR)/$(TILE).flow.sdc
+TILE_VIEW_SDC := $(TILE_SDC_DIR)/$(TILE).views.sdc
+
+$(TILE_FLOW_SDC): $(TILE_FUNC_SDC)
+	mkdir -p $(@D)
+	sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' $< > $@
+	! cmp -s $< $@
+
+$(TILE_VIEW_SDC): $(TILE_FUNC_SDC)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! cmp -s $< $@
+
+# ============================================================================
+# Early views from the placed tile
+# ============================================================================
+
+TILE_VIEWS_DIR := $(TILE_DIR)/views
+
+tile-views: $(TILE_VIEWS_DIR)/$(TILE).lef $(TILE_VIEWS_DIR)/$(TILE)_SS.lib
+
+$(TILE_VIEWS_DIR)/$(TILE).lef: $(TILE_PLACED) flow/scripts/tile_views.tcl
+	mkdir -p $(@D)
+	DB_FILE=$< LEF_VIEW=$@ $(PNR_BATCH) flow/scripts/tile_views.tcl
+
+$(TILE_VIEWS_DIR)/$(TILE)_SS.lib: $(TILE_PLACED) $(TILE_VIEW_SDC) flow/scripts/tile_views.tcl
+	mkdir -p $(@D)
+	DB_FILE=$< SDC_FILE=$(TILE_VIEW_SDC) LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PARASITICS=placement VIEW_NAME=$(TILE)_SS LIB_VIEW=$@ $(PNR_BATCH) flow/scripts/tile_views.tcl
+
+# ============================================================================
+# Clock tree: built tree, port budgets on it, repair
+# ============================================================================
+
+TILE_CTS    := $(TILE_DIR)/cts/$(TILE).odb
+CTS_SCRIPTS := flow/scripts/tile_post_cts.tcl
+
+tile-cts: $(TILE_CTS)
+
+$(TILE_DIR)/stamps/cts.sum: $(TILE_PLACED) $(TILE_FLOW_SDC) FORCE
+	$(call refresh_sum,$@,$(TILE_PLACED) $(TILE_FLOW_SDC) $(TILE_CONFIG) $(CTS_SCRIPTS),$(PNR_SETTINGS))
+
+$(TILE_CTS): $(TILE_DIR)/stamps/cts.sum
+	mkdir -p $(@D)
+	cp $(TILE_PLACED) $(call TILE_RESULTS,base)/3_place.odb
+	cp $(TILE_FLOW_SDC) $(call TILE_RESULTS,base)/3_place.sdc
+	$(call TILE_FLOW,base) do-cts
+	cp $(call TILE_RESULTS,base)/4_cts.sdc $(@D)/$(TILE).sdc
+	cp $(call TILE_RESULTS,base)/4_cts.odb $@
+
+# ============================================================================
+# Routing: global route with repair, detailed route, filler cells
+# ============================================================================
+
+TILE_ROUTED := $(TILE_DIR)/route/$(TILE).odb
+
+tile-route: $(TILE_ROUTED)
+
+$(TILE_DIR)/stamps/route.sum: $(TILE_CTS) FORCE
+	$(call refresh_sum,$@,$(TILE_CTS) $(TILE_CONFIG),$(PNR_SETTINGS))
+
+$(TILE_ROUTED): $(TILE_DIR)/stamps/route.sum
+	mkdir -p $(@D)
+	cp $(TILE_CTS) $(call TILE_RESULTS,base)/4_cts.odb
+	cp $(TILE_DIR)/cts/$(TILE).sdc $(call TILE_RESULTS,base)/4_cts.sdc
+	$(call TILE_FLOW,base) do-route
+	cp $(call TILE_RESULTS,base)/5_route.sdc $(@D)/$(TILE).sdc
+	cp $(call TILE_RESULTS,base)/5_route.odb $@
+
+# ============================================================================
+# Final database, DEF, netlist and GDS
+# ============================================================================
+
+TILE_FINAL_DIR := $(TILE_DIR)/final
+TILE_FINAL     := $(TILE_FINAL_DIR)/$(TILE).odb
+
+tile-final: $(TILE_FINAL) tile-final-views tile-final-picture
+
+$(TILE_DIR)/stamps/final.sum: $(TILE_ROUTED) FORCE
+	$(call refresh_sum,$@,$(TILE_ROUTED) $(TILE_CONFIG),$(PNR_SETTINGS))
+
+$(TILE_FINAL): $(TILE_DIR)/stamps/final.sum
+	mkdir -p $(@D)
+	cp $(TILE_ROUTED) $(call TILE_RESULTS,base)/5_route.odb
+	cp $(TILE_DIR)/route/$(TILE).sdc $(call TILE_RESULTS,base)/5_route.sdc
+	$(call TILE_FLOW,base) do-finish do-gds
+	for kind in def v sdc gds; do \
+	  cp $(call TILE_RESULTS,base)/6_final.$$kind $(@D)/$(TILE).$$kind || exit 1; \
+	done
+	cp $(call TILE_RESULTS,base)/6_final.odb $@
+
+$(TILE_FINAL_DIR)/$(TILE).def $(TILE_FINAL_DIR)/$(TILE).gds: $(TILE_FINAL)
+
+# ============================================================================
+# Final views
+# ============================================================================
+
+# Each corner is written in a session of its own, because with several
+# corners loaded every view takes the slow clock-to-output times
+TILE_CORNERS := SS TT FF
+corner_libs   = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
+
+tile-final-views: $(TILE_FINAL_DIR)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_FINAL_DIR)/$(TILE)_$(corner).lib)
+
+$(TILE_FINAL_DIR)/$(TILE).lef: $(TILE_FINAL) flow/scripts/tile_views.tcl
+	DB_FILE=$< LEF_VIEW=$@ $(PNR_BATCH) flow/scripts/tile_views.tcl
+
+$(TILE_FINAL_DIR)/$(TILE)_%.lib: $(TILE_FINAL) $(TILE_VIEW_SDC) flow/scripts/tile_views.tcl
+	DB_FILE=$< SDC_FILE=$(TILE_VIEW_SDC) LIB_FILES="$(call corner_libs,$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PARASITICS=extraction VIEW_NAME=$(TILE)_$* LIB_VIEW=$@ $(PNR_BATCH) flow/scripts/tile_views.tcl
+
+# ============================================================================
+# Placed timing and pictures
 # ============================================================================
 
 tile-timing: $(TILE_DIR)/place/timing.rpt
@@ -98,8 +221,17 @@ $(TILE_DIR)/place/timing.rpt: $(TILE_PLACED) $(TILE_FUNC_SDC) flow/scripts/tile_
 
 tile-picture: $(TILE_DIR)/place/$(TILE).png
 
-$(TILE_DIR)/place/$(TILE).png: $(TILE_DIR)/place/$(TILE).def flow/scripts/layout_image.tcl
+tile-final-picture: $(TILE_FINAL_DIR)/$(TILE).png
+
+%/$(TILE).png: %/$(TILE).def flow/scripts/layout_image.tcl
 	DEF_FILE=$< LEF_FILES="$(CELL_LEFS)" IMAGE_FILE=$@ $(OPENROAD_BATCH) flow/scripts/layout_image.tcl
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+tile-signoff: $(TILE_FINAL) $(TILE_FINAL_DIR)/$(TILE).def
+	signoff run signoff/$(TILE).toml -j $(NUM_CORES)
 
 # ============================================================================
 # Continuous integration: through global placement

@@ -24,6 +24,18 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 
 # ============================================================================
+# Corners and wire estimates
+# ============================================================================
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Clock nets are estimated with M5's resistance, because the platform's clock
+# estimate is close to three times that and overstates the tree's slew
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/tile_rc.tcl
+
+# ============================================================================
 # Floorplan
 # ============================================================================
 
@@ -48,3 +60,20 @@ export PDN_TCL = $(FLOW_SCRIPTS)/tile_pdn.tcl
 export PLACE_DENSITY_LB_ADDON = 0.08
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan chains and the scan enable tree are laid out once the cells have
+# places, before the first repair
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/tile_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Port budgets count from the tree's mean arrival, so the constraints are read
+# again once the tree stands, and timing is repaired after that
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/tile_post_cts.tcl
+export TILE_FLOW_SDC          = $(PROJECT_DIR)/build/mxu_tile/sdc/mxu_tile.flow.sdc
+
+# Hold is repaired at the fast corner with room for flat timing at the top
+export HOLD_SLACK_MARGIN = 15
