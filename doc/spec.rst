@@ -362,39 +362,47 @@ placement, and until then ``scan_out`` is tied low.
 5.1 Tile
 --------
 
-The tile is square at 58% starting utilization. At the mean cell area of
-0.136 um² taken for the tile, about nine placement sites of 0.054 x 0.27 um,
-24,000 cells cover 3,264 um², and 3,264 / 0.58 = 5,628 um² is a square of
-75 um. The side is set from the cell area of the first synthesis.
+The tile is square at 58% starting utilization. Its side is derived by the
+outline script from the cell area of the synthesized netlist. At
+``ENTRIES`` = 16 the netlist holds 1,418.5 um² of cells, and
+1,418.5 / 0.58 = 2,446 um² is a square of 49.4 um, which on whole rows of
+0.27 um and a 1.08 um margin on each side gives a die of 51.57 um. The plan
+assumed 24,000 cells per tile and a side of about 75 um. The first synthesis
+gave 8,898 cells, so the outline follows the measured area (section 7.3).
 
-The row operand, control and read-data pins face west, and the column-operand
-pins face the channel that brings them. Their positions are set by the pin
-script from the data flow. The tile has 119 + ``ENTRY_BITS`` signal pins
+The row operand, control and read-data pins face west, with ``clk`` at the
+middle of the edge, the inputs above it and ``out_data`` below it. The column
+operand ``in_b`` faces east, towards the vertical channel that brings it, and
+the scan pins face south. The tile has 119 + ``ENTRY_BITS`` signal pins
 (``in_a`` 32, ``in_b`` 32, ``out_data`` 44, ``in_entry``, four command valids,
-``clk``, ``rst_n``, ``scan_en`` and four scan pins) on a perimeter of 300 um.
+``clk``, ``rst_n``, ``scan_en`` and four scan pins) on a perimeter of 206 um.
 
 5.2 Top
 -------
 
-The 16 tiles sit in a 4 x 4 grid with plain channels of 12 um, one on each
-side of every tile row and column. The array is 4 x 75 + 5 x 12 = 360 um on a
-side. A west strip of about 30 um holds P0, P1, the depth guard, the readout
-and the result registers, with the P0 and R4 registers within about 20 um of
-their pins. A south strip of about 15 um holds the register port, the
-crossings and the scan ports. With a 5 um margin on every side the top is
-5 + 30 + 360 + 5 = 400 um wide and 5 + 15 + 360 + 5 = 385 um tall, about
-400 x 390 um. Top standard-cell rows run through the channels and hold
-repeaters.
+The 16 tiles sit in a 4 x 4 grid, row 0 at the south and column 0 at the
+west, all unmirrored. The channels between tiles are 11.988 um wide and
+11.88 um high, the widest whole number of sites and rows under 12 um. A west
+strip of 30.024 um holds P0, P1, the depth guard, the readout and the result
+registers. A south strip of 15.12 um holds the register port, the crossings
+and the scan ports. A margin of one channel east of column 3 carries the
+last column operand. With the 1.08 um core margin the die is
+
+    1.08 + 30.024 + 4 x 51.57 + 4 x 11.988 + 1.08 = 286.416 um wide
+
+    1.08 + 15.12 + 4 x 51.57 + 3 x 11.88 + 1.08 = 259.2 um tall
+
+against the plan's estimate of about 400 x 390 um for 75 um tiles. Top
+standard-cell rows run through the channels and hold repeaters.
 
 Row operands run east in the horizontal channels. Column operands run east
 along a channel to their column and then north and south in the vertical
-channel beside it. Read data returns west along the row's channel to R0.
+channel east of it. Read data returns west along the row's channel to R0.
 
 The core-facing interfaces stand on the west edge and the register port and
 scan on the south edge. The west edge carries 410 signal pins (operands 256,
-result 135, command 17, ``clk`` and ``rst_n``) on 390 um, a pin every 0.95 um
-or about 20 tracks of M4. The south edge carries 91 (register port 73,
-scan 18).
+result 135, command 17, ``clk`` and ``rst_n``) on 259 um, a pin every
+0.63 um. The south edge carries 91 (register port 73, scan 18).
 
 5.3 Routing layers and power grid
 ---------------------------------
@@ -411,8 +419,8 @@ have.
 
 The static drop limit is 3% of 0.63 V per rail, 18.9 mV. The drops of the two
 levels add, so the limit is shared as 0.5% (3.15 mV) inside the tile and 2.5%
-(15.75 mV) at the top. At the planned 1.6 W/mm² the die of 0.156 mm² draws
-about 250 mW. At that density a tile drops about 0.2%, while a top fed at one
+(15.75 mV) at the top. At the planned 1.6 W/mm² the die of 0.074 mm² draws
+about 119 mW. At that density a tile drops about 0.2%, while a top fed at one
 point per bump drops about 2.7%, so the top takes the larger share and is fed
 across each bump's width.
 
@@ -490,18 +498,27 @@ tiles, so P0 sits at the pins and the fan-out takes the whole P1-to-S0 stage.
 7.3 Cells and ``ENTRIES``
 -------------------------
 
-The placed cell budget is 16 x 24,000 + 17,000 = 401,000 cells. Synthesis
-gives fewer cells than placement keeps, because repair, the clock tree and
-hold buffers added 11% to 17% on this kit. The synthesized target is
-therefore 401,000 / 1.17 to 401,000 / 1.11, that is 343,000 to 361,000 cells.
+The plan budgeted 16 x 24,000 + 17,000 = 401,000 placed cells. The first
+synthesis at the slow corner gave the counts below (run r01).
 
-``ENTRIES`` is set from the first synthesis, and the growth is measured at the
-first placement and clock tree. Each entry costs about 90 cells per tile (44
-flops, a share of the read mux, a clock gate), 1,440 cells over the 16 tiles.
-Over the accepted range, 16 entries cost 11,520 cells more than 8, and 4
-entries 5,760 fewer, that is +2.9% and -1.4% of the budget. The lever spans only a few percent, so a count still
-far off is met by correcting the planned size, never by padding or cutting
-function. LVT is the main threshold flavour, and SLVT is held to 28% of the
+=========  ===========  ==============================
+ENTRIES    Tile cells   Whole design (16 tiles + top)
+=========  ===========  ==============================
+4          7,984        about 141,000
+8          8,246        about 145,000
+16         8,898        about 156,000
+=========  ===========  ==============================
+
+Each entry costs 80 to 90 cells per tile, so over the accepted range
+``ENTRIES`` moves the total by about 1%. The tile is about a third of the
+planned size, because the three multiplies map onto the kit's full-adder
+and complex cells more densely than the estimate assumed. ``ENTRIES`` is
+therefore set to 16, the accepted value nearest 400,000 placed cells, and the
+planned size is corrected to the measured one rather than met by padding or
+by cutting function. Placement added about 5% to the tile before the clock
+tree (run r02), and the routed tile holds 10,796 cells with its tree and hold
+buffers. The design is therefore near 16 x 10,800 + 23,000 = 196,000 placed
+cells. LVT is the main threshold flavour, and SLVT is held to 28% of the
 cells.
 
 8. Verification and sign-off
