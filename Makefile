@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile : Sabal-MXU build, checks and sign-off
+# ============================================================================
+
+SHELL := /bin/bash
+
+include flow/flow.mk
+-include flow/sabal_mxu/top.mk
+-include tools/checks.mk
+
+SIGNOFF_CORES ?= 8
+PYTHON        ?= python3
+
+.PHONY: help model-test cases function-top function-tile early-tile early-top \
+        floorplan-tile latency ci
+
+help:
+	@echo "make ci            checks run on every landing"
+	@echo "make model-test    reference model tests"
+	@echo "make cases         testbench vectors from the model"
+	@echo "make tile-place    tile through placement"
+	@echo "make signoff       every level to GDS and the whole sign-off"
+
+# ============================================================================
+# Model and vectors
+# ============================================================================
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -v
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# ============================================================================
+# Function: lock, design, bench and mutants
+# ============================================================================
+
+function-top:
+	signoff run signoff/sabal_mxu.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/function_sabal_mxu
+
+function-tile:
+	signoff run signoff/mxu_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/function_mxu_tile
+
+# ============================================================================
+# Early sign-off of constraints and taps
+# ============================================================================
+
+TILE_CI_DB := $(call TILE_RESULTS,ci)/3_3_place_gp.odb
+
+early-tile: tile-ci
+	mkdir -p build/mxu_tile/ci
+	DB_FILE=$(TILE_CI_DB) DEF_FILE=build/mxu_tile/ci/placed_gp.def $(PNR_BATCH) flow/scripts/write_def.tcl
+	signoff run signoff/mxu_tile.toml --early build/mxu_tile/ci/placed_gp.def -j $(SIGNOFF_CORES)
+
+early-top: top-synth
+	signoff run signoff/sabal_mxu.toml --early build/sabal_mxu/synth/sabal_mxu.v -j $(SIGNOFF_CORES)
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+floorplan-tile: early-tile
+	$(PYTHON) scripts/check_floorplan.py --level mxu_tile --def build/mxu_tile/ci/placed_gp.def \
+	  --config flow/mxu_tile/config.mk --netlist $(TILE_NETLIST)
+
+latency: $(TILE_NETLIST) top-synth
+	$(PYTHON) scripts/check_latency.py --top build/sabal_mxu/synth/sabal_mxu.v --tile $(TILE_NETLIST)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS ?= model-test reset-sim function-top function-tile early-tile floorplan-tile \
+            tile-equiv tile-scan-sim vt-share early-top latency
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
