@@ -14,16 +14,25 @@ export PLATFORM              = asap7
 export SYNTH_NETLIST_FILES  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/sabal_mxu/synth/sabal_mxu.v)
 export SDC_FILE             := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu.func.sdc)
 
-# The routed tile's abstract and its slow-corner view
-export ADDITIONAL_LEFS      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/mxu_tile/final/mxu_tile.lef)
-export ADDITIONAL_LIBS      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/mxu_tile/final/mxu_tile_SS.lib)
+# The routed tile's abstract, layout and timing views
+export TILE_FINAL_DIR       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/mxu_tile/final)
+export ADDITIONAL_LEFS      := $(TILE_FINAL_DIR)/mxu_tile.lef
+export ADDITIONAL_GDS       := $(TILE_FINAL_DIR)/mxu_tile.gds
 
 # ============================================================================
-# Libraries
+# Libraries and corners
 # ============================================================================
 
 export CORNER                = WC
 export ASAP7_USE_VT          = LVT SLVT
+
+# Each corner takes the tile's view of that corner
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(TILE_FINAL_DIR)/mxu_tile_SS.lib
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(TILE_FINAL_DIR)/mxu_tile_FF.lib
+
+# Wire estimates, clock nets on M5
+export LAYER_PARASITICS_FILE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/layer_rc.tcl
 
 # ============================================================================
 # Floorplan
@@ -53,7 +62,27 @@ export POST_RESIZE_TCL      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/pl
 export POST_DETAIL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_report.tcl
 
 # ============================================================================
-# Reports
+# Clock tree
 # ============================================================================
 
-export PRE_FINAL_REPORT_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/layer_rc.tcl
+# The tile clocks get their own H-tree by hand, and the tree builder works
+# on the register tap and reg_clk alone
+export PRE_CTS_TCL          := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/clock_tree.tcl
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_registers_net reg_clk}
+
+# The constraints are read again once the tree stands, since the port
+# budgets count from its mean arrival, and timing is repaired only then.
+# From there on, repair also sees the shift mode.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/post_cts.tcl
+export TOP_FUNC_SDC         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu.func.sdc)
+export TOP_SHIFT_SDC        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu.shift.sdc)
+
+# Hold margin of every end; post_cts.tcl keeps 25 ps at the crossings
+export HOLD_SLACK_MARGIN     = 10
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/modes.tcl

@@ -27,6 +27,19 @@ namespace eval plan {
   proc snap {value step} {
     expr {round(double($value) / $step) * $step}
   }
+
+  proc snap_up {value step} {
+    expr {(($value + $step - 1) / $step) * $step}
+  }
+
+  proc common_step {first second} {
+    set a $first
+    set b $second
+    while {$b} {
+      lassign [list $b [expr {$a % $b}]] a b
+    }
+    expr {$first / $a * $second}
+  }
 }
 
 # ============================================================================
@@ -53,21 +66,41 @@ set plan::rows        4
 set plan::columns     4
 
 # ============================================================================
+# Tile grid
+# ============================================================================
+
+# Pins on the die edge, 1.08 um from the first row
+set plan::core_margin_x [expr {20 * $plan::site_width}]
+set plan::core_margin_y [expr {4 * $plan::row_height}]
+
+# Tile origins stand on sites and rows and also on the tracks of the tile's
+# pin layers, M5 along the south edge and M4 along the west and east edges,
+# or the router finds no access to the pins. That grid is 0.432 um in x and
+# 2.16 um in y.
+set plan::tech [[ord::get_db] getTech]
+set plan::grid_x [plan::common_step $plan::site_width [[$plan::tech findLayer M5] getPitch]]
+set plan::grid_y [plan::common_step $plan::row_height [[$plan::tech findLayer M4] getPitch]]
+
+# ============================================================================
 # Channels, strips and margins
 # ============================================================================
 
-# Channels are 12 um at most, rounded down to whole sites across (11.988 um)
-# and whole rows high (11.88 um)
-set plan::channel_x [plan::snap_down [plan::dbu 12.0] $plan::site_width]
-set plan::channel_y [plan::snap_down [plan::dbu 12.0] $plan::row_height]
+# Channels are 12 um at most, so that a tile and its channel make a whole
+# number of grid steps: 11.934 um across and 11.07 um high
+set plan::channel_x [expr {[plan::snap_down [expr {$plan::tile_width + [plan::dbu 12.0]}] $plan::grid_x] \
+  - $plan::tile_width}]
+set plan::channel_y [expr {[plan::snap_down [expr {$plan::tile_height + [plan::dbu 12.0]}] $plan::grid_y] \
+  - $plan::tile_height}]
 
 # West strip: P0, P1, depth guard, readout and R4. At 30 um the P0 and R4
 # registers stay within 20 um of their pins, and the strip's logic fills
 # about a third of its rows.
-set plan::west_strip [plan::snap [plan::dbu 30.0] $plan::site_width]
+set plan::west_strip [expr {[plan::snap_up [expr {$plan::core_margin_x + [plan::dbu 30.0]}] $plan::grid_x] \
+  - $plan::core_margin_x}]
 
 # South strip: register port, crossings and scan ports, 15 um
-set plan::south_strip [plan::snap [plan::dbu 15.0] $plan::row_height]
+set plan::south_strip [expr {[plan::snap_up [expr {$plan::core_margin_y + [plan::dbu 15.0]}] $plan::grid_y] \
+  - $plan::core_margin_y}]
 
 # b[3] runs north and south east of column 3, in a margin as wide as a channel
 set plan::east_margin $plan::channel_x
@@ -75,14 +108,10 @@ set plan::east_margin $plan::channel_x
 # Nothing leaves the tiles northward, so row 3 is flush with the core
 set plan::north_margin 0
 
-# Rows stop 1.08 um from every tile, which leaves over 9.7 um of rows in each
+# Rows stop 1.08 um from every tile, which leaves about 9 um of rows in each
 # channel for repeaters
 set plan::halo_x [expr {20 * $plan::site_width}]
 set plan::halo_y [expr {4 * $plan::row_height}]
-
-# Pins on the die edge, 1.08 um from the first row
-set plan::core_margin_x [expr {20 * $plan::site_width}]
-set plan::core_margin_y [expr {4 * $plan::row_height}]
 
 # ============================================================================
 # Die and core

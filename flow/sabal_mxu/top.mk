@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk : top-level stages from synthesis through placement
+# top.mk : top-level stages from synthesis to GDS
 # ============================================================================
 
 TOP           := sabal_mxu
@@ -19,10 +19,11 @@ TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/$(TOP)/, plan.tcl floorplan.tcl tiles.
                          pins.tcl tapcell.tcl pdn.tcl) flow/scripts/top_bumps.tcl flow/scripts/tile_scan.tcl
 TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl place_repair.tcl place_report.tcl)
 
-# The tile's views and the cell LEFs, as the flow's settings name them
-TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
+# The tile's views and the cell libraries, as the flow's settings name them
+TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')
 
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-final top-timing \
+        top-picture top-final-picture
 
 # ============================================================================
 # Synthesis
@@ -81,14 +82,151 @@ $(TOP_PLACED): $(TOP_DIR)/stamps/place.sum
 	DB_FILE=$@ DEF_FILE=$(@D)/$(TOP).def $(PNR_BATCH) flow/scripts/write_def.tcl
 
 # ============================================================================
-# Picture
+# Scan: chains through the tiles and the scan enable tree
+# ============================================================================
+
+# The tile's chain lengths are read from its routed database, which is the
+# tile's own output and is never rebuilt from here
+TILE_FINAL_DB     := build/mxu_tile/final/mxu_tile.odb
+TILE_FINAL_GDS    := build/mxu_tile/final/mxu_tile.gds
+TOP_SCANNED       := $(TOP_DIR)/scan/$(TOP).odb
+TOP_SCAN_CHAINS   := $(TOP_DIR)/scan_chains.txt
+TOP_TILE_CHAINS   := $(TOP_DIR)/scan/tile_chains.txt
+TOP_SCAN_SCRIPTS  := $(addprefix flow/scripts/, top_scan.tcl top_scan_trace.tcl top_tile_chains.tcl)
+
+top-scan: $(TOP_SCANNED)
+
+$(TOP_DIR)/stamps/scan.sum: $(TOP_PLACED) FORCE
+	$(call refresh_sum,$@,$(TOP_PLACED) $(TOP_DIR)/floorplan/$(TOP).sdc $(TILE_FINAL_DB) $(TOP_CONFIG) \
+	  flow/$(TOP)/config.mk $(TOP_SCAN_SCRIPTS),$(PNR_SETTINGS))
+
+$(TOP_SCANNED): $(TOP_DIR)/stamps/scan.sum
+	mkdir -p $(@D)
+	DB_FILE=$(TILE_FINAL_DB) CHAINS_FILE=$(TOP_TILE_CHAINS) $(PNR_BATCH) flow/scripts/top_tile_chains.tcl
+	cp $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_DIR)/floorplan/$(TOP).sdc $(TOP_RESULTS)/3_place.sdc
+	TILE_CHAINS_FILE=$(abspath $(TOP_TILE_CHAINS)) SCAN_CHAINS_FILE=$(abspath $(TOP_SCAN_CHAINS)) \
+	  $(TOP_FLOW) RUN_SCRIPT=$(abspath flow/scripts/top_scan.tcl) RUN_LOG_NAME_STEM=3_6_scan run
+	cp $(TOP_RESULTS)/3_6_scan.odb $@
+
+# ============================================================================
+# Clock tree: tile clocks, register tree, port budgets on it, repair
+# ============================================================================
+
+TOP_CTS         := $(TOP_DIR)/cts/$(TOP).odb
+TOP_SHIFT_SDC   := constraints/$(TOP).shift.sdc
+TOP_CTS_SCRIPTS := $(addprefix flow/$(TOP)/, layer_rc.tcl clock_tree.tcl post_cts.tcl modes.tcl) \
+                   flow/scripts/top_clock.tcl
+
+top-cts: $(TOP_CTS)
+
+$(TOP_DIR)/stamps/cts.sum: $(TOP_SCANNED) FORCE
+	$(call refresh_sum,$@,$(TOP_SCANNED) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) flow/$(TOP)/config.mk \
+	  $(TOP_CTS_SCRIPTS),$(PNR_SETTINGS))
+
+$(TOP_CTS): $(TOP_DIR)/stamps/cts.sum
+	mkdir -p $(@D)
+	cp $(TOP_SCANNED) $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/3_place.sdc
+	$(TOP_FLOW) do-cts
+	cp $(TOP_RESULTS)/4_cts.sdc $(@D)/$(TOP).sdc
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# ============================================================================
+# Global route with repair
+# ============================================================================
+
+TOP_GRT := $(TOP_DIR)/grt/$(TOP).odb
+
+top-grt: $(TOP_GRT)
+
+$(TOP_DIR)/stamps/grt.sum: $(TOP_CTS) FORCE
+	$(call refresh_sum,$@,$(TOP_CTS) $(TOP_SHIFT_SDC) $(TOP_CONFIG) flow/$(TOP)/config.mk \
+	  flow/$(TOP)/modes.tcl,$(PNR_SETTINGS))
+
+$(TOP_GRT): $(TOP_DIR)/stamps/grt.sum
+	mkdir -p $(@D)
+	cp $(TOP_CTS) $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_DIR)/cts/$(TOP).sdc $(TOP_RESULTS)/4_cts.sdc
+	$(TOP_FLOW) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(@D)/$(TOP).sdc
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	cp $(TOP_REPORTS)/congestion.rpt $(@D)/congestion.rpt
+
+# ============================================================================
+# Detailed route and filler cells
+# ============================================================================
+
+TOP_ROUTED := $(TOP_DIR)/route/$(TOP).odb
+
+top-route: $(TOP_ROUTED)
+
+$(TOP_DIR)/stamps/route.sum: $(TOP_GRT) FORCE
+	$(call refresh_sum,$@,$(TOP_GRT) $(TOP_CONFIG) flow/$(TOP)/config.mk,$(PNR_SETTINGS))
+
+$(TOP_ROUTED): $(TOP_DIR)/stamps/route.sum
+	mkdir -p $(@D)
+	cp $(TOP_GRT) $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_DIR)/grt/$(TOP).sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(@D)/$(TOP).sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
+
+# ============================================================================
+# Final database, DEF, netlist and GDS merged with the tile's
+# ============================================================================
+
+TOP_FINAL_DIR := $(TOP_DIR)/final
+TOP_FINAL     := $(TOP_FINAL_DIR)/$(TOP).odb
+
+top-final: $(TOP_FINAL) top-timing top-final-picture
+
+$(TOP_DIR)/stamps/final.sum: $(TOP_ROUTED) FORCE
+	$(call refresh_sum,$@,$(TOP_ROUTED) $(TILE_FINAL_GDS) $(TOP_CONFIG) flow/$(TOP)/config.mk,$(PNR_SETTINGS))
+
+$(TOP_FINAL): $(TOP_DIR)/stamps/final.sum
+	mkdir -p $(@D)
+	cp $(TOP_ROUTED) $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_DIR)/route/$(TOP).sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_FLOW) do-finish do-gds
+	for kind in def v sdc gds spef; do \
+	  cp $(TOP_RESULTS)/6_final.$$kind $(@D)/$(TOP).$$kind || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+$(TOP_FINAL_DIR)/$(TOP).def $(TOP_FINAL_DIR)/$(TOP).gds $(TOP_FINAL_DIR)/$(TOP).v: $(TOP_FINAL)
+
+# ============================================================================
+# Routed timing at both corners
+# ============================================================================
+
+# Extracted parasitics and the committed constraints of both modes, one
+# corner a session, as sign-off times them
+TOP_TIMING_CORNERS := slow fast
+
+top-timing: $(foreach corner,$(TOP_TIMING_CORNERS),$(TOP_FINAL_DIR)/timing_$(corner).rpt)
+
+$(TOP_FINAL_DIR)/timing_%.rpt: $(TOP_FINAL) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flow/scripts/top_timing.tcl \
+  flow/scripts/top_clock.tcl
+	TIMING_CORNER=$* REPORT_FILE=$(abspath $@) SDC_FILE=$(abspath $(TOP_FUNC_SDC)) \
+	  SHIFT_SDC_FILE=$(abspath $(TOP_SHIFT_SDC)) \
+	  DB_FILE=$(abspath $(TOP_FINAL)) $(TOP_FLOW) RUN_SCRIPT=$(abspath flow/scripts/top_timing.tcl) \
+	  RUN_LOG_NAME_STEM=timing_$* run
+
+# ============================================================================
+# Pictures
 # ============================================================================
 
 # Drawn by the open tool from DEF, run through the flow so that it reads the
 # same LEF files
 top-picture: $(TOP_DIR)/place/$(TOP).png
 
-$(TOP_DIR)/place/$(TOP).png: $(TOP_PLACED) flow/scripts/top_image.tcl
-	DEF_FILE=$(abspath $(TOP_DIR)/place/$(TOP).def) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) RUN_LOG_NAME_STEM=top_picture \
+top-final-picture: $(TOP_FINAL_DIR)/$(TOP).png
+
+$(TOP_DIR)/place/$(TOP).def: $(TOP_PLACED)
+
+$(TOP_DIR)/%/$(TOP).png: $(TOP_DIR)/%/$(TOP).def flow/scripts/top_image.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) RUN_LOG_NAME_STEM=picture_$* \
 	  RUN_SCRIPT=$(abspath flow/scripts/top_image.tcl) run
