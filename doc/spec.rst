@@ -381,19 +381,17 @@ the scan pins face south. The tile has 119 + ``ENTRY_BITS`` signal pins
 -------
 
 The 16 tiles sit in a 4 x 4 grid, row 0 at the south and column 0 at the
-west, all unmirrored. The channels between tiles are 11.988 um wide and
-11.88 um high, the widest whole number of sites and rows under 12 um. A west
-strip of 30.024 um holds P0, P1, the depth guard, the readout and the result
-registers. A south strip of 15.12 um holds the register port, the crossings
-and the scan ports. A margin of one channel east of column 3 carries the
-last column operand. With the 1.08 um core margin the die is
-
-    1.08 + 30.024 + 4 x 51.57 + 4 x 11.988 + 1.08 = 286.416 um wide
-
-    1.08 + 15.12 + 4 x 51.57 + 3 x 11.88 + 1.08 = 259.2 um tall
-
-against the plan's estimate of about 400 x 390 um for 75 um tiles. Top
-standard-cell rows run through the channels and hold repeaters.
+west, all unmirrored. Each tile's lower left corner lies on a grid of
+0.432 um in x and 2.16 um in y, the common step of the placement sites and
+the M4 and M5 tracks, so that the tile's pins meet the top's routing tracks.
+The channels are the widest that keep that grid under 12 um: 11.934 um
+between columns and 11.07 um between rows. A west strip of 30 um holds P0,
+P1, the depth guard, the readout and the result registers, and a south strip
+of 16.2 um holds the register port, the crossings and the scan ports. A
+margin as wide as a channel east of column 3 carries the last column operand.
+The die is 286.2 x 257.85 um, against the plan's estimate of about
+400 x 390 um for 75 um tiles. Top standard-cell rows run through the
+channels and hold repeaters.
 
 Row operands run east in the horizontal channels. Column operands run east
 along a channel to their column and then north and south in the vertical
@@ -401,7 +399,7 @@ channel east of it. Read data returns west along the row's channel to R0.
 
 The core-facing interfaces stand on the west edge and the register port and
 scan on the south edge. The west edge carries 410 signal pins (operands 256,
-result 135, command 17, ``clk`` and ``rst_n``) on 259 um, a pin every
+result 135, command 17, ``clk`` and ``rst_n``) on 258 um, a pin every
 0.63 um. The south edge carries 91 (register port 73, scan 18).
 
 5.3 Routing layers and power grid
@@ -420,7 +418,7 @@ have.
 The static drop limit is 3% of 0.63 V per rail, 18.9 mV. The drops of the two
 levels add, so the limit is shared as 0.5% (3.15 mV) inside the tile and 2.5%
 (15.75 mV) at the top. At the planned 1.6 W/mm² the die of 0.074 mm² draws
-about 119 mW. At that density a tile drops about 0.2%, while a top fed at one
+about 118 mW. At that density a tile drops about 0.2%, while a top fed at one
 point per bump drops about 2.7%, so the top takes the larger share and is fed
 across each bump's width.
 
