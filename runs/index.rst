@@ -12,12 +12,16 @@ specification's uncertainty. Placed runs use ideal clocks, since no clock tree
 is built before the tree stage. Overflow and DRC are blank where the run
 stopped before global and detailed routing.
 
-=====  ===================================  ===========  ========  ========  ========  ========  =====  ===========  ========================
-Run    What                                 Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC    Area (um2)   Record
-=====  ===================================  ===========  ========  ========  ========  ========  =====  ===========  ========================
-r01    Tile, ENTRIES 8, first synthesis     synthesis    +4 (est)  0                                   1,281.5      `r01 <r01_first_synthesis.rst>`_
-r01    Tile, ENTRIES 16, synthesis          synthesis    0 (est)   0                                   1,418.5      `r01 <r01_first_synthesis.rst>`_
-r02    Tile, ENTRIES 8, placed              placement    +48.3     0                                                `r02 <r02_tile_placement.rst>`_
-r02    Tile, ENTRIES 16, in_b on north      placement    +42.0     0         +9.3                                   `r02 <r02_tile_placement.rst>`_
-r02    Tile, ENTRIES 16, in_b on east       placement    +25.9     0         +3.9                        1,605.0      `r02 <r02_tile_placement.rst>`_
-=====  ===================================  ===========  ========  ========  ========  ========  =====  ===========  ========================
+===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
+Run  What                              Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
+r01  Tile, ENTRIES 8, first synthesis  synthesis  +4 (est)  0                                   1,281.5     `r01 <r01_first_synthesis.rst>`_
+r01  Tile, ENTRIES 16, synthesis       synthesis  0 (est)   0                                   1,418.5     `r01 <r01_first_synthesis.rst>`_
+r02  Tile, ENTRIES 8, placed           placement  +48.3     0                                               `r02 <r02_tile_placement.rst>`_
+r02  Tile, ENTRIES 16, in_b on north   placement  +42.0     0         +9.3                                  `r02 <r02_tile_placement.rst>`_
+r02  Tile, ENTRIES 16, in_b on east    placement  +25.9     0         +3.9                      1,605.0     `r02 <r02_tile_placement.rst>`_
+r03  Tile to GDS, first sign-off       GDS        +22.6     0         +12.8      0         0    1,735.8     `r03 <r03_tile_gds.rst>`_
+r04  Top, first placement              placement  -616      n/a                                             `r04 <r04_top_placement.rst>`_
+r04  Top, strips held, mouths blocked  placement  +26.5     0                    0                          `r04 <r04_top_placement.rst>`_
+r05  Top to GDS, layout checks         GDS        +23.0     0         +7.0       0         0                `r05 <r05_top_gds.rst>`_
+===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================

@@ -58,6 +58,7 @@ at the plan's 11% to 17% growth.
 
 Clock tree, routing and hold at FF were not run here. The scan chains were
 not stitched, and ``scan_en`` drove the scan flops without a buffer tree.
+
 .. image:: r02_tile_placed.png
    :width: 400
 
