@@ -44,3 +44,47 @@ lib  = { slow = "build/mxu_tile/final/mxu_tile_SS.lib", fast = "build/mxu_tile/f
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+modes  = ["func"]
+reason = "core reset port into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_regs_reset_sync.u_first", "u_regs_reset_sync.u_second"]
+modes  = ["func"]
+reason = "register-port reset port into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = """each reset asserts at once through its synchronizer's clear and reaches the synchronous resets and \
+enables of its own domain; those registers stay in reset for at least four cycles of their clock, so a value \
+taken at the asserting edge is overwritten at the next edge, and release is synchronized"""
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_handshake.request", "u_handshake.acknowledge", "u_handshake.engaged", "u_ingress.applied", "u_ingress.errors"]
+gated_by = ["u_regs_reset_sync.u_second"]
+reason   = "four-phase request and acknowledge, the core's engaged level and the status levels, each a single bit into a two-flop synchronizer; the request is gated by the register port's synchronized reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.staged_q", "u_regs.staged_qinv", "u_regs.staged_mu", "u_regs.staged_clear", "u_regs.staged_apply"]
+reason = "staging registers held stable while the request is high, copied by the core in the first cycle that the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs_reset_sync.u_second"]
+to     = ["u_handshake.u_sync_request.first_stage"]
+modes  = ["func"]
+reason = "the register port's synchronized reset holds the request low at once, into the request's own two-flop synchronizer"
