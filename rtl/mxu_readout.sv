@@ -143,9 +143,13 @@ module mxu_readout
     end
   end
 
+  // Data and tag hold the last result between results, and a result cut
+  // off by the core reset is not loaded either
   always_ff @(posedge clk) begin
-    res_data <= lane_result;
-    res_tag  <= tag_line[LANE_STAGES+TILE_STAGES-1];
+    if (rst_n && lane_valid[LANE_STAGES-1]) begin
+      res_data <= lane_result;
+      res_tag  <= tag_line[LANE_STAGES+TILE_STAGES-1];
+    end
   end
 
 endmodule
