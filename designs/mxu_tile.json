@@ -32,6 +32,7 @@
       "rtl/mxu_handshake.sv",
       "rtl/mxu_regs.sv",
       "rtl/sabal_mxu.sv",
+      "tb/mxu_tb_pkg.sv",
       "tb/sabal_mxu_tb.sv"
     ],
     "inc": [],
@@ -42,7 +43,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=directed"
+      "+test=directed",
+      "+test=depth",
+      "+test=apply",
+      "+test=random",
+      "+test=latency",
+      "+test=traffic",
+      "+test=status",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_min",
+      "+test=apply_reset"
     ],
     "instance": "dut.u_tile_0_0"
   },

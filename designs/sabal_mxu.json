@@ -18,25 +18,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sabal_mxu_tb",
-    "files": ["tb/sabal_mxu_tb.sv"],
+    "files": [
+      "tb/mxu_tb_pkg.sv",
+      "tb/sabal_mxu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=directed"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=depth",
+      "+test=apply",
+      "+test=random",
+      "+test=latency",
+      "+test=traffic",
+      "+test=status",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_min",
+      "+test=apply_reset"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mxu_model.py",
-  "macros": [],
+  "macros": [
+    "mxu_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sabal_mxu/config.mk", "sdc": ["constraints/sabal_mxu.func.sdc"]},
+  "flow": {
+    "config": "flow/sabal_mxu/config.mk",
+    "sdc": [
+      "constraints/sabal_mxu.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
