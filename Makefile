@@ -11,7 +11,7 @@ include flow/flow.mk
 SIGNOFF_CORES ?= 8
 PYTHON        ?= python3
 
-.PHONY: help model-test cases function-top function-tile early-tile early-top \
+.PHONY: help model-test cases function function-top function-tile early-tile early-top \
         floorplan-tile latency ci
 
 help:
@@ -43,6 +43,10 @@ function-tile:
 	signoff run signoff/mxu_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out build/signoff/function_mxu_tile
 
+# Both levels at once, since each spends most of its time building the bench
+function:
+	$(MAKE) --no-print-directory -j 2 function-top function-tile
+
 # ============================================================================
 # Early sign-off of constraints and taps
 # ============================================================================
@@ -72,7 +76,7 @@ latency: $(TILE_NETLIST) top-synth
 # Continuous integration
 # ============================================================================
 
-CI_STEPS ?= model-test reset-sim function-top function-tile early-tile floorplan-tile \
+CI_STEPS ?= model-test reset-sim function early-tile floorplan-tile \
             tile-equiv tile-scan-sim vt-share early-top latency
 
 ci:

@@ -27,10 +27,10 @@ sdc  = ["constraints/sabal_mxu.shift.sdc"]
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the tiles' scan inputs, tied low in the RTL, then carry the chains, and inside each tile scan_en = 0 keeps them out of the function"
 
 # ----------------------------------------------------------------------------
 # Hardened tile
