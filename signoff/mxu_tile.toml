@@ -63,3 +63,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Tile-level bench
+# ----------------------------------------------------------------------------
+
+# The top's bench reaches the tile only through the readout, so the tile's
+# own reset and output timing are driven here at its ports
+[[extra_bench]]
+top      = "mxu_tile_tb"
+files    = ["tb/mxu_tile_tb.sv"]
+plusargs = ["+test=traffic", "+test=reset", "+test=reset +seed=2"]
