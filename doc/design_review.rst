@@ -56,10 +56,10 @@ O1   READs and ZEROs take command slots, so a  high      None to the datapath. T
 
 O2   The stage count left out the input        medium    Latency stated as 13 with one spare       ``+test=directed`` checks the
      register. An ACC on the pins in cycle n             stage, kept for the arithmetic, and READ  cycles from an ACC to its READ
-     is in its entry from n + 13, not n + 12,            latency as 19. The broadcast needs no     result. The netlist check that
-     and READ returns in n + 19, so spending             register of its own.                      counts registers from
-     both claimed spare stages gives 15                                                            ``opa_data`` to an entry has
-     against the limit of 14.                                                                      not yet run.
+     is in its entry from n + 13, not n + 12,            latency as 19. The broadcast needs no     result. The netlist count of
+     and READ returns in n + 19, so spending             register of its own.                      registers from ``opa_data`` to
+     both claimed spare stages gives 15                                                            an entry gives 13 for both
+     against the limit of 14.                                                                      operands.
 
 O3   READ of row 1 of tile 2 in cycle n and    medium    The read register loads at edge 12 from   ``+test=directed``: N ACCs, a
      ACC to tile 5 in n + 1. A read register             the entry mux that feeds the adder, in    READ, then at once an ACC to
@@ -74,26 +74,30 @@ O4   Operands at or above q give U above 2^32  medium    U is kept at 33 bits. T
 
 B1   At about 1.6 W/mm² with bumps 50 um       medium    Shares set to 0.5% in the tile and 2.5%   Sign-off IR-drop check at both
      apart, a top fed at one point per bump              at the top. Each bump feeds the mesh      levels, the two figures adding
-     drops about 2.7%, over a 2% share, while            across its width.                         to at most 3%. Not yet run,
-     a tile drops about 0.2% of a 1% share.                                                        and no record in ``runs/``
-                                                                                                   yet.
+     drops about 2.7%, over a 2% share, while            across its width.                         to at most 3%. Run r06: the
+     a tile drops about 0.2% of a 1% share.                                                        tile passes, and the top drops
+                                                                                                   1.57% on VDD with the bumps as
+                                                                                                   feeds.
 
 B2   The cell target counts placed cells, but  medium    ``ENTRIES`` is set from the first         A trial tile through placement
      ``ENTRIES`` is set at synthesis. Repair,            synthesis, with the growth measured at    and clock tree, placed against
      the tree and hold buffers add 11% to                the first placement and tree. A count     synthesized cells, recorded in
-     17%, so 24,000 synthesized cells per                still off is met by correcting the        ``runs/``. Not yet run.
+     17%, so 24,000 synthesized cells per                still off is met by correcting the        runs r01 to r03.
      tile place at about 27,500 and the die              planned size, never by padding or
      at 450,000 or more, while ``ENTRIES``               cutting function.
      moves the total by only -1.5% to +3%.
 
-B3   The P1-to-S0 and S11-to-R0 crossings      medium    The tile's insertion delay is taken from  Flat timing at SS and FF with
-     share only the clock root, so 5% OCV                the routed tile's views, written one      both levels' netlists and each
-     acts on about 420 ps of latency at SS               corner per run without a driving cell on  tile copy's parasitics,
-     and 200 ps at FF. Hold at FF leaves                 the clock. Crossing skew budget 15 ps at  reading the worst hold on P1
-     about 14 ps for skew, while tile views              SS and FF, and the top's hold repair      to S0 in column 0 and on S11
-     can be off by 25 ps to 40 ps, and a top             keeps a 25 ps margin on those endpoints.  to R0 and the clock arrival
-     balanced to such views misses hold.                                                           difference. Not yet run, and
-                                                                                                   no record in ``runs/`` yet.
+B3   The P1-to-S0 and S11-to-R0 crossings      medium    The tile's insertion delay is taken from  Run r05 measured the crossing
+     share only the clock root, so 5% OCV                the routed tile's views, written one      skew on the routed top with
+     acts on about 420 ps of latency at SS               corner per run without a driving cell on  the tile's views (-11 to +12
+     and 200 ps at FF. Hold at FF leaves                 the clock. Crossing skew budget 15 ps at  ps). Flat timing of both
+     about 14 ps for skew, while tile views              SS and FF, and the top's hold repair      levels' netlists has not yet
+     can be off by 25 ps to 40 ps, and a top             keeps a 25 ps margin on those endpoints.  run.
+     balanced to such views misses hold.
+
+
+
+
 ===  ========================================  ========  ========================================  ==============================
 
 The reviewers also recomputed the following and found them sound: the
@@ -113,18 +117,18 @@ below. Each is listed with the same columns.
 ===  ========================================  ========  ========================================  ==============================
 Id   Failing case                              Severity  Fix or reason for none                    Covered by
 ===  ========================================  ========  ========================================  ==============================
-S1   The top's balanced tree puts the result   high      Port budgets count from the mean clock    Sign-off's clock and timing
-     registers a full insertion delay after              arrival at the block's registers. The     checks once the tree is built.
-     the clock pin. Counted from the pin,                chip delivers the clock with the block's  Not yet run.
-     that delay takes most of the 311 ps left            published insertion delay, and the port
-     to the result outputs.                              registers are held within 30 ps of the
-                                                         mean.
+S1   The top's balanced tree puts the result   high      Port budgets count from the mean clock    Sign-off's slack and clocks
+     registers a full insertion delay after              arrival at the block's registers. The     checks on the routed top (run
+     the clock pin. Counted from the pin,                chip delivers the clock with the block's  r05): the result outputs meet
+     that delay takes most of the 311 ps left            published insertion delay, and the port   their budget at SS and FF, and
+     to the result outputs.                              registers are held within 30 ps of the    the port registers lie within
+                                                         mean.                                     5.4 ps of the mean.
 
-S2   The request to the core carried no type,  high      The request carries its type and its      ``+test=status``: an error
-     so clearing a sticky error ran the APPLY            mask. An error clear changes only the     clear between ACCs and the
-     sequence. It reloaded the modulus,                  selected error bits and leaves            READs that check them.
-     dropped ``cmd_ready`` and wiped every               ``cmd_ready``, the entries, the depth
-     accumulator.                                        counts and the modulus alone.
+S2   The request to the core carried no type,  high      The request carries its type and its      ``+test=apply``: READs right
+     so clearing a sticky error ran the APPLY            mask. An error clear changes only the     after each error clear return
+     sequence. It reloaded the modulus,                  selected error bits and leaves            the sums accumulated before
+     dropped ``cmd_ready`` and wiped every               ``cmd_ready``, the entries, the depth     it. ``+test=status`` clears
+     accumulator.                                        counts and the modulus alone.             errors while new ones arrive.
 
 S3   A write refused while a transfer is open  high      Writes are held. ``reg_ack`` is withheld  ``+test=status``: back-to-back
      is lost, so a host that rewrites Q, QINV            until the transfer closes, and then the   modulus changes.

@@ -2,7 +2,7 @@
 # sabal_mxu.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/sabal_mxu.limits.toml"
+include = ["signoff/sabal_mxu.limits.toml", "signoff/sabal_mxu.bumps.toml"]
 design  = "designs/sabal_mxu.json"
 
 [files]
