@@ -515,8 +515,8 @@ therefore set to 16, the accepted value nearest 400,000 placed cells, and the
 planned size is corrected to the measured one rather than met by padding or
 by cutting function. Placement added about 5% to the tile before the clock
 tree (run r02), and the routed tile holds 10,796 cells with its tree and hold
-buffers. The design is therefore near 16 x 10,800 + 23,000 = 196,000 placed
-cells. LVT is the main threshold flavour, and SLVT is held to 28% of the
+buffers. With the routed top, the design holds 16 x 10,796 + 26,370 = 199,106
+placed cells (run r06). LVT is the main threshold flavour, and SLVT is held to 28% of the
 cells.
 
 8. Verification and sign-off

@@ -24,4 +24,6 @@ r03  Tile to GDS, first sign-off       GDS        +22.6     0         +12.8     
 r04  Top, first placement              placement  -616      n/a                                             `r04 <r04_top_placement.rst>`_
 r04  Top, strips held, mouths blocked  placement  +26.5     0                    0                          `r04 <r04_top_placement.rst>`_
 r05  Top to GDS, layout checks         GDS        +23.0     0         +7.0       0         0                `r05 <r05_top_gds.rst>`_
+r06  Tile whole sign-off, PASS         GDS        +22.6     0         +12.8      0         0    1,735.8     `r06 <r06_signoff.rst>`_
+r06  Top rebuilt, checks               GDS        +24.3     0         +6.9       0                          `r06 <r06_signoff.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
