@@ -8,7 +8,7 @@ include flow/flow.mk
 -include flow/sabal_mxu/top.mk
 -include tools/checks.mk
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 PYTHON        ?= python3
 
 .PHONY: help model-test cases function function-top function-tile early-tile early-top \
