@@ -36,11 +36,11 @@ cases:
 # ============================================================================
 
 function-top:
-	signoff run signoff/sabal_mxu.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/sabal_mxu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/function_sabal_mxu
 
 function-tile:
-	signoff run signoff/mxu_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/function_mxu_tile
 
 # Both levels at once, since each spends most of its time building the bench

@@ -6,6 +6,9 @@
 Runs
 ====
 
+The RTL is frozen at commit d3cefd2, after the tile's whole sign-off and the
+top's checks of run r06 called for no further RTL change.
+
 Every run that decided something is listed in the table below, failed runs
 included, with a record of its own. Slack is at SS with 5% OCV and the
 specification's uncertainty. Placed runs use ideal clocks, since no clock tree
