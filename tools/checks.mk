@@ -11,7 +11,7 @@ CHECK_THREADS ?= 4
 
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
-.PHONY: tile-equiv reset-sim vt-share tile-scan-sim
+.PHONY: tile-equiv reset-sim vt-share tile-scan-sim top-scan-sim
 
 # ============================================================================
 # Netlist of the tile's CI flow
@@ -114,4 +114,37 @@ tile-scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
 	cat $$log ; \
 	if [ $$status -ne 0 ] || ! grep -q "^SCAN-SHIFT PASS" $$log; then \
 	  echo "tile-scan-sim: FAIL on $(SCAN_NETLIST) (exit $$status)" ; exit 1 ; \
+	fi
+
+# ============================================================================
+# Scan shift through the top's chains (poppy)
+# ============================================================================
+
+TOP_SCAN_NETLIST      ?= build/sabal_mxu/final/sabal_mxu.v
+TOP_SCAN_TILE_NETLIST ?= build/mxu_tile/final/mxu_tile.v
+TOP_SCAN_CHAIN_LIST   ?= build/sabal_mxu/scan_chains.txt
+
+# The layouts' outputs are read but are no prerequisites, because make would
+# redo the layout for them. Lengths and inversions of each chain come from
+# the chain list written at stitching.
+top-scan-sim: $(CELL_MODELS)
+	@for input in $(TOP_SCAN_NETLIST) $(TOP_SCAN_TILE_NETLIST) $(TOP_SCAN_CHAIN_LIST); do \
+	  [ -s $$input ] || { echo "top-scan-sim: FAIL, $$input is missing" ; exit 1 ; } ; \
+	done
+	@mkdir -p $(CHECK_DIR)/scan_sim
+	@top_flops=$$(grep -cE '^\s*SDF' $(TOP_SCAN_NETLIST)) ; \
+	tiles=$$(grep -cE '^\s*mxu_tile\s' $(TOP_SCAN_NETLIST)) ; \
+	tile_flops=$$(grep -cE '^\s*SDF' $(TOP_SCAN_TILE_NETLIST)) ; \
+	chains=$$(awk '$$2 == "total" { printf " +chain%s_length=%s +chain%s_inversions=%s", $$1, $$(NF-1), $$1, $$NF }' $(TOP_SCAN_CHAIN_LIST)) ; \
+	[ -n "$$chains" ] || { echo "top-scan-sim: FAIL, no chain totals in $(TOP_SCAN_CHAIN_LIST)" ; exit 1 ; } ; \
+	log=$(CHECK_DIR)/scan_sim/sabal_mxu.log ; start=$$(date +%s) ; \
+	echo "top-scan-sim: $$top_flops scan flops in the top and $$tiles tiles of $$tile_flops" ; \
+	poppy sim -nospecify --threads 1 --build-threads $(CHECK_THREADS) --top scan_shift_top_tb \
+	  $(CELL_MODELS) rtl/mxu_pkg.sv $(TOP_SCAN_TILE_NETLIST) $(TOP_SCAN_NETLIST) \
+	  tb/scan_shift_tb.sv tb/scan_shift_top_tb.sv \
+	  +scan_flops=$$(( top_flops + tiles * tile_flops )) $$chains $(SCAN_ARGS) > $$log 2>&1 ; status=$$? ; \
+	cat $$log ; \
+	echo "top-scan-sim: exit $$status after $$(( $$(date +%s) - start )) s" ; \
+	if [ $$status -ne 0 ] || ! grep -q "^SCAN-SHIFT PASS" $$log; then \
+	  echo "top-scan-sim: FAIL on $(TOP_SCAN_NETLIST) (exit $$status)" ; exit 1 ; \
 	fi
