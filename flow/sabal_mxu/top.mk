@@ -230,3 +230,19 @@ $(TOP_DIR)/%/$(TOP).png: $(TOP_DIR)/%/$(TOP).def flow/scripts/top_image.tcl
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) RUN_LOG_NAME_STEM=picture_$* \
 	  RUN_SCRIPT=$(abspath flow/scripts/top_image.tcl) run
+
+# ============================================================================
+# Flat timing of both levels
+# ============================================================================
+
+# Both netlists linked flat, each tile copy with the routed tile's own
+# parasitics, so the crossings are timed without the tile's abstract views
+FLAT_SKEW_LIMIT_PS ?= 15
+
+top-flat-timing: $(foreach corner,$(TOP_TIMING_CORNERS),$(TOP_FINAL_DIR)/flat_$(corner).rpt)
+
+$(TOP_FINAL_DIR)/flat_%.rpt: $(TOP_FINAL_DIR)/timing_%.rpt $(TOP_FUNC_SDC) flow/scripts/flat_timing.tcl
+	TIMING_CORNER=$* REPORT_FILE=$(abspath $@) SDC_FILE=$(abspath $(TOP_FUNC_SDC)) \
+	  TOP_NETLIST=$(abspath $(TOP_FINAL_DIR)/$(TOP).v) TOP_SPEF=$(abspath $(TOP_FINAL_DIR)/timing_$*.spef) \
+	  TILE_FINAL_DIR=$(abspath build/mxu_tile/final) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+	  $(TOP_FLOW) RUN_SCRIPT=$(abspath flow/scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=flat_$* run
