@@ -87,13 +87,17 @@ B2   The cell target counts placed cells, but  medium    ``ENTRIES`` is set from
      at 450,000 or more, while ``ENTRIES``               cutting function.
      moves the total by only -1.5% to +3%.
 
-B3   The P1-to-S0 and S11-to-R0 crossings      medium    The tile's insertion delay is taken from  Run r05 measured the crossing
-     share only the clock root, so 5% OCV                the routed tile's views, written one      skew on the routed top with
-     acts on about 420 ps of latency at SS               corner per run without a driving cell on  the tile's views (-11 to +12
-     and 200 ps at FF. Hold at FF leaves                 the clock. Crossing skew budget 15 ps at  ps). Flat timing of both
-     about 14 ps for skew, while tile views              SS and FF, and the top's hold repair      levels' netlists has not yet
-     can be off by 25 ps to 40 ps, and a top             keeps a 25 ps margin on those endpoints.  run.
-     balanced to such views misses hold.
+B3   The P1-to-S0 and S11-to-R0 crossings      medium    The tile's insertion delay is taken from  Flat timing of both levels
+     share only the clock root, so 5% OCV                the routed tile's views, written one      with each tile copy's
+     acts on about 420 ps of latency at SS               corner per run without a driving cell on  parasitics (make top-flat-
+     and 200 ps at FF. Hold at FF leaves                 the clock. Crossing skew budget 15 ps at  timing): every crossing slack
+     about 14 ps for skew, while tile views              SS and FF, and the top's hold repair      is positive (hold +75.5 ps at
+     can be off by 25 ps to 40 ps, and a top             keeps a 25 ps margin on those endpoints.  SS, +32.0 ps at FF), but the
+     balanced to such views misses hold.                                                           skew is 44.7 ps at SS and 21.4
+                                                                                                   ps at FF, over the 15 ps
+                                                                                                   budget. Open, with the top's
+                                                                                                   tree to be balanced to the
+                                                                                                   flat arrival.
 
 
 
