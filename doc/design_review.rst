@@ -76,7 +76,7 @@ B1   At about 1.6 W/mm² with bumps 50 um       medium    Shares set to 0.5% in 
      apart, a top fed at one point per bump              at the top. Each bump feeds the mesh      levels, the two figures adding
      drops about 2.7%, over a 2% share, while            across its width.                         to at most 3%. Run r06: the
      a tile drops about 0.2% of a 1% share.                                                        tile passes, and the top drops
-                                                                                                   1.62% on VDD with the bumps as
+                                                                                                   1.67% on VDD with the bumps as
                                                                                                    feeds.
 
 B2   The cell target counts placed cells, but  medium    ``ENTRIES`` is set from the first         A trial tile through placement

@@ -30,4 +30,5 @@ r05  Top to GDS, layout checks         GDS        +23.0     0         +7.0      
 r06  Tile whole sign-off, PASS         GDS        +22.6     0         +12.8      0         0    1,735.8     `r06 <r06_signoff.rst>`_
 r06  Top rebuilt, checks               GDS        +24.3     0         +6.9       0                          `r06 <r06_signoff.rst>`_
 r07  Flat timing, top scan, CI         GDS        +15.9     0         +6.2       0                          `r07 <r07_own_checks.rst>`_
+r08  Top whole sign-off, PASS          GDS        +24.3     0         +6.9       0         0                `r08 <r08_top_signoff.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
