@@ -11,7 +11,7 @@ include flow/flow.mk
 SIGNOFF_CORES ?= 6
 PYTHON        ?= python3
 
-.PHONY: help model-test cases function function-top function-tile early-tile early-top \
+.PHONY: help signoff model-test cases function function-top function-tile early-tile early-top \
         floorplan-tile latency ci
 
 help:
@@ -91,3 +91,15 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Whole sign-off of both levels from a clean checkout
+# ============================================================================
+
+# The tile is signed off first, since the top's level check reads its report
+signoff: tile-final top-final top-timing
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/sabal_mxu.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory reset-sim latency vt-share
+	$(MAKE) --no-print-directory tile-scan-sim SCAN_NETLIST=build/mxu_tile/final/mxu_tile.v
+	$(MAKE) --no-print-directory top-scan-sim top-flat-timing
