@@ -166,8 +166,21 @@ Port          Dir   Width          Description
 
 ``in_b``      in    32             column operand ``b[j]``
 
-``out_data``  out   44             the entry read by the last READ into this tile
+``out_data``  out   44             the entry read by the last completed READ into
+                                   this tile, held between READs
 ============  ====  =============  ==================================================
+
+The 16 read buses run across the array to the R0 registers, so ``out_data``
+holds its value between READs to avoid toggling them. It changes only at the
+11th rising edge of ``clk`` after the edge that samples ``in_read``, and only
+if ``rst_n`` was high at that sampling edge and at each of the ten edges after
+it. It then shows the addressed entry as it was before that READ cleared it.
+A READ that is in the tile when ``rst_n`` is low at any of those edges never
+reaches ``out_data``, which keeps its old value through the reset. The READ
+still clears its entry if ``rst_n`` was high at the sampling edge and the nine
+edges after it, since the entry's enable is registered one edge before the
+clear. Before the
+first completed READ after power-up its value is unknown.
 
 3. Commands
 ===========
