@@ -7,12 +7,13 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include flow/sabal_mxu/top.mk
 -include tools/checks.mk
+-include flow/handoff.mk
 
 SIGNOFF_CORES ?= 6
 PYTHON        ?= python3
 
 .PHONY: help signoff model-test cases function function-top function-tile early-tile early-top \
-        floorplan-tile latency ci
+        floorplan-tile floorplan-top floorplan-top-placed latency ci
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -69,6 +70,33 @@ floorplan-tile: early-tile
 	$(PYTHON) scripts/check_floorplan.py --level mxu_tile --def build/mxu_tile/ci/placed_gp.def \
 	  --config flow/mxu_tile/config.mk --netlist $(TILE_NETLIST)
 
+TOP_CHECK_DEF       ?= build/sabal_mxu/final/sabal_mxu.def
+TOP_CHECK_FLOORPLAN ?= build/sabal_mxu/floorplan/sabal_mxu.def
+TOP_CHECK_TILE_LEF  ?= build/mxu_tile/final/mxu_tile.lef
+TOP_CHECK_TILE_V    ?= build/mxu_tile/final/mxu_tile.v
+TOP_CHECK_CHAINS    ?= build/sabal_mxu/scan_chains.txt
+
+# The layouts' outputs are read but are no prerequisites, because make would
+# redo the layout for them
+floorplan-top:
+	@for input in $(TOP_CHECK_DEF) $(TOP_CHECK_FLOORPLAN) $(TOP_CHECK_TILE_LEF) $(TOP_CHECK_TILE_V) \
+	  $(TOP_CHECK_CHAINS); do \
+	  [ -s $$input ] || { echo "floorplan-top: FAIL, $$input is missing" ; exit 1 ; } ; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --level sabal_mxu --def $(TOP_CHECK_DEF) \
+	  --floorplan-def $(TOP_CHECK_FLOORPLAN) --config flow/sabal_mxu/config.mk \
+	  --tile-lef $(TOP_CHECK_TILE_LEF) --tile-netlist $(TOP_CHECK_TILE_V) --scan-chains $(TOP_CHECK_CHAINS)
+
+# The same holds on the top once its chains are stitched after placement,
+# which is as far as CI takes the top
+TOP_SCANNED_DEF := $(TOP_DIR)/scan/$(TOP).def
+
+$(TOP_SCANNED_DEF): $(TOP_SCANNED) flow/scripts/write_def.tcl
+	DB_FILE=$< DEF_FILE=$@ $(PNR_BATCH) flow/scripts/write_def.tcl > $(@D)/write_def.log
+
+floorplan-top-placed: $(TOP_SCANNED_DEF)
+	$(MAKE) --no-print-directory floorplan-top TOP_CHECK_DEF=$(TOP_SCANNED_DEF)
+
 latency: $(TILE_NETLIST) top-synth
 	$(PYTHON) scripts/check_latency.py --top build/sabal_mxu/synth/sabal_mxu.v --tile $(TILE_NETLIST)
 
@@ -77,7 +105,7 @@ latency: $(TILE_NETLIST) top-synth
 # ============================================================================
 
 CI_STEPS ?= model-test reset-sim function early-tile floorplan-tile \
-            tile-equiv tile-scan-sim vt-share early-top latency
+            tile-equiv tile-scan-sim vt-share early-top latency floorplan-top-placed
 
 ci:
 	@passed=0; failed=0; \
@@ -106,5 +134,5 @@ signoff: tile-final top-final top-timing
 	$(MAKE) --no-print-directory vt-share VT_DESIGN=build/sabal_mxu/final/sabal_mxu.v \
 	  VT_BLOCKS=mxu_tile=build/mxu_tile/final/mxu_tile.v || status=1 ; \
 	$(MAKE) --no-print-directory tile-scan-sim SCAN_NETLIST=build/mxu_tile/final/mxu_tile.v || status=1 ; \
-	$(MAKE) -k --no-print-directory top-scan-sim top-flat-timing || status=1 ; \
+	$(MAKE) -k --no-print-directory top-scan-sim top-flat-timing floorplan-top || status=1 ; \
 	exit $$status

@@ -31,6 +31,25 @@ TOP_SIDES = [
     (r"^reg_|^scan_", "south"),
 ]
 
+TILE_GRID_UM = (0.432, 2.16)
+WEST_STRIP_UM = 30.0
+SOUTH_STRIP_UM = 16.2
+
+# Rows stop this far from every tile, and the mouth blockages reach past the
+# channel by the same distance
+TILE_HALO_UM = 1.08
+
+TOP_CHAINS = 8
+TILE_CHAINS = 2
+CHAIN_LENGTHS = (4141, 4142)
+
+P0_PINS = r"^(op[ab]_data|cmd_(valid|op|tile|row|tag))\b"
+P0_REGISTERS = r"^u_ingress\.(opa|opb|valid|op|tile|row|tag)_p0\b"
+OPERAND_P0 = r"^u_ingress\.(opa|opb)_p0\[(\d+)\]"
+R4_REGISTERS = r"^u_readout\.res_(valid|data|tag)\b"
+REGISTER_PORT = r"^(u_regs|u_regs_reset_sync|u_handshake)\."
+SYNCHRONIZERS = r"u_sync|reset_sync\."
+
 # ============================================================================
 # Readers
 # ============================================================================
@@ -48,7 +67,7 @@ def read_lef_sizes(paths):
             if words[0] == "MACRO":
                 macro = words[1]
             elif words[0] == "CLASS" and macro:
-                classes[macro] = words[1]
+                classes[macro] = " ".join(word for word in words[1:] if word != ";")
             elif words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
@@ -56,8 +75,16 @@ def read_lef_sizes(paths):
     return sizes, classes
 
 
-def read_def(path):
-    text = open(path).read()
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def def_section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(text):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     rows = []
@@ -65,8 +92,7 @@ def read_def(path):
         x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
         rows.append((x / units, y / units, (x + count_x * step_x) / units))
     components = []
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
-    for block in section.split(";"):
+    for block in def_section(text, "COMPONENTS").split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", block, re.S)
         if not match:
             continue
@@ -74,18 +100,66 @@ def read_def(path):
         location = None
         if place:
             location = (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4), place.group(1))
-        components.append((match.group(1).replace("\\", ""), match.group(2), location))
+        components.append((unescape(match.group(1)), match.group(2), location))
     pins = {}
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
-    for block in section.split(";"):
+    for block in def_section(text, "PINS").split(";"):
         name = re.search(r"-\s+(\S+)\s+\+ NET", block)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
         layer = re.search(r"\+ LAYER (\S+)", block)
         if re.search(r"\+ USE (POWER|GROUND)", block):
             continue
         if name and place:
-            pins[name.group(1).replace("\\", "")] = (int(place.group(1)) / units, int(place.group(2)) / units, layer.group(1) if layer else None)
-    return die, rows, components, pins
+            pins[unescape(name.group(1))] = (int(place.group(1)) / units, int(place.group(2)) / units, layer.group(1) if layer else None)
+    return units, die, rows, components, pins
+
+
+def rectangles(text, units):
+    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", text)]
+    return [points[index] + points[index + 1] for index in range(0, len(points) - 1, 2)]
+
+
+def read_blockages(text, units):
+    """Placement blockages as (soft, component, rectangles)."""
+    blockages = []
+    for block in def_section(text, "BLOCKAGES").split(";"):
+        if not re.search(r"-\s+PLACEMENT", block):
+            continue
+        component = re.search(r"\+ COMPONENT (\S+)", block)
+        blockages.append(("+ SOFT" in block, unescape(component.group(1)) if component else None,
+                          rectangles(block, units)))
+    return blockages
+
+
+def read_regions(text, units):
+    regions = {}
+    for block in def_section(text, "REGIONS").split(";"):
+        name = re.search(r"-\s+(\S+)", block)
+        if name:
+            regions[name.group(1)] = rectangles(block, units)
+    return regions
+
+
+def read_groups(text):
+    """Groups as name -> (region, members)."""
+    groups = {}
+    for block in def_section(text, "GROUPS").split(";"):
+        match = re.search(r"-\s+(\S+)(.*?)(?:\+ REGION (\S+)|$)", block, re.S)
+        if match:
+            members = [unescape(word) for word in match.group(2).split() if not word.startswith("+")]
+            groups[match.group(1)] = (match.group(3), members)
+    return groups
+
+
+def read_connections(text):
+    """Connections of every net as (instance, pin), a port as ("PIN", name)."""
+    nets = {}
+    for block in def_section(text, "NETS").split(";"):
+        head = block.split("+", 1)[0]
+        name = re.search(r"-\s+(\S+)", head)
+        if name:
+            nets[unescape(name.group(1))] = [(unescape(instance), unescape(pin))
+                                             for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    return nets
 
 
 def side_of(x, y, die):
@@ -102,11 +176,182 @@ def config_value(path, name):
 
 
 # ============================================================================
+# Geometry
+# ============================================================================
+
+
+def core_of(rows):
+    heights = sorted(set(round(row[1], 4) for row in rows))
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + heights[1] - heights[0])
+
+
+def strips_of(core, tiles):
+    """West strip over the whole core height, south strip along the whole south edge."""
+    array_x = min(location[0] for location in tiles.values())
+    array_y = min(location[1] for location in tiles.values())
+    return (core[0], core[1], array_x, core[3]), (core[0], core[1], core[2], array_y)
+
+
+def cell_box(location, size):
+    return (location[0], location[1], location[0] + size[0], location[1] + size[1])
+
+
+def inside(box, area):
+    return (box[0] >= area[0] - 1e-3 and box[1] >= area[1] - 1e-3
+            and box[2] <= area[2] + 1e-3 and box[3] <= area[3] + 1e-3)
+
+
+def overhang(box, area):
+    return max(area[0] - box[0], area[1] - box[1], box[2] - area[2], box[3] - area[3], 0.0)
+
+
+def centre(box):
+    middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    return middle + middle
+
+
+def box_area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def common(first, second):
+    return (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
+
+
+def distance_to(point, box):
+    """Manhattan distance from a point to the nearest point of a box."""
+    return max(box[0] - point[0], 0.0, point[0] - box[2]) + max(box[1] - point[1], 0.0, point[1] - box[3])
+
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+
+def def_connectivity(nets, masters, outputs):
+    """Drivers of each net, the net on each input pin and the net of each port."""
+    drivers = {}
+    inputs = {}
+    ports = {}
+    for net, connections in nets.items():
+        cells = [(instance, pin) for instance, pin in connections
+                 if instance != "PIN" and pin in outputs.get(masters.get(instance), ())]
+        drivers[net] = cells or [(instance, pin) for instance, pin in connections if instance == "PIN"]
+        for instance, pin in connections:
+            if instance == "PIN":
+                ports[pin] = net
+            elif (instance, pin) not in cells:
+                inputs.setdefault(instance, {})[pin] = net
+    return drivers, inputs, ports
+
+
+def netlist_connectivity(module, outputs):
+    drivers = {}
+    inputs = {}
+    for cell, name, pins in module.instances:
+        for pin, nets in pins.items():
+            if pin in outputs.get(cell, ()):
+                for net in nets:
+                    drivers.setdefault(net, []).append((name, pin))
+            elif len(nets) == 1:
+                inputs.setdefault(name, {})[pin] = nets[0]
+    for port in module.inputs:
+        drivers.setdefault(port, []).append(("PIN", port))
+    for target, source in module.assigns:
+        drivers.setdefault(target, []).append(("=", source))
+    return drivers, inputs, {port: port for port in module.inputs + module.outputs}
+
+
+def trace_chain(connectivity, masters, chain, tile_chains=None):
+    """Walk one chain back from scan_out to scan_in.
+
+    Returns the scan flops and (tile, tile chain) steps in shift order, the
+    inversions on the way, every instance passed, and why the walk stopped
+    short of scan_in (None if it did not).
+    """
+    drivers, inputs, ports = connectivity
+    path = []
+    passed = []
+    inversions = 0
+    net = ports.get(f"scan_out[{chain}]")
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        sources = drivers.get(net, [])
+        if len(sources) != 1:
+            return path[::-1], inversions, passed, f"net {net} has {len(sources)} drivers"
+        instance, pin = sources[0]
+        if instance == "PIN":
+            return path[::-1], inversions, passed, None if pin == f"scan_in[{chain}]" else f"starts at port {pin}"
+        if instance == "=":
+            net = pin
+            continue
+        master = masters.get(instance, "")
+        passed.append(instance)
+        tile_pin = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+        if master.startswith("SDF"):
+            path.append(instance)
+            inversions += 1
+            net = inputs.get(instance, {}).get("SI")
+        elif tile_chains and master == "mxu_tile" and tile_pin and int(tile_pin.group(1)) in tile_chains:
+            index = int(tile_pin.group(1))
+            path.append((instance, index))
+            inversions += tile_chains[index][1]
+            net = inputs.get(instance, {}).get(f"scan_in[{index}]")
+        elif re.match(r"(BUF|HB|INV)", master):
+            inversions += master.startswith("INV")
+            net = inputs.get(instance, {}).get("A")
+        else:
+            return path[::-1], inversions, passed, f"reaches {master} {instance}/{pin}"
+    if net is None:
+        return path[::-1], inversions, passed, f"open input of {passed[-1]}" if passed else "no scan_out port"
+    return path[::-1], inversions, passed, f"loops at net {net}"
+
+
+def segments_of(path, tile_chains):
+    """Chain segments as (segment, from, to, flops), as the stitching list gives them."""
+    segments = []
+    for step in path:
+        if isinstance(step, tuple):
+            segments.append((step[0], f"scan_in[{step[1]}]", f"scan_out[{step[1]}]", tile_chains[step[1]][0]))
+        elif segments and segments[-1][0] == "top":
+            segments[-1] = ("top", segments[-1][1], step, segments[-1][3] + 1)
+        else:
+            segments.append(("top", step, step, 1))
+    return segments
+
+
+def read_chain_list(path):
+    """Segments, totals and top flop order of each chain, and any unparsed line."""
+    segments = {}
+    totals = {}
+    order = {}
+    unparsed = []
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) == 6 and words[0].isdigit() and words[4].isdigit() and words[5].isdigit():
+            if words[1] == "total":
+                totals[int(words[0])] = (int(words[4]), int(words[5]))
+            else:
+                segments.setdefault(int(words[0]), []).append((words[1], words[2], words[3], int(words[4])))
+        elif len(words) == 3 and words[0].isdigit() and words[1].isdigit():
+            order.setdefault(int(words[0]), []).append((int(words[1]), words[2]))
+        else:
+            unparsed.append(line.strip())
+    order = {chain: [name for _, name in sorted(flops)] for chain, flops in order.items()}
+    return segments, totals, order, unparsed
+
+
+# ============================================================================
 # Checks
 # ============================================================================
 
 failures = []
 passes = []
+notes = []
 
 
 def judge(condition, text):
@@ -119,7 +364,9 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--config", required=True)
 parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
 parser.add_argument("--tile-lef", help="abstract of the tile, at the top")
-parser.add_argument("--stitched", action="store_true", help="scan chains are stitched: trace them")
+parser.add_argument("--floorplan-def", help="floorplan of the top, with its strips region")
+parser.add_argument("--tile-netlist", help="final netlist of the tile, for its chain lengths")
+parser.add_argument("--scan-chains", help="chain list written at stitching")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -127,11 +374,9 @@ lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
 if args.tile_lef:
     lefs.append(args.tile_lef)
 sizes, classes = read_lef_sizes(lefs)
-die, rows, components, pins = read_def(args.def_file)
-core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), max(row[1] for row in rows))
-row_height = sorted(set(round(row[1], 4) for row in rows))
-row_height = row_height[1] - row_height[0]
-core = (core[0], core[1], core[2], core[3] + row_height)
+def_text = open(args.def_file).read()
+units, die, rows, components, pins = read_def(def_text)
+core = core_of(rows)
 
 # Every component is known and placed
 unknown = sorted(set(master for _, master, _ in components if master not in sizes))
@@ -165,8 +410,7 @@ if "clk" in pins:
 
 # Scan flops
 flops = [(name, master) for name, master, _ in components if re.match(r"(DFF|SDF)", master)]
-plain = [name for name, master in flops if not master.startswith("SDF")
-         and not re.search(r"u_sync|reset_sync\.", name)]
+plain = [name for name, master in flops if not master.startswith("SDF") and not re.search(SYNCHRONIZERS, name)]
 judge(not plain, f"every flop outside the synchronizers is a scan flop ({len(plain)} plain of {len(flops)})")
 
 if args.level == "mxu_tile":
@@ -184,25 +428,216 @@ if args.level == "mxu_tile":
     else:
         failures.append("starting utilization not judged: no --netlist given")
 else:
-    # Tile grid, orientation and channels
+    # Tiles
     tiles = {name: location for name, master, location in components if master == "mxu_tile"}
+    names = {f"u_tile_{row}_{column}" for row in range(4) for column in range(4)}
     judge(len(tiles) == 16, f"16 tiles placed ({len(tiles)} found)")
+    judge(set(tiles) == names, "tile instances named u_tile_<row>_<col>")
     judge(all(location and location[2] == "N" and location[3] == "FIXED" for location in tiles.values()),
           "every tile FIXED and unmirrored (R0)")
-    if len(tiles) == 16 and "mxu_tile" in sizes:
+    if set(tiles) != names or "mxu_tile" not in sizes or not all(tiles.values()):
+        failures.append("grid, channels, strips and keep-outs not judged: tiles missing, unplaced or misnamed")
+    else:
+        # Grid and channels
         width, height = sizes["mxu_tile"]
         columns = sorted(set(round(location[0], 3) for location in tiles.values()))
         lines = sorted(set(round(location[1], 3) for location in tiles.values()))
         judge(len(columns) == 4 and len(lines) == 4, f"tiles on a 4 x 4 grid ({len(columns)} columns, {len(lines)} rows)")
-        gaps = [columns[index + 1] - columns[index] - width for index in range(len(columns) - 1)]
-        gaps += [lines[index + 1] - lines[index] - height for index in range(len(lines) - 1)]
-        judge(all(0 <= gap <= CHANNEL_MAX_UM + 1e-3 for gap in gaps),
-              f"channels between tiles at most {CHANNEL_MAX_UM} um ({', '.join(f'{gap:.2f}' for gap in gaps)})")
-        names = {f"u_tile_{row}_{column}" for row in range(4) for column in range(4)}
-        judge(set(tiles) == names, "tile instances named u_tile_<row>_<col>")
+        off_grid = [name for name, location in sorted(tiles.items())
+                    if any(abs(value / step - round(value / step)) > 1e-3
+                           for value, step in zip(location, TILE_GRID_UM))]
+        judge(not off_grid, f"tile corners on the {TILE_GRID_UM[0]} x {TILE_GRID_UM[1]} um grid "
+                            f"({', '.join(off_grid) or 'all on it'})")
+        channels = []
+        for row in range(4):
+            for column in range(3):
+                west, east = tiles[f"u_tile_{row}_{column}"], tiles[f"u_tile_{row}_{column + 1}"]
+                channels.append((east[0] - west[0] - width, f"u_tile_{row}_{column} to u_tile_{row}_{column + 1}"))
+        for column in range(4):
+            for row in range(3):
+                south, north = tiles[f"u_tile_{row}_{column}"], tiles[f"u_tile_{row + 1}_{column}"]
+                channels.append((north[1] - south[1] - height, f"u_tile_{row}_{column} to u_tile_{row + 1}_{column}"))
+        wide = [f"{pair} {gap:.3f} um" for gap, pair in channels if not 0 <= gap <= CHANNEL_MAX_UM + 1e-3]
+        widths = sorted(set(f"{gap:.3f}" for gap, _ in channels))
+        judge(not wide, f"channels between tiles at most {CHANNEL_MAX_UM} um "
+                        f"({'; '.join(wide[:4]) or 'widths ' + ', '.join(widths)})")
+
+        # Strips
+        west_strip, south_strip = strips_of(core, tiles)
+        west_width = west_strip[2] - west_strip[0]
+        south_height = south_strip[3] - south_strip[1]
+        judge(WEST_STRIP_UM <= west_width < WEST_STRIP_UM + TILE_GRID_UM[0],
+              f"west strip {west_width:.3f} um wide, target {WEST_STRIP_UM} um on the tile grid")
+        judge(abs(south_height - SOUTH_STRIP_UM) < 1e-3,
+              f"south strip {south_height:.3f} um high, target {SOUTH_STRIP_UM} um")
+
+        # Channel mouths
+        soft = [shape for is_soft, component, shapes in read_blockages(def_text, units)
+                if is_soft and component is None for shape in shapes]
+        missing = []
+        for row in range(3):
+            bottom = tiles[f"u_tile_{row}_0"][1] + height
+            top = tiles[f"u_tile_{row + 1}_0"][1]
+            found = [shape for shape in soft
+                     if shape[1] <= bottom + 1e-3 and shape[3] >= top - 1e-3
+                     and west_strip[2] - TILE_HALO_UM - 1e-3 <= shape[2] <= west_strip[2] + 1e-3
+                     and abs(shape[2] - shape[0] - (top - bottom)) < 0.1]
+            if len(found) != 1:
+                missing.append(f"row {row} to {row + 1}: {len(found)}")
+        judge(len(soft) == 3 and not missing,
+              f"3 soft blockages, one at each row channel's mouth ({len(soft)} found"
+              f"{'; ' + ', '.join(missing) if missing else ''})")
+
+        # Strips region: held during global placement only
+        regions = read_regions(def_text, units)
+        judge(not regions, f"no region left after placement ({', '.join(regions) or 'none'})")
+        if not args.floorplan_def:
+            failures.append("strips region not judged: no --floorplan-def given")
+        else:
+            plan_text = open(args.floorplan_def).read()
+            plan_units, _, plan_rows, plan_components, _ = read_def(plan_text)
+            plan_tiles = {name: location for name, master, location in plan_components if master == "mxu_tile"}
+            plan_strips = strips_of(core_of(plan_rows), plan_tiles) if plan_tiles and all(plan_tiles.values()) else None
+            boxes = read_regions(plan_text, plan_units).get("strips", [])
+            if not plan_strips or not boxes:
+                failures.append(f"strips region at the floorplan not judged ({len(boxes)} rectangles, "
+                                f"{len(plan_tiles)} tiles placed)")
+            else:
+                strips_area = sum(box_area(strip) for strip in plan_strips) - box_area(common(*plan_strips))
+                region_area = sum(box_area(box) for box in boxes)
+                overlaps = [1 for index, first in enumerate(boxes) for second in boxes[index + 1:]
+                            if box_area(common(first, second)) > 0]
+                within = all(any(inside(box, strip) for strip in plan_strips) for box in boxes)
+                judge(within and not overlaps and abs(region_area - strips_area) < 1e-3,
+                      f"strips region at the floorplan covers exactly the west and south strips "
+                      f"({len(boxes)} rectangles, {region_area:.1f} of {strips_area:.1f} um2)")
+            region, members = read_groups(plan_text).get("strips", (None, []))
+            cells = {name for name, master, _ in plan_components
+                     if classes.get(master) not in ("BLOCK", "CORE WELLTAP")}
+            left_out = cells - set(members)
+            judge(region == "strips" and members and not left_out,
+                  f"strips region holds every standard cell at the floorplan "
+                  f"({len(members)} held, {len(left_out)} left out)")
+
+        # Registers at the pins and in the strips
+        placed = {name: cell_box(location, sizes[master]) for name, master, location in components
+                  if location and master in sizes}
+        p0 = [name for name in placed if re.search(P0_REGISTERS, name)]
+        r4 = [name for name in placed if re.search(R4_REGISTERS, name)]
+        input_pins = [name for name in pins if re.search(P0_PINS, name)]
+        result_pins = [name for name in pins if name.startswith("res_")]
+        judge(len(p0) == len(input_pins) and len(r4) == len(result_pins),
+              f"{len(p0)} P0 registers for {len(input_pins)} command and operand pins, "
+              f"{len(r4)} R4 registers for {len(result_pins)} result pins")
+        # A register belongs to the strip that holds its centre, since
+        # legalization may leave a cell one site across the strip's edge
+        outside = sorted((overhang(placed[name], west_strip), name) for name in p0 + r4
+                         if not inside(centre(placed[name]), west_strip))
+        judge(not outside, f"P0 and R4 registers centred in the west strip ({len(outside)} of {len(p0) + len(r4)} outside"
+                           f"{f', up to {outside[-1][0]:.3f} um beyond it at {outside[-1][1]}' if outside else ''})")
+
+        distances = []
+        for name in p0:
+            operand = re.search(OPERAND_P0, name)
+            if operand:
+                pin = f"{operand.group(1)}_data[{operand.group(2)}]"
+                distances.append((distance_to(pins[pin][:2], placed[name]) if pin in pins else float("inf"), name))
+        operand_pins = [name for name in pins if re.match(r"^op[ab]_data\[", name)]
+        judge(len(distances) == len(operand_pins),
+              f"{len(distances)} operand P0 registers for {len(operand_pins)} operand pins")
+        if distances:
+            notes.append(f"operand P0 registers {min(distances)[0]:.1f} to {max(distances)[0]:.1f} um "
+                         f"from their pins, farthest {max(distances)[1]}")
+
+        # The register port's staging registers feed the core's copies in the
+        # west strip, so the corner of the west strip below the first tile
+        # row counts with the south strip
+        first_row_top = min(location[1] for location in tiles.values()) + sizes["mxu_tile"][1]
+        corner = (west_strip[0], west_strip[1], west_strip[2], first_row_top)
+        register_port = [name for name in placed if re.search(REGISTER_PORT, name)]
+        outside = sorted((overhang(placed[name], south_strip), name) for name in register_port
+                         if not inside(centre(placed[name]), south_strip)
+                         and not inside(centre(placed[name]), corner))
+        in_corner = [name for name in register_port if not inside(centre(placed[name]), south_strip)]
+        judge(register_port and not outside,
+              f"register port and crossing registers centred in the south strip or the corner beside it "
+              f"({len(outside)} of {len(register_port)} outside"
+              f"{f', up to {outside[-1][0]:.3f} um beyond the south strip at {outside[-1][1]}' if outside else ''})")
+        notes.append(f"{len(in_corner)} of {len(register_port)} register port and crossing registers "
+                     f"in the west strip's corner")
+
+    # Scan chains
+    if not args.tile_netlist or not args.scan_chains:
+        failures.append("scan chains not judged: --tile-netlist and --scan-chains are both needed")
+    else:
+        outputs = netlist.read_lef_outputs(lefs)
+        tile = netlist.read_verilog(args.tile_netlist)["mxu_tile"]
+        tile_masters = {name: cell for cell, name, _ in tile.instances}
+        tile_connectivity = netlist_connectivity(tile, outputs)
+        tile_chains = {}
+        problems = []
+        for index in range(TILE_CHAINS):
+            path, inversions, _, problem = trace_chain(tile_connectivity, tile_masters, index)
+            tile_chains[index] = (len(path), inversions)
+            if problem:
+                problems.append(f"tile chain {index} {problem}")
+        tile_flops = sum(1 for cell in tile_masters.values() if cell.startswith("SDF"))
+        judge(not problems and sum(length for length, _ in tile_chains.values()) == tile_flops,
+              f"{TILE_CHAINS} tile chains of {', '.join(str(length) for length, _ in tile_chains.values())} flops "
+              f"hold all {tile_flops} of its scan flops{'; ' + '; '.join(problems) if problems else ''}")
+
+        masters = {name: master for name, master, _ in components}
+        connectivity = def_connectivity(read_connections(def_text), masters, outputs)
+        chain_ports = sorted(name for name in pins if re.match(r"scan_(in|out)\[", name))
+        judge(len(chain_ports) == 2 * TOP_CHAINS, f"{TOP_CHAINS} chains, {len(chain_ports)} scan_in and scan_out ports")
+        traced = {}
+        passed = set()
+        problems = []
+        on_chains = []
+        for chain in range(TOP_CHAINS):
+            path, inversions, instances, problem = trace_chain(connectivity, masters, chain, tile_chains)
+            length = sum(tile_chains[step[1]][0] if isinstance(step, tuple) else 1 for step in path)
+            traced[chain] = (path, length, inversions)
+            passed.update(instances)
+            on_chains += [step for step in path if not isinstance(step, tuple)]
+            if problem:
+                problems.append(f"chain {chain} {problem}, {length} flops from scan_out")
+        judge(not problems, f"every chain traced from scan_out back to scan_in"
+                            f"{' (' + '; '.join(problems[:3]) + ')' if problems else ''}")
+        lengths = [traced[chain][1] for chain in range(TOP_CHAINS)]
+        judge(all(length in CHAIN_LENGTHS for length in lengths),
+              f"chains of {' or '.join(f'{length:,}' for length in CHAIN_LENGTHS)} flops "
+              f"({', '.join(map(str, lengths))})")
+
+        top_flops = [name for name, master, _ in components if master.startswith("SDF")]
+        twice = len(on_chains) - len(set(on_chains))
+        judge(set(on_chains) == set(top_flops) and not twice,
+              f"every scan flop of the top on one chain ({len(set(on_chains))} of {len(top_flops)}, {twice} twice)")
+
+        synchronizers = [name for name, master, _ in components
+                         if re.match(r"(DFF|SDF)", master) and re.search(SYNCHRONIZERS, name)]
+        chained = sorted(name for name in synchronizers if name in passed or masters[name].startswith("SDF"))
+        judge(synchronizers and not chained,
+              f"synchronizer flops kept out of the chains ({len(chained)} of {len(synchronizers)} on a chain"
+              f"{': ' + ', '.join(chained[:3]) if chained else ''})")
+
+        segments, totals, order, unparsed = read_chain_list(args.scan_chains)
+        differ = [f"unparsed line '{line}'" for line in unparsed[:2]]
+        for chain in range(TOP_CHAINS):
+            path, length, inversions = traced[chain]
+            if segments_of(path, tile_chains) != segments.get(chain):
+                differ.append(f"chain {chain} segments")
+            if (length, inversions) != totals.get(chain):
+                differ.append(f"chain {chain} {length} flops and {inversions} inversions against {totals.get(chain)}")
+            if [step for step in path if not isinstance(step, tuple)] != order.get(chain):
+                differ.append(f"chain {chain} top flop order")
+        judge(not differ, f"traced chains match {os.path.basename(args.scan_chains)} in segments, lengths, "
+                          f"inversions and order ({'; '.join(differ[:4]) or f'all {TOP_CHAINS} alike'})")
 
 for text in passes:
     print(f"PASS {text}")
+for text in notes:
+    print(f"NOTE {text}")
 for text in failures:
     print(f"FAIL {text}")
 print(f"{len(passes)} passed, {len(failures)} failed")
