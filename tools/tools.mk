@@ -57,6 +57,9 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One batch session of the placer and router on a Tcl script
 PNR_BATCH = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# Sourced first by the router's sessions that write or check hand-off timing
+PNR_TIMING_HOOK := tools/timing_hook.tcl
+
 # Settings that change the layout, for content stamps
 PNR_SETTINGS = $(shell $(PNR_EXE) -version 2>/dev/null) $(DONT_USE)
 
