@@ -1,12 +1,13 @@
 # ============================================================================
-# clock_eco.tcl : clock buffer sizes on the routed top, for the crossings
+# clock_eco.tcl : clock sizes and port hold buffers on the routed top
 # ============================================================================
 
 # The clock tree stage balances the tiles and the crossing registers on
 # placement parasitics. Routing then moves the arrivals by a few ps, more
 # on some branches than on others. This stage reads the routed layout's
 # extracted wires at both corners, sizes the H-tree's leaf buffers and the
-# register tree's crossing leaves again, and routes the nets that changed.
+# register tree's crossing leaves again, takes out the port inputs' hold
+# buffers that hold does not need, and routes the nets that changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -66,6 +67,114 @@ dict for {name master} $after {
 utl::info FLW 960 "[llength $changed] clock buffers new or of a new size"
 
 # ============================================================================
+# Hold buffers on the port inputs
+# ============================================================================
+
+# Hold repair before routing pads the operand and command inputs to their P0
+# registers on estimated wires, and after the global route it pads them
+# again. The extracted layout shows more delay there than hold needs, which
+# the input budget pays for at the slow corner. Walking back from each such
+# register that is short of the setup goal, the hold buffers of its own
+# input chain are taken out while both corners keep the hold margin. The
+# delay of a buffer counts up to the next pin, so the estimate errs on the
+# side of hold.
+set hold_margin 15.0
+set setup_goal 60.0
+
+proc path_points {pin scene kind} {
+  set ends [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0 1]
+  set points [lmap point [get_property $end points] {
+    list [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }]
+  list [get_property $end slack] $points
+}
+
+# The chain of hold buffers that ends at pin, nearest first, each with its
+# delay to the next pin of the path
+proc hold_chain {points} {
+  set chain {}
+  for {set index [expr {[llength $points] - 2}]} {$index >= 2} {incr index -2} {
+    lassign [lindex $points $index] output output_arrival
+    lassign [lindex $points $index-1] input input_arrival
+    lassign [lindex $points $index+1] next next_arrival
+    set name [file dirname $output]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![string match hold* $name]
+        || ![string match BUF* [[$inst getMaster] getName]]
+        || [llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
+      break
+    }
+    lappend chain [list $name [expr {$next_arrival - $input_arrival}]]
+  }
+  return $chain
+}
+
+proc remove_hold_buffer {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return [$input getName]
+}
+
+set port_inputs [get_ports -filter "direction == input" {opa_data* opb_data* cmd_*}]
+set port_ends [lsort -unique [lmap end [find_timing_paths -from $port_inputs -path_delay max -scenes slow \
+  -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_goal] {
+  get_full_name [get_property $end endpoint]
+}]]
+set trimmed {}
+set trimmed_nets {}
+set trimmed_ends 0
+foreach name $port_ends {
+  set pin [get_pins $name]
+  lassign [path_points $pin slow max] setup
+  if {$setup eq "" || $setup >= $setup_goal} {
+    continue
+  }
+  lassign [path_points $pin fast min] fast_hold fast_points
+  lassign [path_points $pin slow min] slow_hold slow_points
+  set fast_chain [hold_chain $fast_points]
+  set slow_delays [dict create {*}[concat {*}[hold_chain $slow_points]]]
+  set fast_left $fast_hold
+  set slow_left $slow_hold
+  set gain 0.0
+  set count 0
+  foreach link $fast_chain {
+    lassign $link name fast_delay
+    if {![dict exists $slow_delays $name]} {
+      break
+    }
+    set slow_delay [dict get $slow_delays $name]
+    if {$fast_left - $fast_delay < $hold_margin || $slow_left - $slow_delay < $hold_margin
+        || $setup + $gain >= $setup_goal} {
+      break
+    }
+    set fast_left [expr {$fast_left - $fast_delay}]
+    set slow_left [expr {$slow_left - $slow_delay}]
+    set gain [expr {$gain + $slow_delay}]
+    lappend trimmed $name
+    lappend trimmed_nets [remove_hold_buffer $name]
+    incr count
+  }
+  if {$count} {
+    incr trimmed_ends
+  }
+}
+utl::info FLW 963 "[llength $trimmed] hold buffers taken out of $trimmed_ends port input paths"
+
+# ============================================================================
 # Placement and routing of what changed
 # ============================================================================
 
@@ -98,6 +207,17 @@ foreach name $moved {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+    }
+  }
+}
+# A chain that lost two buffers keeps only the net ahead of the second
+foreach name [lsort -unique $trimmed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $name ni $nets} {
+    lappend nets $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
 }
