@@ -34,6 +34,17 @@ handoff-physical: $(HANDOFF_PHYSICAL)
 # Inputs written beside the stage that makes them
 # ============================================================================
 
+# Every view is written again when the content of a final result, a
+# sign-off report or a constraint changes, whatever the files' dates
+HANDOFF_SUM := $(HANDOFF_DIR:%=%_inputs.sum)
+
+$(HANDOFF_SUM): FORCE
+	$(call refresh_sum,$@,$(wildcard $(TOP_FINAL_DIR)/$(TOP).* $(TILE_FINAL_DIR)/$(TILE)*.* \
+	  build/signoff/$(TOP)/report.json build/signoff/$(TILE)/report.json $(TOP_DIR)/bumps.csv \
+	  $(TOP_SCAN_CHAINS) $(TOP_TILE_CHAINS) constraints/*.sdc signoff/*.limits.toml),handoff)
+
+$(HANDOFF_PHYSICAL) $(HANDOFF_TIMING_FILES): $(HANDOFF_SUM)
+
 $(TILE_FINAL_DIR)/$(TILE).v: $(TILE_FINAL)
 $(TOP_FINAL_DIR)/$(TOP).spef: $(TOP_FINAL)
 $(TOP_DIR)/bumps.csv: $(TOP_FLOORPLAN)
