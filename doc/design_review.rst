@@ -75,9 +75,9 @@ O4   Operands at or above q give U above 2^32  medium    U is kept at 33 bits. T
 B1   At about 1.6 W/mm² with bumps 50 um       medium    Shares set to 0.5% in the tile and 2.5%   Sign-off IR-drop check at both
      apart, a top fed at one point per bump              at the top. Each bump feeds the mesh      levels, the two figures adding
      drops about 2.7%, over a 2% share, while            across its width.                         to at most 3%. Runs r06 and
-     a tile drops about 0.2% of a 1% share.                                                        r09: the tile drops 0.11% and
-                                                                                                   the top 1.89% on VDD with the
-                                                                                                   bumps as feeds, 2.0% in all.
+     a tile drops about 0.2% of a 1% share.                                                        r12: the tile drops 0.11% and
+                                                                                                   the top 1.86% on VDD with the
+                                                                                                   bumps as feeds, 1.97% in all.
 
 B2   The cell target counts placed cells, but  medium    ``ENTRIES`` is set from the first         A trial tile through placement
      ``ENTRIES`` is set at synthesis. Repair,            synthesis, with the growth measured at    and clock tree, placed against

@@ -369,6 +369,8 @@ outline script from the cell area of the synthesized netlist. At
 0.27 um and a 1.08 um margin on each side gives a die of 51.57 um. The plan
 assumed 24,000 cells per tile and a side of about 75 um. The first synthesis
 gave 8,898 cells, so the outline follows the measured area (section 7.3).
+Since the RTL freeze the sign-off limits hold the tile's die area to at most
+2,660 um², which the 51.57 um square (2,659.5 um²) meets in run r13.
 
 The row operand, control and read-data pins face west, with ``clk`` at the
 middle of the edge, the inputs above it and ``out_data`` below it. The column
@@ -387,10 +389,14 @@ the M4 and M5 tracks, so that the tile's pins meet the top's routing tracks.
 The channels are the widest that keep that grid under 12 um: 11.934 um
 between columns and 11.07 um between rows. A west strip of 30 um holds P0,
 P1, the depth guard, the readout and the result registers, and a south strip
-of 16.2 um holds the register port, the crossings and the scan ports. A
+of 16.2 um holds the register port, the crossings and the scan ports. The
+register port sits at the south-west corner, and 32 of its staging registers
+lie in the west strip just above the corner, beside the core's copies that
+they feed (run r12). A
 margin as wide as a channel east of column 3 carries the last column operand.
-The die is 286.2 x 257.85 um, against the plan's estimate of about
-400 x 390 um for 75 um tiles. Top standard-cell rows run through the
+The die is 286.2 x 257.85 um (73,796.7 um²), against the plan's estimate of
+about 400 x 390 um for 75 um tiles. Since the RTL freeze the sign-off limits
+hold the top's die area to at most 73,800 um², which run r13 meets. Top standard-cell rows run through the
 channels and hold repeaters.
 
 Row operands run east in the horizontal channels. Column operands run east
@@ -491,11 +497,33 @@ about 40 ps::
     889 - 27 (uncertainty) - 40 (OCV) - 80 (clock to output) - 30 (setup)
         = 712 ps
 
-A 32 x 32 multiply fits in three such stages (Booth partial products,
-compression, carry-propagate add), so each of the three dependent multiplies
-gets three. The S10 loop, a mux of up to 16 entries, a 44-bit add and the
-write-back, fits in one. Placed timing at SS with scan, clock gates, OCV and
-uncertainty must be within about 5% of the period before the layout goes on.
+Each of the three dependent multiplies splits its second operand into bytes
+and takes three stages. The first forms the four 32 x 8 byte products, each an
+eight-row array with its own 40-bit add. The second sums the four rows to two
+in carry-save (five rows for U, whose high half of T joins the array). The
+third is the carry-propagate add, 64 bits wide for T, 32 for m and 54 for U,
+from the first column where a carry can form. The byte products and the adds
+bind, and the carry-save stage is short. The S10 loop, a mux of up to 16
+entries, a 44-bit add and the write-back, fits in one stage.
+
+The table gives the worst path of each stage in the routed tile of run r06,
+at SS with the flow's extraction, from the launching register's output to the
+capturing register's input.
+
+=============  ====================================  ===========  =========
+Stage          Work                                  Path delay   Slack
+=============  ====================================  ===========  =========
+S1, S4, S7     byte products of T, m and U           734, 724,    23.2, 23.0,
+                                                     743 ps       17.6 ps
+S2, S5, S8     carry-save, four or five rows to two  162, 146,    580, 579,
+                                                     246 ps       482 ps
+S3, S6, S9     carry-propagate add                   722, 718,    32.4, 25.5,
+                                                     709 ps       39.1 ps
+S10            entry mux, 44-bit add, write-back     682 ps       73.2 ps
+=============  ====================================  ===========  =========
+
+Placed timing at SS with scan, clock gates, OCV and uncertainty must be within
+about 5% of the period before the layout goes on.
 
 7.2 Port budgets
 ----------------
@@ -507,7 +535,7 @@ period is the block's own.
 Interface           Outside   Inside    Use of the inside budget
 ==================  ========  ========  ==================================================
 Operands, input     578 ps    311 ps    27 ps uncertainty and 30 ps setup leave 254 ps for
-                                        the pin buffer and up to 20 um of wire to P0
+                                        the pin buffer, the load mux and the wire to P0
 
 Result, output      578 ps    311 ps    80 ps clock to output and 27 ps uncertainty leave
                                         204 ps from R4 to the pin
@@ -521,7 +549,19 @@ Scan, shift         4 ns      6 ns      40% of the 10 ns period outside
 ==================  ========  ========  ==================================================
 
 The input budget leaves no room for the fan-out of an operand to its four
-tiles, so P0 sits at the pins and the fan-out takes the whole P1-to-S0 stage.
+tiles, so P0 sits in the west strip and the fan-out takes the whole P1-to-S0
+stage. The plan had P0 within about 20 um of its pins. The 256 operand pins
+spread over the whole west edge while P0 is placed beside the P1 logic of its
+row or column, so the routed top has P0 20 to 81 um from its pin (run r12).
+
+Hold repair pads the operand and command inputs on estimated wires before
+routing and again after the global route, and on extracted wires those paths
+held 30 to 40 ps more hold slack at FF than the margin needs. The buffers cost
+about 25 ps each at SS on the worst setup paths of the block (+12.4 ps in run
+r09). The stage after routing therefore takes out the hold buffers next to
+each P0 register whose setup slack at SS is under 60 ps, one at a time, while
+its hold slack stays at least 15 ps at SS and at FF on extracted wires. In run
+r12 that removed 215 buffers from 187 paths.
 
 7.3 Cells and ``ENTRIES``
 -------------------------
@@ -545,9 +585,10 @@ therefore set to 16, the accepted value nearest 400,000 placed cells, and the
 planned size is corrected to the measured one rather than met by padding or
 by cutting function. Placement added about 5% to the tile before the clock
 tree (run r02), and the routed tile holds 10,796 cells with its tree and hold
-buffers. With the routed top, the design holds 16 x 10,796 + 26,584 = 199,320
-placed cells (run r09). LVT is the main threshold flavour, and SLVT is held to 28% of the
-cells: 15.9% of the whole design and 16.6% of the routed tile (run r09).
+buffers. With the routed top, the design holds 16 x 10,796 + 26,369 = 199,105
+placed cells (run r12). LVT is the main threshold flavour, and SLVT is held to
+28% of the cells: 15.9% of the whole design (run r12) and 16.6% of the routed
+tile (run r06).
 
 8. Verification and sign-off
 ============================
@@ -555,8 +596,32 @@ cells: 15.9% of the whole design and 16.6% of the routed tile (run r09).
 The RTL must match the Python reference model bit for bit for every input.
 The self-checking testbench of the top reads vectors that the model writes
 into ``tests/cases/`` and checks every output in every cycle. Its tests are
-selected with ``+test=NAME`` (``directed``, ``workload``, ``depth``,
-``apply``, ``status``, ``core_reset``, ``reg_reset``, ``reset_min``).
+selected with ``+test=NAME`` and are listed below.
+
+===============  ==============================================================
+Test             What it runs
+===============  ==============================================================
+``directed``     the model's case of ordering, refusals and operand corner cases
+``random``       the model's seeded mix of commands and gaps over two moduli
+``apply``        modulus changes, wrong constants and the error clear
+``workload``     the sustained ACC stream of the throughput figures
+``depth``        the depth guard at 4,095, 4,096 and 4,097 ACCs to one tile,
+                 then every tile brought to its limit
+``latency``      the latencies of section 3 and the back-to-back cases of the
+                 design review
+``traffic``      random commands beside random register-port accesses,
+                 modulus changes and wrong constants, checked by the bench's
+                 own model
+``status``       STATUS read back to back across APPLY at several clock phases
+``reset_core``   core reset in mid-traffic, with the register clock stopped
+``reset_reg``    register-port reset in mid-traffic and in an open transfer
+``reset_min``    each reset and both together at the minimum length
+``apply_reset``  register-port reset in each cycle from the APPLY write to the
+                 close of its transfer
+===============  ==============================================================
+
+The tile's own bench drives the tile's ports and checks ``out_data`` in every
+cycle, in tests ``traffic`` and ``reset``.
 
 The workload test offers at least 4,096 ACCs, one every cycle with same-tile
 runs included, and prints ``FIGURE macs_per_cycle``, 16 times the accepted
@@ -572,8 +637,55 @@ levels, utilization, the SLVT share, clock slew, skew and insertion delay, and
 the latency bound of 14 register stages. The findings of the plan review and
 the tests that cover them are listed in the Sabal-MXU design review, section 1.
 
-9. References
-=============
+9. Flow and late changes
+========================
+
+9.1 Flow
+--------
+
+Each level is built by make from its committed sources, in the stages below.
+A stage is redone only when the content of its inputs changes, and each
+stage keeps its database, so a change restarts the flow at the first stage
+that it touches.
+
+==============  ===========================================================
+Stage           Tile and top
+==============  ===========================================================
+synthesis       RTL to gates at SS, LVT first with SLVT allowed; the tile is a
+                black box at the top
+floorplan       outline, pins, tiles, strips and keep-outs, taps, power grid
+placement       scan flops swapped in at the floorplan, global placement,
+                repair, detailed placement
+scan            chains stitched by location
+clock tree      the tile's tree, or the top's H-tree and register tree,
+                balanced for the crossings, with repair and hold repair
+global route    routing guides and repair on their parasitics
+detailed route  routing and fill
+post-route      at the top, clock sizes and hold buffers on extracted wires
+                (``make top-eco``)
+final           GDS merged with the tile's, netlist, DEF, timing at SS and FF
+==============  ===========================================================
+
+``make signoff`` runs every stage of both levels and the whole sign-off,
+``make handoff`` writes the views for chip integration (Sabal-MXU integration
+notes, section 1), and ``make ci`` runs the checks of every landing.
+
+9.2 Late changes
+----------------
+
+A change to the released design is taken as an ECO on the released database.
+The frozen RTL, constraints and scripts stay as they are, so that make still
+rebuilds the released database exactly. The ECO is a script of its own that
+reads that database and edits it, in the manner of the post-route stage. A
+change to the RTL or to a test comes as a patch in ``eco/``, which make
+applies to a copy of the sources for the ECO's own synthesis, simulation and
+equivalence runs, never to the released files. Each ECO has its own sign-off
+configuration in ``signoff/``, with the same locked limits, a ``[frozen]``
+table naming what must not change, and targets of its own in the Makefile.
+No ECO has been made, so ``eco/`` does not exist yet.
+
+10. References
+==============
 
 S. Kırbıyık, M. Czupryńko, F. Krieger, F. Hirner and S. Sinha Roy,
 *Efficient Parallelization of Large-Scale Modular Multiplication via

@@ -13,7 +13,9 @@ Every run that decided something is listed in the table below, failed runs
 included, with a record of its own. Slack is at SS with 5% OCV and the
 specification's uncertainty. Placed runs use ideal clocks, since no clock tree
 is built before the tree stage. Overflow and DRC are blank where the run
-stopped before global and detailed routing.
+stopped before global and detailed routing. Area is the cell area of the
+level's own cells, without the tiles at the top, from the run's sign-off
+report; the top's runs before r08 kept no such figure.
 
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
 Run  What                              Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -30,8 +32,9 @@ r05  Top to GDS, layout checks         GDS        +23.0     0         +7.0      
 r06  Tile whole sign-off, PASS         GDS        +22.6     0         +12.8      0         0    1,735.8     `r06 <r06_signoff.rst>`_
 r06  Top rebuilt, checks               GDS        +24.3     0         +6.9       0                          `r06 <r06_signoff.rst>`_
 r07  Flat timing, top scan, CI         GDS        +15.9     0         +6.2       0                          `r07 <r07_own_checks.rst>`_
-r08  Top whole sign-off, PASS          GDS        +24.3     0         +6.9       0         0                `r08 <r08_top_signoff.rst>`_
-r09  Top clock rebalanced, PASS        GDS        +12.4     0         +5.1       0         0                `r09 <r09_top_clock.rst>`_
-r10  make signoff, clean checkout      GDS        +12.4     0         +5.1       0         0                `r10 <r10_clean_signoff.rst>`_
-r11  Flat timing, every pair           GDS        +12.4     0         +5.1       0         0                `r11 <r11_crossing_pairs.rst>`_
+r08  Top whole sign-off, PASS          GDS        +24.3     0         +6.9       0         0    3,380.5     `r08 <r08_top_signoff.rst>`_
+r09  Top clock rebalanced, PASS        GDS        +12.4     0         +5.1       0         0    3,372.9     `r09 <r09_top_clock.rst>`_
+r10  make signoff, clean checkout      GDS        +12.4     0         +5.1       0         0    3,372.9     `r10 <r10_clean_signoff.rst>`_
+r11  Flat timing, every pair           GDS        +12.4     0         +5.1       0         0    3,372.9     `r11 <r11_crossing_pairs.rst>`_
+r12  Port hold trimmed, top sign-off   GDS        +36.9     0         +5.1       0         0    3,354.0     `r12 <r12_closure.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================

@@ -15,7 +15,7 @@ mxu_tile,timed_endpoints,7874
 mxu_tile,wire_length_um,40675.8
 sabal_mxu,bench_macs_per_cycle,16
 sabal_mxu,bench_tile_read_cycles,4
-sabal_mxu,cell_area_um2,3372.92
+sabal_mxu,cell_area_um2,3354.04
 sabal_mxu,core_area_um2,72626.2
 sabal_mxu,die_area_um2,73796.7
 sabal_mxu,excepted_endpoints,2236
@@ -23,8 +23,8 @@ sabal_mxu,exceptions,12
 sabal_mxu,hold_slack_ns,0.005075
 sabal_mxu,max_delays_ns,5.889
 sabal_mxu,period_ns,0.889
-sabal_mxu,power_mw,108.432
-sabal_mxu,setup_slack_ns,0.012425
+sabal_mxu,power_mw,108.334
+sabal_mxu,setup_slack_ns,0.036933
 sabal_mxu,synth_cells,13258
 sabal_mxu,timed_endpoints,11362
-sabal_mxu,wire_length_um,321746
+sabal_mxu,wire_length_um,321563
