@@ -9,78 +9,183 @@ Sabal-MXU integration notes
 Sabal-MXU is delivered as one hard block, ``sabal_mxu``, which contains 16
 placements of the hardened tile ``mxu_tile``. The core sees only the ports of
 ``sabal_mxu``, which the Sabal-MXU interface specification describes. These
-notes give what the chip needs to place, clock, power and test the block.
+notes give what the chip needs to place, time, clock, power and test the
+block. Figures name the run that gave them; the views of release 1.0 come
+from run r13.
 
 1. Views
 ========
 
-The make targets of the repository build every view from its own checkout.
-The views and the files that hold them are listed in the table.
+``make handoff`` writes the views of both levels from the final databases
+into ``build/handoff/sabal_mxu/`` and ``build/handoff/mxu_tile/``, and a list
+of every file with its size and SHA-256 checksum into
+``build/handoff/MANIFEST``. The files of the top are listed below; the tile's
+have the same names with ``mxu_tile`` in place of ``sabal_mxu``.
 
-==========================  ====================================================
-View                        File, under ``build/``
-==========================  ====================================================
-GDS (top, tiles merged)     ``sabal_mxu/final/sabal_mxu.gds``
-Routed database, DEF        ``sabal_mxu/final/sabal_mxu.odb``, ``.def``
-Netlist                     ``sabal_mxu/final/sabal_mxu.v``
-Parasitics                  ``sabal_mxu/final/sabal_mxu.spef``
-Constraints                 ``constraints/sabal_mxu.func.sdc``, ``.shift.sdc``
-Tile GDS, LEF, netlist      ``mxu_tile/final/mxu_tile.gds``, ``.lef``, ``.v``
-Tile timing views           ``mxu_tile/final/mxu_tile_SS.lib``, ``_TT.lib``,
-                            ``_FF.lib``
-==========================  ====================================================
+===========================  ==================================================
+File                         Contents
+===========================  ==================================================
+``sabal_mxu.gds``            layout with the 16 tiles merged
+``sabal_mxu.lef``            abstract: signal pins as placed, supply pins, the
+                             whole die blocked on M1 to M9
+``sabal_mxu.v``              final netlist, ``mxu_tile`` as a macro, without
+                             physical-only cells
+``sabal_mxu_pg.v``           final netlist with VDD and VSS ports and supply
+                             connections, physical-only cells included
+``sabal_mxu_SS.spef``,       parasitics of the final layout, one file a corner
+``_TT.spef``, ``_FF.spef``
+``sabal_mxu.func.sdc``,      constraints of the two modes, self-contained
+``sabal_mxu.shift.sdc``
+``sabal_mxu_SS.lib``,        timing models of the routed top, one corner each
+``_TT.lib``, ``_FF.lib``
+``model_check.txt``          the models' port timing against the routed top's
+``sabal_mxu.scan.txt``       scan ports, chain lengths and flop order
+``sabal_mxu.power.txt``      supply pins, bump centres and the static drop
+===========================  ==================================================
 
-Each tile timing view is written in a session of its own, from constraints
-without a driving cell on the clock, so that the fast view carries the fast
-clock-to-output.
+Each timing model is written in a session of its own with one corner loaded,
+from the functional constraints without a driving cell, so that the fast model
+carries fast delays only and no driver on a clock port enters its arcs. The
+models were timed against the routed top at SS and FF on every judged port
+(operand, command and register inputs, result, command, register and scan
+outputs). They agree with the routed top, as the sign-off timer times it,
+within 1.3 ps, against a limit of 5 ps (run r13, ``model_check.txt``).
 
-2. Clock
+The kit has one set of extraction rules, so the three SPEF files of the top
+hold the same extraction, and no separate maximum-RC or minimum-RC file
+exists. The corners differ in the cell libraries only.
+
+The constraint files name no file of the flow or of the sign-off tool. Each
+was read into a plain OpenROAD session with the hand-off netlist, Liberty and
+SPEF, and matched every object with no unconstrained endpoint (run r13).
+
+2. Pins and layers
+==================
+
+The core-facing interfaces are on the west edge and the register port and
+scan on the south edge, at a pitch of 0.384 um within each group. The groups
+are listed below (run r12).
+
+==================  =====  =====  =====  ==============================================
+Interface           Pins   Edge   Layer  Place along the edge
+==================  =====  =====  =====  ==============================================
+``clk``, ``rst_n``  2      west   M4     middle of the edge, 128.9 and 129.3 um
+command             17     west   M4     97.8 to 104.0 um
+``opa_data``        128    west   M4     four groups of 32, one beside each tile row,
+                                         46.0 to 248.7 um
+``opb_data``        128    west   M4     104.4 to 153.9 um
+result              135    west   M4     two groups, 70.6 to 178.5 um
+register port       73     south  M5     41.9 to 69.6 um
+scan                18     south  M5     107.3 to 133.5 um, every 1.536 um
+==================  =====  =====  =====  ==============================================
+
+Coordinates count from the die's lower-left corner. Signals route on M1 to M7
+inside the block, and the abstract blocks M1 to M9 over the whole die, since
+M8 carries the supply mesh and M9 its straps, so the abstract leaves no
+routing resource over the block.
+
+3. Clock
 ========
 
 ``clk`` enters at the middle of the west edge and ``reg_clk`` on the south
 edge. Every port budget of the block counts from the mean arrival of its clock
-at the block's registers, so the chip's tree must deliver ``clk`` to the
-block's pin early by the block's insertion delay. The figures of the routed
-block of run r09 are given below: the mean arrivals as its sign-off run
-measured them, the tile figures from the top's own timing report.
+at the block's registers, and the hand-off constraints write that reference
+as one register's clock pin, whose arrival lies within 0.4 ps of the mean at
+SS, TT and FF. The chip's tree must therefore deliver ``clk`` to the block's
+pin early by the mean arrival below, so that the block's registers are
+clocked with the chip's own. The figures are those of the routed block as its
+sign-off measured them (run r12).
 
-=====================================  ==========  ==========
-Figure                                 SS          FF
-=====================================  ==========  ==========
-Mean ``clk`` arrival at registers      323 ps      205 ps
-Mean ``reg_clk`` arrival at registers  316 ps      181 ps
-Tile clock pin arrival                 190-196 ps  122-126 ps
-Tile insertion delay                   131 ps      74 ps
-=====================================  ==========  ==========
+=====================================  ==========  ==========  ==========
+Figure                                 SS          TT          FF
+=====================================  ==========  ==========  ==========
+Mean ``clk`` arrival at registers      323 ps      248 ps      205 ps
+Mean ``reg_clk`` arrival at registers  316 ps      231 ps      181 ps
+Tile clock pin arrival                 190-196 ps              122-126 ps
+Tile insertion delay                   131 ps                  74 ps
+=====================================  ==========  ==========  ==========
 
-The two clocks are asynchronous in the functional mode. In the shift mode both
-run at 10 ns and are timed as one clock.
+The registers at the ports are clocked within 8.1 ps of that mean at every
+corner. The port budgets, counted from the mean, are listed below.
 
-3. Power
-========
+==============================  ============  ============
+Interface                       Input delay   Output delay
+==============================  ============  ============
+Operands, result (``clk``)      578 ps        578 ps
+Command (``clk``)               400 ps        400 ps
+Register port (``reg_clk``)     2 ns          2 ns
+Scan, shift (both at 10 ns)     4 ns          4 ns
+==============================  ============  ============
 
-The supplies are VDD and VSS. The block's grid ends in an M8 and M9 mesh, and
-it expects bumps on M9: VDD on a 50 um grid and VSS on the same grid offset by
-25 um in x, each a 16 um pad fed across its width. The bump coordinates are
-written by ``flow/scripts/top_bumps.tcl`` into ``build/sabal_mxu/bumps.csv``.
-The static drop is shared as 0.5% of the supply inside the tile and 2.5% at
-the top.
+The two clocks are asynchronous in the functional mode. In the shift mode
+both run at 10 ns from the tester at one phase and are timed as one clock.
+The reset ports carry no clock budget: each is bounded by one period of its
+own clock, and the timing models cannot carry that bound, so the chip's
+constraints must bound the reset and scan input paths itself.
 
-4. Reset and start-up
-=====================
+4. Supplies
+===========
 
-Both resets are asynchronous at their ports and active low. ``rst_n`` must be
-held for at least 4 ``clk`` cycles and ``reg_rst_n`` for at least 4
-``reg_clk`` cycles. After a core reset the modulus must be applied again
-through the register port before ``cmd_ready`` rises.
+The supplies are VDD and VSS at 0.63 V (SS). The block's grid ends in an M8
+and M9 mesh, and its supply pins are the M9 straps under the bumps: VDD on a
+50 um grid and VSS on the same grid offset by 25 um in x, each a 16 um pad
+fed across its width. ``sabal_mxu.power.txt`` lists the bump centres. The
+static drop limit of 3% per rail is shared as 0.5% inside the tile and 2.5%
+at the top. The drops measured at the workload's power are listed below
+(run r12 for the top, run r06 for the tile).
 
-5. Test
+=====  ======  ======  ========
+Rail   Top     Tile    Together
+=====  ======  ======  ========
+VDD    1.86%   0.11%   1.97%
+VSS    0.91%   0.12%   1.02%
+=====  ======  ======  ========
+
+5. Resets
+=========
+
+Both resets are asynchronous at their ports and active low, and each acts on
+its own domain. ``rst_n`` must be held for at least 4 ``clk`` cycles and
+``reg_rst_n`` for at least 4 ``reg_clk`` cycles; neither needs the other
+clock to run. After a core reset the modulus must be applied again through
+the register port before ``cmd_ready`` rises. The Sabal-MXU specification,
+section 4.2, gives what each reset clears and keeps.
+
+6. Test
 =======
 
 The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-south edge, each of 4,141 or 4,142 flops: a segment of the top's own flops and
-then both chains of two tiles in one column. ``scan_en`` selects shift, and
-``scan_mode`` bypasses the two reset synchronizers. The synchronizer flops are
-kept out of the chains. Every scan flop passes its bit on from an inverting
-output, so a chain inverts once for each flop. The order of every chain is
-written to ``build/sabal_mxu/scan_chains.txt``.
+south edge, 7 of 4,141 flops and one of 4,142: a segment of the top's own
+flops and then both chains of two tiles in one column. Chains 5 to 7 include
+registers of the register port, so ``clk`` and ``reg_clk`` must shift
+together. Shift runs at 100 MHz (10 ns) on both clocks, with ``scan_en`` and
+``scan_mode`` at 1. ``scan_mode`` makes each synchronized reset follow its
+port. The synchronizer flops are kept out of the chains. Every scan flop
+passes its bit on from an inverting output, and some hops inside the tiles
+pass through an inverter, so ``sabal_mxu.scan.txt`` gives each chain's
+inversion count beside its length and flop order, traced from the final
+netlist.
+
+7. Cells
+========
+
+The block holds 199,105 placed cells with its 16 tiles (run r12), against the
+statement of work's estimate of about 400,000: the tile synthesizes to about
+8,900 cells against a planned 24,000. SLVT cells are 15.9% of all cells,
+against a limit of 28% (run r12). There is no macro other than the tiles.
+
+8. Not included or not checked
+==============================
+
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins, and the tiles were traced to their pins, not inside.
+* The SPEF files hold one extraction; no maximum-RC or minimum-RC corner
+  exists in the kit.
+* The TT timing model was written like the others but compared with the routed
+  top at SS and FF only. The hand-off constraint check ran at SS only.
+* The timing models cannot carry the reset ports' and the scan inputs' bounds,
+  which are set by ``set_max_delay`` without clock latency.
+* Power figures come from a simulation without cell delays, so glitch power
+  is left out.
+* The merged GDS holds each tile cell's shapes twice, from the merge, which
+  does not change the layout.
