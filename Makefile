@@ -10,6 +10,7 @@ include flow/flow.mk
 -include flow/handoff.mk
 
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 PYTHON        ?= python3
 
 .PHONY: help signoff model-test cases function function-top function-tile early-tile early-top \
@@ -125,10 +126,11 @@ ci:
 # ============================================================================
 
 # The tile is signed off first, since the top's level check reads its report.
-# The project's own checks all run, each failure failing the target.
+# The project's own checks all run, each failure failing the target. A
+# release is signed off with SIGNOFF_FLAGS=--release, sign-off's release bars.
 signoff: tile-final top-final top-timing
-	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/sabal_mxu.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/sabal_mxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	status=0 ; \
 	$(MAKE) -k --no-print-directory reset-sim latency || status=1 ; \
 	$(MAKE) --no-print-directory vt-share VT_DESIGN=build/sabal_mxu/final/sabal_mxu.v \
