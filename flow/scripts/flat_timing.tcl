@@ -219,4 +219,4 @@ if {$failures || $setup_wns < 0 || $hold_wns < 0} {
   puts "FLAT-TIMING FAIL, see $::env(REPORT_FILE)"
   exit 1
 }
-puts "FLAT-TIMING PASS, see $::env(REPORT_FILE)"
+puts "FLAT-TIMING PASS at the $::env(TIMING_CORNER) corner"
