@@ -49,7 +49,7 @@ carries fast delays only and no driver on a clock port enters its arcs. The
 models were timed against the routed top at SS and FF on every judged port
 (operand, command and register inputs, result, command, register and scan
 outputs). They agree with the routed top, as the sign-off timer times it,
-within 1.3 ps, against a limit of 5 ps (run r13, ``model_check.txt``).
+within 1.2 ps, against a limit of 5 ps (run r13, ``model_check.txt``).
 
 The kit has one set of extraction rules, so the three SPEF files of the top
 hold the same extraction, and no separate maximum-RC or minimum-RC file

@@ -37,4 +37,6 @@ r09  Top clock rebalanced, PASS        GDS        +12.4     0         +5.1      
 r10  make signoff, clean checkout      GDS        +12.4     0         +5.1       0         0    3,372.9     `r10 <r10_clean_signoff.rst>`_
 r11  Flat timing, every pair           GDS        +12.4     0         +5.1       0         0    3,372.9     `r11 <r11_crossing_pairs.rst>`_
 r12  Port hold trimmed, top sign-off   GDS        +36.9     0         +5.1       0         0    3,354.0     `r12 <r12_closure.rst>`_
+r13  make signoff, tile                GDS        +22.6     0         +12.8      0         0    1,735.8     `r13 <r13_clean_signoff.rst>`_
+r13  make signoff and handoff, top     GDS        +36.9     0         +5.1       0         0    3,354.0     `r13 <r13_clean_signoff.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
