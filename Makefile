@@ -95,7 +95,11 @@ TOP_SCANNED_DEF := $(TOP_DIR)/scan/$(TOP).def
 $(TOP_SCANNED_DEF): $(TOP_SCANNED) flow/scripts/write_def.tcl
 	DB_FILE=$< DEF_FILE=$@ $(PNR_BATCH) flow/scripts/write_def.tcl > $(@D)/write_def.log
 
-floorplan-top-placed: $(TOP_SCANNED_DEF)
+# The top's floorplan reads the routed tile's abstract and timing views, which
+# are no prerequisites of the top's stages, so the tile is finished first
+floorplan-top-placed:
+	$(MAKE) --no-print-directory tile-final
+	$(MAKE) --no-print-directory $(TOP_SCANNED_DEF)
 	$(MAKE) --no-print-directory floorplan-top TOP_CHECK_DEF=$(TOP_SCANNED_DEF)
 
 latency: $(TILE_NETLIST) top-synth
