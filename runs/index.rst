@@ -39,4 +39,6 @@ r11  Flat timing, every pair           GDS        +12.4     0         +5.1      
 r12  Port hold trimmed, top sign-off   GDS        +36.9     0         +5.1       0         0    3,354.0     `r12 <r12_closure.rst>`_
 r13  make signoff, tile                GDS        +22.6     0         +12.8      0         0    1,735.8     `r13 <r13_clean_signoff.rst>`_
 r13  make signoff and handoff, top     GDS        +36.9     0         +5.1       0         0    3,354.0     `r13 <r13_clean_signoff.rst>`_
+r14  Release 1.0, tile                 GDS        +22.6     0         +12.8      0         0    1,735.8     `r14 <r14_release.rst>`_
+r14  Release 1.0, top                  GDS        +36.9     0         +5.1       0         0    3,354.0     `r14 <r14_release.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================

@@ -16,6 +16,11 @@ to GDS, ran both whole sign-off runs with the outline goals in force, the
 project's own checks, and wrote and checked the hand-off views. Its wall time
 was 52 minutes, with other runs sharing the machine.
 
+The routed top is that of run r12, shown below.
+
+.. image:: r12_top_routed.png
+   :width: 480
+
 2. Result
 =========
 
