@@ -20,7 +20,7 @@ TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/$(TOP)/, plan.tcl floorplan.tcl tiles.
 TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl place_repair.tcl place_report.tcl)
 
 # The tile's views and the cell libraries, as the flow's settings name them
-TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')
+TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //; s|$(CURDIR)/||g')
 
 .PHONY: top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-final top-timing \
         top-picture top-final-picture
