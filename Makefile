@@ -8,6 +8,7 @@ include flow/flow.mk
 -include flow/sabal_mxu/top.mk
 -include tools/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
