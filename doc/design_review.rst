@@ -141,3 +141,40 @@ S3   A write refused while a transfer is open  high      Writes are held. ``reg_
      and MU around an APPLY can leave a mixed            write is performed. No write is refused.
      set of constants staged.
 ===  ========================================  ========  ========================================  ==============================
+
+3. Review of the releases after 1.0
+===================================
+
+The STATUS change of release 1.1 (Sabal-MXU specification, section 9.3) and
+the tile bench of release 1.0.1 were reviewed in the same way before the
+patch was written. The three faults below were shown, all in release 1.1, and
+the design of the change answers each of them.
+
+===  ========================================  ========  ========================================  ==============================
+Id   Failing case                              Severity  Fix or reason for none                    Covered by
+===  ========================================  ========  ========================================  ==============================
+E1   ERR_DEPTH is 1 with DEPTH_TILE 7, and an  high      DEPTH_TILE changes only while the core's  ``+test=status``: an ACC
+     error clear of ERR_DEPTH meets an ACC               ERR_DEPTH is 0, so it keeps tile 7.       refused in the copy cycle of
+     to tile 8 refused in its copy cycle.                DEPTH_MULTI (STATUS bit 12) is set by     an ERR_DEPTH clear, at several
+     ERR_DEPTH stays 1 and the field goes                every refusal while ERR_DEPTH is set, so  ``reg_clk`` phases. Every read
+     from 0111 to 1000 with the synchronized             software knows that the log overflowed.   shows DEPTH_TILE 7, or 0 with
+     error still 1. A ``reg_clk`` edge                                                             ERR_DEPTH 0, and DEPTH_MULTI 1
+     between the bits' arrivals reads tile                                                         after it.
+     11, which was never refused.
+
+E2   ERR_DEPTH falls at an error clear and     medium    Each field bit has a two-flop             ``+test=status`` and
+     the field clears one core cycle later,              synchronizer of ERR_DEPTH's depth. The    ``+test=reset_core``: STATUS
+     but the synchronized ERR_DEPTH lags by              field is written two core cycles before   read in every ``reg_clk`` cycle
+     up to three ``reg_clk`` edges, so a read            the error rises and cleared two after it  across a refusal, an error
+     returns ERR_DEPTH 1 with DEPTH_TILE 0. A            falls, in a core reset too                clear and a core reset at
+     core reset that clears both at its first            (specification, section 4.1).             several phases. Sign-off's
+     edge leaves no gap at all.                                                                    crossing check on the ECO.
+
+E3   STATUS bits 11:8 of the read register     medium    The replaced cells are removed and        The ECO's whole sign-off run:
+     take D from AO332 cells whose three                 listed under the frozen table's           frozen check, and the figures
+     terms are all in use. The new term                  ``except`` with their reason, and         cells_added, cells_removed
+     leaves them driving nothing. Sweeping               counted in the ECO's cells-removed        and nets_rerouted against the
+     them removes start cells, which the                 goal.                                     ECO's goals.
+     frozen placement check fails, and
+     keeping them leaves dead cells.
+===  ========================================  ========  ========================================  ==============================

@@ -409,23 +409,67 @@ errors are core-domain levels read through two-flop synchronizers without
 reset, so a change in the core is seen by a read sampled at the fourth
 ``reg_clk`` edge after it, or later.
 
-========  ==========  ======  ================  ====================================
-Bits      Field       Access  Reset             Description
-========  ==========  ======  ================  ====================================
-31:5                  R       0                 read 0
+========  ===========  ======  ================  ====================================
+Bits      Field        Access  Reset             Description
+========  ===========  ======  ================  ====================================
+31:13                  R       0                 read 0
 
-4         ERR_TILE    R       0 by ``rst_n``    a command had ``cmd_tile ≥ ENTRIES``
+12        DEPTH_MULTI  R       0 by ``rst_n``    an ACC was refused by the depth
+                                                 guard while ERR_DEPTH was already
+                                                 set
 
-3         ERR_OP      R       0 by ``rst_n``    a command had the reserved code
+11:8      DEPTH_TILE   R       0 by ``rst_n``    ``cmd_tile`` of the first ACC
+                                                 refused by the depth guard since
+                                                 ERR_DEPTH was last clear
 
-2         ERR_DEPTH   R       0 by ``rst_n``    the depth guard refused an ACC
+7:5                    R       0                 read 0
 
-1         APPLIED     R       0 by ``rst_n``    a modulus has been applied since the
-                                                last core reset
+4         ERR_TILE     R       0 by ``rst_n``    a command had ``cmd_tile ≥ ENTRIES``
 
-0         BUSY        R       0 by              a transfer is open
-                              ``reg_rst_n``
-========  ==========  ======  ================  ====================================
+3         ERR_OP       R       0 by ``rst_n``    a command had the reserved code
+
+2         ERR_DEPTH    R       0 by ``rst_n``    the depth guard refused an ACC
+
+1         APPLIED      R       0 by ``rst_n``    a modulus has been applied since the
+                                                 last core reset
+
+0         BUSY         R       0 by              a transfer is open
+                               ``reg_rst_n``
+========  ===========  ======  ================  ====================================
+
+DEPTH_TILE and DEPTH_MULTI are present from release 1.1 and read 0 in
+earlier releases. They are a first-error log of the depth guard. DEPTH_TILE
+never changes while ERR_DEPTH reads 1, so software reads the tile that hit
+its bound without scanning the tiles, and DEPTH_MULTI tells it that later
+ACCs were refused too, possibly to other tiles. Both read 0 whenever
+ERR_DEPTH reads 0. The outcomes are listed below.
+
+==========================================  =====================================  ===============
+Case                                        DEPTH_TILE                             DEPTH_MULTI
+==========================================  =====================================  ===============
+ERR_DEPTH reads 0                           0                                      0
+
+first refused ACC while ERR_DEPTH is clear  its ``cmd_tile``, in the same read     0
+                                            that first shows ERR_DEPTH 1
+
+later refused ACCs while ERR_DEPTH is set   unchanged                              1
+
+error clear with ERRCLR bit 2 set           0 with ERR_DEPTH                       0 with
+                                                                                   ERR_DEPTH
+
+refused ACC in the cycle of that clear      unchanged, since ERR_DEPTH stays set   1
+                                            (section 8.3)
+
+core reset                                  0                                      0
+
+register-port reset alone                   not touched                            not touched
+==========================================  =====================================  ===============
+
+A read never returns bits of two different tiles, and never ERR_DEPTH 1 with
+a DEPTH_TILE other than the logged tile. ERR_DEPTH keeps the visibility given
+above, measured from the rise of ``cmd_err``, and DEPTH_TILE is visible in the
+same read. The Sabal-MXU specification, section 4.1, shows how the crossing
+gives this.
 
 6.6 ERRCLR (address 5)
 ----------------------
@@ -539,8 +583,11 @@ the same way, and ``cmd_ready`` rises when it completes.
 
 In the copy cycle the core clears the sticky errors selected by the mask, and
 it raises its acknowledge in the next cycle. An error set by a refused command
-in the same cycle as the clear stays set. An error clear changes only the
-selected error bits. It does not touch ``cmd_ready``, the entries, the depth
+in the same cycle as the clear stays set. Clearing ERR_DEPTH also clears
+DEPTH_TILE and DEPTH_MULTI. An ACC refused by the depth guard in the cycle of
+that clear keeps ERR_DEPTH set, so DEPTH_TILE keeps the tile that it held and
+DEPTH_MULTI is set. An error clear changes only the
+selected error bits and the log of a cleared ERR_DEPTH. It does not touch ``cmd_ready``, the entries, the depth
 counts or the applied modulus, and it does not reload any constant.
 
 8.4 Status across transfers
@@ -565,11 +612,14 @@ re-apply while APPLIED is 1           APPLIED stays 1 throughout
 
 error clear completes                 BUSY 0 only with the selected bits 0, unless
                                       a new error of that kind has since set them
-                                      again
+                                      again. DEPTH_TILE and DEPTH_MULTI read 0 with
+                                      a cleared ERR_DEPTH. If a refused ACC has
+                                      set it again, DEPTH_TILE shows that ACC's
+                                      tile in the first read with ERR_DEPTH 1
 
 error raised by a command             seen in a read sampled at the fourth
                                       ``reg_clk`` edge after ``cmd_err`` rises, or
-                                      later
+                                      later, with DEPTH_TILE for ERR_DEPTH
 ====================================  ============================================
 
 9. Resets
@@ -595,10 +645,11 @@ Case                                                    Outcome
 
 first cycles after ``rst_n`` rises                      ``cmd_ready`` stays low until an APPLY
                                                         completes. The register port serves requests
-                                                        as before. STATUS shows APPLIED 0 and no
-                                                        error in a read sampled at the fourth
-                                                        ``reg_clk`` edge after the first ``clk``
-                                                        edge in reset, or later
+                                                        as before. STATUS shows APPLIED 0, no error
+                                                        and DEPTH_TILE and DEPTH_MULTI 0 in a read
+                                                        sampled at the fourth ``reg_clk`` edge
+                                                        after the first ``clk`` edge in reset, or
+                                                        later
 
 ``rst_n`` meets an open transfer, in any phase          the transfer completes after the reset ends.
                                                         If the request is still high, the core takes
@@ -631,8 +682,9 @@ first cycles after ``rst_n`` rises                      ``cmd_ready`` stays low 
                                                         are held as in section 7.2
 
 first cycles after ``reg_rst_n`` rises                  the first request is answered as in section
-                                                        7.1. STATUS shows the core's APPLIED and
-                                                        errors, which the reset does not touch
+                                                        7.1. STATUS shows the core's APPLIED,
+                                                        errors, DEPTH_TILE and DEPTH_MULTI, which
+                                                        the reset does not touch
 
 ``rst_n`` and ``reg_rst_n`` together during a transfer  the operation is carried out at most once.
                                                         If it was an APPLY that was lost, APPLIED

@@ -281,6 +281,41 @@ core sees the synchronized request it copies them into its own registers and
 uses only that copy. The core's APPLIED flag and sticky errors are read in the
 register domain through two-flop synchronizers that have no reset.
 
+From release 1.1 the depth guard's first-error log crosses beside ERR_DEPTH.
+The core keeps the sticky ERR_DEPTH, the tile of the first ACC refused while
+it is clear (DEPTH_TILE) and a bit for later refusals (DEPTH_MULTI). It sends
+the register port a published copy of ERR_DEPTH and DEPTH_TILE, built so that
+the two never change close together.
+
+- The published ERR_DEPTH rises three ``clk`` cycles after the sticky one and
+  falls in the same cycle as the sticky one.
+- The published DEPTH_TILE takes the log only in a cycle in which the
+  published ERR_DEPTH has been 0 for two cycles, and it has no reset.
+
+Each of the five log bits and ERR_DEPTH has its own two-flop synchronizer of
+the same depth, and the register port returns DEPTH_TILE and DEPTH_MULTI only
+while its synchronized ERR_DEPTH is 1. Every path from ``clk`` to ``reg_clk``
+is bounded by ``set_max_delay`` of 889 ps with the clock latency ignored, so
+a bit reaches its first synchronizer stage within 889 ps of the ``clk`` edge
+that changes it. A change of the published tile and a later change of the
+published error leave at least two cycles apart and therefore arrive at least
+2 · 889 - 889 = 889 ps apart, in the order in which they left, which is far
+wider than a flop's setup and hold window. A ``reg_clk`` edge can therefore
+catch only one of them in transition. An edge that samples the new error 1
+samples the tile that has been still for two cycles, and after the error
+falls the tile stays still for two more cycles, so an edge that still samples
+the old error 1 samples the old tile. A first stage that goes metastable
+resolves to the old or the new value of its own bit alone, so a read can see
+the error one ``reg_clk`` cycle early or late but never with a mixed tile.
+
+The published error reaches its synchronizer at most 3 · 889 + 889 = 3,556 ps
+after ``cmd_err`` rises, less than the 5 ns ``reg_clk`` period. The first stage
+therefore samples it by the second ``reg_clk`` edge after ``cmd_err`` rises,
+the second stage by the third, and the STATUS read register by the fourth, so
+ERR_DEPTH keeps the visibility of the Sabal-MXU interface specification,
+section 6.5, with DEPTH_TILE in the same read. The bound holds for a delay of
+up to four cycles (4,445 ps).
+
 4.2 Resets
 ----------
 
@@ -302,8 +337,9 @@ Reset          Clears                          Keeps                           M
 =============  ==============================  ==============================  ================
 ``rst_n``      pipeline valid bits, depth      register port, staging          4 ``clk``
                counts and masks, APPLIED,      registers and BUSY, entries     cycles,
-               sticky errors, the core side    (undefined until the next       ``reg_clk`` need
-               of the handshake (acknowledge   LOAD), the tiles' q and q'      not run
+               sticky errors and the depth     (undefined until the next       ``reg_clk`` need
+               error log, the core side of     LOAD), the tiles' q and q'      not run
+               the handshake (acknowledge
                low). ``cmd_ready`` is low at
                once
 
@@ -328,6 +364,11 @@ that covers one edge already reaches every register. The minimum of four
 cycles (3.6 ns) keeps two cycles of margin for the distribution of the reset
 and the removal window of the synchronizer. The core reset needs nothing from
 ``reg_clk``.
+
+From release 1.1 the published ERR_DEPTH also clears at the first edge, and
+the published DEPTH_TILE, which has no reset, takes the cleared log two cycles
+later, at the third edge, as section 4.1 requires. The third edge lies within
+the minimum of four cycles, which therefore stays as it is.
 
 The register-port reset clears its registers at the first ``reg_clk`` edge,
 and its minimum of four cycles (20 ns) keeps the same margin. An operation
@@ -682,7 +723,54 @@ applies to a copy of the sources for the ECO's own synthesis, simulation and
 equivalence runs, never to the released files. Each ECO has its own sign-off
 configuration in ``signoff/``, with the same locked limits, a ``[frozen]``
 table naming what must not change, and targets of its own in the Makefile.
-No ECO has been made, so ``eco/`` does not exist yet.
+
+9.3 Depth error log (release 1.1)
+---------------------------------
+
+Release 1.1 adds DEPTH_TILE and DEPTH_MULTI to STATUS (Sabal-MXU interface
+specification, section 6.5) as an ECO on the routed top of release 1.0.1. The
+tile, the top's ports and pins, the outline and the clock tree's cells do not
+change. The patch ``eco/depth_tile`` changes ``mxu_ingress``, ``mxu_regs`` and
+``sabal_mxu``, the reference model, the case generator and the top's bench.
+The registers that it adds or changes are listed below.
+
+==============================================  ======  ===============  ==========================
+Registers                                       Count   Clock            Scan
+==============================================  ======  ===============  ==========================
+``u_ingress.depth_tile_log``, ``depth_multi``   13      ``clk``          added to one top chain
+``depth_error_d1``, ``depth_error_d2``,
+``depth_error_out``, ``depth_error_out_d1``,
+``depth_tile_out`` (new)
+
+``u_regs.u_sync_depth`` (new)                   10      ``reg_clk``      none, synchronizer
+
+``u_regs.read_q[12:8]`` (new terms)             5       ``reg_clk``      unchanged
+
+``u_regs.u_sync_status.first_stage[1]`` (takes  1       ``reg_clk``      none, synchronizer
+the published ERR_DEPTH)
+==============================================  ======  ===============  ==========================
+
+The patched RTL is synthesized by the top's own synthesis script. The ECO
+stage reads the routed database of release 1.0.1, copies into it the fan-in
+cone of each register above from the new netlist, back to register outputs,
+ports and constants, creates the new registers as the kit's scan flops (the
+synchronizers as plain flops) on the nearest leaf of their clock's tree,
+reconnects the changed registers, and removes the released cells that then
+drive nothing. The new core flops are stitched into the chain that holds the
+sticky errors, next to the nearest flop of that chain. New cells are placed at
+the centre of their pins and legalized with every released cell held, and
+only the new and changed nets are routed again.
+
+The cones are small. The log and the published error need about 25 gates,
+and each of the five read bits about 8, since its cone is copied with its own
+address decode, about 90 cells with the 23 registers. Up to 20 hold buffers
+are allowed for the short core paths, which gives an estimate of at most 150
+cells added. The released cones of ``read_q[12:8]`` that are replaced hold
+about two cells a bit, so at most 20 cells are removed. The nets that are
+routed again are those of the new cells (about 120), the register outputs and
+ports that feed the cones (about 40), two clock leaves, the scan chain's two
+joins and the scan enable's leaf, at most 250 in all. These three figures are
+the ECO's goals in its sign-off configuration.
 
 10. References
 ==============
