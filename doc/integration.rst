@@ -179,6 +179,20 @@ against a limit of 28% (run r12). There is no macro other than the tiles.
 
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, and the tiles were traced to their pins, not inside.
+* Sign-off's design-rule deck runs on the whole tile but on a sample of the
+  top's windows, 151 of the die's 754 in run r13. The other windows of the
+  top were not checked by the deck. Its GDS checks (every wire, via, pin and
+  cell of the database present in the GDS) cover the whole top.
+* Equivalence of the final netlists with the RTL is a full proof except for
+  348 of the tile's 5,852 compare points and 61 of the top's 7,915, which
+  rest on 64 random runs of 20,000 cycles (run r13). They are registers of
+  the tile's multiplier and of the top's Barrett reducers, which synthesis
+  restructures. The final netlists are proved fully equal to their own
+  synthesis netlists. The project's own equivalence run (``make tile-equiv``
+  in CI) proves the tile's netlist after global placement and scan stitching
+  equal to its RTL with no random points, with ``scan_en`` held at 0. It does
+  not cover the tile's final netlist, which sign-off's proof against the
+  synthesis netlist covers, nor any part of the top.
 * The SPEF files hold one extraction; no maximum-RC or minimum-RC corner
   exists in the kit.
 * The TT timing model was written like the others but compared with the routed
