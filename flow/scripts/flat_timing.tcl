@@ -25,6 +25,10 @@ read_verilog [file join $tile_dir mxu_tile.v]
 read_verilog $::env(TOP_NETLIST)
 link_design sabal_mxu
 
+# The reader warns once a tile that it sums two entries for one net. The top
+# wires each tile's scan_out[1] straight back to its own scan_in[0], so both
+# port wires of the tile land on that net with the top's wire between them,
+# and the sum is the net's whole wire.
 read_spef $::env(TOP_SPEF)
 foreach tile [get_cells u_tile_*] {
   read_spef -path [get_name $tile] $tile_spef
