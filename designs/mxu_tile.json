@@ -21,19 +21,9 @@
     "sync": true
   },
   "bench": {
-    "top": "sabal_mxu_tb",
+    "top": "mxu_tile_tb",
     "files": [
-      "rtl/mxu_sync.sv",
-      "rtl/mxu_reset_sync.sv",
-      "rtl/mxu_depth_guard.sv",
-      "rtl/mxu_ingress.sv",
-      "rtl/mxu_barrett.sv",
-      "rtl/mxu_readout.sv",
-      "rtl/mxu_handshake.sv",
-      "rtl/mxu_regs.sv",
-      "rtl/sabal_mxu.sv",
-      "tb/mxu_tb_pkg.sv",
-      "tb/sabal_mxu_tb.sv"
+      "tb/mxu_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -44,18 +34,11 @@
     "plusargs": [
       "+test=workload",
       "+test=directed",
-      "+test=depth",
-      "+test=apply",
       "+test=random",
-      "+test=latency",
       "+test=traffic",
-      "+test=status",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_min",
-      "+test=apply_reset"
-    ],
-    "instance": "dut.u_tile_0_0"
+      "+test=reset",
+      "+test=reset +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mxu_model.py",

@@ -11,10 +11,11 @@ import re
 from pathlib import Path
 
 from mxu_model import (
-    CTRL_APPLY, DEPTH_LIMIT, ERR_ALL, ERR_DEPTH, ERR_OP, ERR_TILE, LANES,
-    MASK32, OP_ACC, OP_READ, OP_RESERVED, OP_ZERO, REG_CTRL, REG_ERRCLR,
-    REG_MU, REG_Q, REG_QINV, TILE_CODES, Outcome, SabalMxu,
-    modulus_constants, montgomery_qinv,
+    CTRL_APPLY, DEPTH_LIMIT, ENTRY_WIDTH, ERR_ALL, ERR_DEPTH, ERR_OP,
+    ERR_TILE, LANES, MASK32, OP_ACC, OP_READ, OP_RESERVED, OP_ZERO, REG_CTRL,
+    REG_ERRCLR, REG_MU, REG_Q, REG_QINV, TILE_ACT_EDGE, TILE_CODES,
+    TILE_OUTPUT_EDGE, MxuTile, Outcome, SabalMxu, modulus_constants,
+    montgomery_product, montgomery_qinv,
 )
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -535,6 +536,382 @@ def random_case(entries: int) -> CaseWriter:
 
 
 # ============================================================================
+# Tile case writer
+# ============================================================================
+
+TILE_WORKLOAD_ACCS = 4096
+
+
+class TileCaseWriter:
+    """Builds one tile .vec/.exp pair, cycle by cycle, while a tile model follows."""
+
+    def __init__(self, name: str, entries: int, seed: int, title: str):
+        self.name = name
+        self.entries = entries
+        self.tile = MxuTile(entries)
+        self.random = random.Random(seed)
+        self.q = None
+
+        banner = [HEADER, f"# case {name}, ENTRIES = {entries}", f"# {title}"]
+        self.vec = list(banner)
+        self.exp = list(banner)
+
+    def comment(self, text: str) -> None:
+        self.vec.append(f"# {text}")
+
+    def emit(self, line: str) -> None:
+        self.vec.append(line)
+        tile_step(self.tile, line.split())
+
+    # Cycles
+    def idle(self, cycles: int, rst_n: int = 1) -> None:
+        if cycles:
+            self.emit(f"{rst_n} I {cycles:x}")
+
+    def acc(self, entry: int, a: int, b: int, rst_n: int = 1) -> None:
+        self.emit(f"{rst_n} A {entry:x} {a:08x} {b:08x}")
+
+    def read(self, entry: int, rst_n: int = 1) -> None:
+        self.emit(f"{rst_n} R {entry:x}")
+
+    def zero(self, entry: int, rst_n: int = 1) -> None:
+        self.emit(f"{rst_n} Z {entry:x}")
+
+    def load(self, q: int, rst_n: int = 1) -> None:
+        self.q = q
+        self.emit(f"{rst_n} L {q:08x} {montgomery_qinv(q):08x}")
+
+    def reset_pattern(self, levels: list[int]) -> None:
+        """Idle cycles with rst_n as listed, one level a cycle."""
+        start = 0
+        for index in range(1, len(levels) + 1):
+            if index == len(levels) or levels[index] != levels[start]:
+                self.idle(index - start, levels[start])
+                start = index
+
+    def settle(self) -> None:
+        self.idle(TILE_OUTPUT_EDGE + 1)
+
+    def finish(self) -> None:
+        self.settle()
+        self.exp.extend(tile_expect_lines(self.tile))
+
+    # Operands
+    def residue(self, q: int) -> int:
+        return self.random.randrange(q)
+
+    def operand(self, q: int) -> int:
+        pick = self.random.random()
+        if pick < 0.08:
+            return MASK32
+        if pick < 0.12:
+            return 0
+        if pick < 0.25:
+            return self.random.getrandbits(32)
+        return self.random.randrange(q)
+
+    def fill(self, entry: int, count: int) -> None:
+        for _ in range(count):
+            self.acc(entry, self.residue(self.q), self.residue(self.q))
+
+    def read_all(self) -> None:
+        for entry in range(self.entries):
+            self.read(entry)
+
+
+def tile_step(tile: MxuTile, fields: list[str]) -> None:
+    """One .vec line of a tile case applied to a tile model."""
+    rst_n, kind = int(fields[0]), fields[1]
+    values = [int(field, 16) for field in fields[2:]]
+    if kind == "I":
+        for _ in range(values[0]):
+            tile.edge(rst_n)
+    elif kind == "A":
+        tile.edge(rst_n, in_acc=1, in_entry=values[0], in_a=values[1], in_b=values[2])
+    elif kind == "R":
+        tile.edge(rst_n, in_read=1, in_entry=values[0])
+    elif kind == "Z":
+        tile.edge(rst_n, in_zero=1, in_entry=values[0])
+    elif kind == "L":
+        tile.edge(rst_n, in_load=1, in_a=values[0], in_b=values[1])
+    else:
+        raise ValueError(f"unknown tile vector item: {' '.join(fields)}")
+
+
+def tile_expect_lines(tile: MxuTile) -> list[str]:
+    """One line for each READ: R with the value on out_data, or N."""
+    lines = []
+    for read in tile.reads:
+        if read.reached is None:
+            raise AssertionError(f"READ sampled at edge {read.edge} still in flight")
+        if not read.reached:
+            lines.append(f"N {read.entry:x}")
+        elif read.value is None:
+            raise AssertionError(f"READ sampled at edge {read.edge} gives an unknown value")
+        else:
+            lines.append(f"R {read.entry:x} {read.value:011x}")
+    return lines
+
+
+# ============================================================================
+# Tile case: workload
+# ============================================================================
+
+
+def tile_workload_case(entries: int) -> TileCaseWriter:
+    case = TileCaseWriter("tile_workload", entries, 0x5AB1_0011,
+                          f"{TILE_WORKLOAD_ACCS} ACCs in consecutive cycles, "
+                          "then every entry read back")
+    q = Q_BABY_BEAR
+    case.load(q)
+
+    # Runs to one entry, to two entries in turn and to scattered entries
+    case.comment("an ACC in every cycle")
+    remaining = TILE_WORKLOAD_ACCS
+    run = 0
+    while remaining:
+        style = run % 3
+        if style == 0:
+            entry = case.random.randrange(entries)
+            targets = [entry] * case.random.randint(16, 96)
+        elif style == 1:
+            pair = case.random.sample(range(entries), 2)
+            targets = [pair[k % 2] for k in range(case.random.randint(8, 64))]
+        else:
+            targets = [case.random.randrange(entries)
+                       for _ in range(case.random.randint(8, 48))]
+        for entry in targets[:remaining]:
+            case.acc(entry, case.residue(q), case.residue(q))
+        remaining -= min(len(targets), remaining)
+        run += 1
+
+    case.comment("every entry read back in consecutive cycles")
+    case.read_all()
+    case.finish()
+    return case
+
+
+# ============================================================================
+# Tile case: directed
+# ============================================================================
+
+
+def tile_directed_case(entries: int) -> TileCaseWriter:
+    case = TileCaseWriter("tile_directed", entries, 0x5AB1_0012,
+                          "command order, operand corners, wrap, LOAD and resets")
+
+    def slot(entry: int) -> int:
+        return entry % entries
+
+    q = Q_MERSENNE
+    case.load(q)
+
+    case.comment("back-to-back ACCs to one entry, READ in the next cycle")
+    case.fill(slot(2), 8)
+    case.read(slot(2))
+
+    case.comment("READ, then ACC to the same entry")
+    case.fill(slot(1), 3)
+    case.read(slot(1))
+    case.fill(slot(1), 1)
+    case.read(slot(1))
+
+    case.comment("two READs of one entry, sum then 0")
+    case.fill(slot(4), 2)
+    case.read(slot(4))
+    case.read(slot(4))
+    case.idle(20)
+
+    case.comment("ACC, ZERO, READ and ZERO, ACC, READ")
+    case.fill(slot(6), 3)
+    case.zero(slot(6))
+    case.read(slot(6))
+    case.zero(slot(6))
+    case.fill(slot(6), 1)
+    case.read(slot(6))
+
+    case.comment("READ, then ZERO of the same entry")
+    case.fill(slot(7), 2)
+    case.read(slot(7))
+    case.zero(slot(7))
+    case.read(slot(7))
+
+    case.comment("READ, then at once an ACC to another entry")
+    case.fill(slot(5), 2)
+    case.read(slot(5))
+    case.fill(slot(9), 1)
+    case.read(slot(9))
+
+    case.comment("two entries in turn")
+    for _ in range(16):
+        case.fill(slot(10), 1)
+        case.fill(slot(11), 1)
+    case.read(slot(10))
+    case.read(slot(11))
+    case.idle(30)
+
+    case.comment("operands at 2^32 - 1, at q and above")
+    case.acc(slot(3), MASK32, MASK32)
+    case.acc(slot(3), q, q + 1)
+    case.acc(slot(3), 1 << 31, MASK32)
+    case.acc(slot(3), 0, MASK32 - 1)
+    case.acc(slot(3), q - 1, q - 1)
+    case.read(slot(3))
+
+    case.comment("every entry, read back in reverse order")
+    for entry in range(entries):
+        case.acc(entry, case.operand(q), case.operand(q))
+    for entry in reversed(range(entries)):
+        case.read(entry)
+    case.settle()
+
+    # Every U of all-ones operands under this q is 2^32 + 2^30 - 2
+    wrap = slot(12)
+    largest = montgomery_product(MASK32, MASK32, q, montgomery_qinv(q))
+    count = -(-(1 << ENTRY_WIDTH) // largest) + 3
+    case.comment(f"{count} ACCs of all-ones operands wrap a 44-bit entry")
+    case.zero(wrap)
+    for _ in range(count):
+        case.acc(wrap, MASK32, MASK32)
+    case.read(wrap)
+    case.read(wrap)
+    case.settle()
+
+    case.comment("a new modulus clears every entry")
+    case.fill(slot(13), 2)
+    case.settle()
+    q = Q_LOW
+    case.load(q)
+    case.fill(slot(14), 2)
+    case.read(slot(13))
+    case.read(slot(14))
+    case.settle()
+
+    # A READ cut at S0 to S9 leaves its entry, at S10 clears it without an
+    # output, and at S11 reaches out_data.
+    case.comment("a reset of one and of four edges at each stage of a READ")
+    for length in (1, 4):
+        for stage in range(TILE_OUTPUT_EDGE + 1):
+            entry = case.random.randrange(entries)
+            case.fill(entry, 2)
+            case.settle()
+            levels = [0 if stage <= cycle < stage + length else 1
+                      for cycle in range(stage + length + TILE_OUTPUT_EDGE + 1)]
+            case.read(entry, levels[0])
+            case.reset_pattern(levels[1:])
+            case.read(entry)
+            case.settle()
+
+    # A LOAD dropped after its S1 edge has already copied q and q'
+    case.comment("a reset of two edges at stages of a LOAD")
+    moduli = [Q_HIGH, Q_LOW_ALT, Q_BABY_BEAR, Q_MERSENNE, Q_LOW]
+    for index, stage in enumerate((0, 2, 5, 9, 10)):
+        entry = case.random.randrange(entries)
+        case.fill(entry, 2)
+        case.settle()
+        levels = [0 if stage <= cycle < stage + 2 else 1
+                  for cycle in range(stage + 2 + TILE_OUTPUT_EDGE + 1)]
+        case.load(moduli[index], levels[0])
+        case.reset_pattern(levels[1:])
+        case.fill(entry, 1)
+        case.read(entry)
+        case.settle()
+
+    case.comment("a reset of one edge at stages of an ACC and of a ZERO")
+    for stage in (0, 3, 9, 10):
+        levels = [0 if cycle == stage else 1
+                  for cycle in range(stage + 1 + TILE_OUTPUT_EDGE + 1)]
+        entry = case.random.randrange(entries)
+        case.fill(entry, 1)
+        case.settle()
+        case.acc(entry, case.residue(case.q), case.residue(case.q), levels[0])
+        case.reset_pattern(levels[1:])
+        case.read(entry)
+        case.fill(entry, 1)
+        case.settle()
+        case.zero(entry, levels[0])
+        case.reset_pattern(levels[1:])
+        case.read(entry)
+        case.settle()
+
+    case.comment("commands during a reset, then from the edge after it")
+    entry = slot(8)
+    q = case.q
+    case.fill(entry, 1)
+    case.settle()
+    case.acc(entry, MASK32, MASK32, 0)
+    case.read(entry, 0)
+    case.zero(entry, 0)
+    case.load(Q_HIGH, 0)
+    case.acc(entry, case.residue(q), case.residue(q))
+    case.read(entry)
+    case.settle()
+
+    case.comment("remaining sums")
+    case.read_all()
+    case.finish()
+    return case
+
+
+# ============================================================================
+# Tile case: random
+# ============================================================================
+
+
+def tile_random_case(entries: int) -> TileCaseWriter:
+    case = TileCaseWriter("tile_random", entries, 0x5AB1_0013,
+                          "seeded mix of commands, resets and modulus changes")
+    moduli = [Q_BABY_BEAR, Q_LOW_ALT, Q_HIGH, Q_LOW, Q_MERSENNE]
+    cycles = 6000
+
+    # Resets are planned ahead, so that a LOAD never meets one at its S1 edge
+    levels = [1] * (cycles + 1)
+    start = 40
+    while True:
+        start += case.random.randint(80, 400)
+        if start + 6 >= cycles:
+            break
+        for cycle in range(start, start + case.random.randint(1, 6)):
+            levels[cycle] = 0
+
+    case.load(moduli[0])
+    q = moduli[0]
+    next_modulus = 1
+    load_due = False
+    since_acc = TILE_ACT_EDGE
+    last_entry = 0
+    for cycle in range(cycles):
+        rst_n = levels[cycle]
+        if cycle % 1500 == 750:
+            load_due = True
+        entry = last_entry if case.random.random() < 0.4 else case.random.randrange(entries)
+        pick = case.random.random()
+
+        if load_due and since_acc >= TILE_ACT_EDGE - 1 and not (rst_n and not levels[cycle + 1]):
+            q = moduli[next_modulus % len(moduli)]
+            next_modulus += 1
+            case.load(q, rst_n)
+            load_due = False
+        elif pick < 0.5 and not load_due:
+            case.acc(entry, case.operand(q), case.operand(q), rst_n)
+            since_acc = -1
+        elif pick < 0.75:
+            case.read(entry, rst_n)
+        elif pick < 0.82:
+            case.zero(entry, rst_n)
+        else:
+            case.idle(1, rst_n)
+        since_acc += 1
+        last_entry = entry
+
+    case.settle()
+    case.comment("remaining sums")
+    case.read_all()
+    case.finish()
+    return case
+
+
+# ============================================================================
 # Replay and output
 # ============================================================================
 
@@ -544,6 +921,12 @@ CASES = {
     "depth": depth_case,
     "apply": apply_case,
     "random": random_case,
+}
+
+TILE_CASES = {
+    "tile_workload": tile_workload_case,
+    "tile_directed": tile_directed_case,
+    "tile_random": tile_random_case,
 }
 
 
@@ -570,6 +953,16 @@ def replay(vec_lines: list[str], entries: int) -> list[str]:
     return expected
 
 
+def replay_tile(vec_lines: list[str], entries: int) -> list[str]:
+    """Expected lines for a tile .vec file, from a fresh tile model."""
+    tile = MxuTile(entries)
+    for line in vec_lines:
+        fields = line.split()
+        if fields and not line.startswith("#"):
+            tile_step(tile, fields)
+    return tile_expect_lines(tile)
+
+
 def package_entries() -> int:
     match = re.search(r"localparam\s+int\s+ENTRIES\s*=\s*(\d+)\s*;",
                       PACKAGE.read_text())
@@ -581,7 +974,7 @@ def package_entries() -> int:
 def generate(out: Path, entries: int) -> list[Path]:
     out.mkdir(parents=True, exist_ok=True)
     written = []
-    for name, build in CASES.items():
+    for name, build in (CASES | TILE_CASES).items():
         case = build(entries)
         for suffix, lines in ((".vec", case.vec), (".exp", case.exp)):
             path = out / f"{name}{suffix}"

@@ -269,6 +269,161 @@ class SabalMxu:
         self.rows_read[tile] = 0
 
 
+# ============================================================================
+# Tile model
+# ============================================================================
+
+# Edges after the edge that samples a command at the tile's ports
+TILE_COPY_EDGE   = 1
+TILE_ACT_EDGE    = 10
+TILE_OUTPUT_EDGE = 11
+
+TILE_ACC  = "ACC"
+TILE_READ = "READ"
+TILE_ZERO = "ZERO"
+TILE_LOAD = "LOAD"
+
+
+@dataclass
+class TileRead:
+    """A READ sampled at the tile's ports and what it gave on out_data."""
+
+    edge: int
+    entry: int
+    reached: bool | None = None
+    value: int | None = None
+
+
+@dataclass
+class _TileCommand:
+    kind: str
+    edge: int
+    entry: int
+    a: int
+    b: int
+    u: int | None = None
+    read: TileRead | None = None
+    acting: bool = True
+    captured: int | None = None
+
+
+class MxuTile:
+    """Ports of one hardened tile, one rising edge of clk at a time.
+
+    edge() takes the inputs sampled at an edge and returns out_data after
+    it, None while it is unknown. A command acts on its entry at the 10th
+    edge after the one that samples it when rst_n is high at that edge and
+    the nine after it. A READ then reaches out_data at the 11th edge if
+    rst_n was also high at the 10th. Entries, q and q' have no reset.
+
+    A LOAD whose S1 edge alone sees the reset, and an ACC in flight while
+    q and q' change, have no defined outcome and raise RuntimeError.
+    """
+
+    def __init__(self, entries: int = ENTRIES):
+        if not 1 <= entries <= 16:
+            raise ValueError(f"ENTRIES = {entries} is outside 1..16")
+        self.entries = entries
+        self.entry_bits = max(1, (entries - 1).bit_length())
+        self.cycle = 0
+
+        self.q: int | None = None
+        self.qinv: int | None = None
+        self.constants_edge = 0
+        self.values: list[int | None] = [None] * entries
+        self.out_data: int | None = None
+        self.reads: list[TileRead] = []
+        self._flight: list[_TileCommand] = []
+
+    def edge(self, rst_n: int, in_acc: int = 0, in_read: int = 0,
+             in_zero: int = 0, in_load: int = 0, in_entry: int = 0,
+             in_a: int = 0, in_b: int = 0) -> int | None:
+        for name, value in (("rst_n", rst_n), ("in_acc", in_acc),
+                            ("in_read", in_read), ("in_zero", in_zero),
+                            ("in_load", in_load)):
+            _check_field(name, value, 1)
+        _check_field("in_entry", in_entry, self.entry_bits)
+        _check_field("in_a", in_a, RESIDUE_WIDTH)
+        _check_field("in_b", in_b, RESIDUE_WIDTH)
+        if in_acc + in_read + in_zero + in_load > 1:
+            raise ValueError("more than one command valid in one cycle")
+
+        self.cycle += 1
+        now = self.cycle
+
+        for command in self._flight:
+            if now - command.edge == TILE_COPY_EDGE and command.kind == TILE_LOAD:
+                if not rst_n:
+                    raise RuntimeError(f"LOAD sampled at edge {command.edge} meets a "
+                                       f"reset at its S1 edge alone")
+                self.q, self.qinv = command.a, command.b
+                self.constants_edge = now
+
+        for command in self._flight:
+            age = now - command.edge
+            if age == TILE_OUTPUT_EDGE and command.read is not None:
+                self._output(command)
+            elif age == TILE_ACT_EDGE and command.acting:
+                self._act(command)
+
+        if not rst_n:
+            for command in self._flight:
+                age = now - command.edge
+                if age < TILE_ACT_EDGE:
+                    command.acting = False
+                if age <= TILE_ACT_EDGE and command.read is not None:
+                    command.read.reached = False
+        self._flight = [command for command in self._flight
+                        if now - command.edge < TILE_OUTPUT_EDGE]
+
+        if rst_n and (in_acc or in_read or in_zero or in_load):
+            self._sample(now, in_acc, in_read, in_zero, in_entry, in_a, in_b)
+        elif in_read:
+            self.reads.append(TileRead(now, in_entry, reached=False))
+        return self.out_data
+
+    def _sample(self, now, in_acc, in_read, in_zero, in_entry, in_a, in_b):
+        kind = (TILE_ACC if in_acc else TILE_READ if in_read
+                else TILE_ZERO if in_zero else TILE_LOAD)
+        if kind != TILE_LOAD and in_entry >= self.entries:
+            raise ValueError(f"in_entry = {in_entry} is not below ENTRIES")
+
+        command = _TileCommand(kind, now, in_entry, in_a, in_b)
+        if kind == TILE_ACC and self.q is not None:
+            command.u = montgomery_product(in_a, in_b, self.q, self.qinv)
+        elif kind == TILE_READ:
+            command.read = TileRead(now, in_entry)
+            self.reads.append(command.read)
+        self._flight.append(command)
+
+    def _act(self, command: _TileCommand) -> None:
+        values = self.values
+        entry = command.entry
+        if command.kind == TILE_ACC:
+            if self.constants_edge > command.edge:
+                raise RuntimeError(f"ACC sampled at edge {command.edge} is in flight "
+                                   f"while q and q' change at edge {self.constants_edge}")
+            if values[entry] is None or command.u is None:
+                values[entry] = None
+            else:
+                values[entry] = (values[entry] + command.u) & ENTRY_MASK
+        elif command.kind == TILE_READ:
+            command.captured = values[entry]
+            values[entry] = 0
+        elif command.kind == TILE_ZERO:
+            values[entry] = 0
+        else:
+            self.values = [0] * self.entries
+
+    def _output(self, command: _TileCommand) -> None:
+        read = command.read
+        if read.reached is False:
+            return
+        read.reached = True
+        read.value = command.captured
+        self.out_data = command.captured
+
+
 def _check_field(name: str, value: int, width: int) -> None:
     if not 0 <= value < (1 << width):
         raise ValueError(f"{name} = {value:#x} does not fit {width} bits")

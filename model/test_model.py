@@ -11,10 +11,11 @@ from pathlib import Path
 
 import gen_cases
 from mxu_model import (
-    CTRL_APPLY, DEPTH_LIMIT, ENTRIES, ENTRY_WIDTH, ERR_ALL, ERR_DEPTH, ERR_OP,
-    ERR_TILE, LANES, MASK32, OP_ACC, OP_READ, OP_RESERVED, OP_ZERO, REG_CONFIG,
-    REG_CTRL, REG_ERRCLR, REG_MU, REG_Q, REG_QINV, REG_STATUS, STATUS_APPLIED,
-    SUM_WIDTH, SabalMxu, barrett, barrett_mu, modulus_constants,
+    CTRL_APPLY, DEPTH_LIMIT, ENTRIES, ENTRY_MASK, ENTRY_WIDTH, ERR_ALL,
+    ERR_DEPTH, ERR_OP, ERR_TILE, LANES, MASK32, OP_ACC, OP_READ, OP_RESERVED,
+    OP_ZERO, REG_CONFIG, REG_CTRL, REG_ERRCLR, REG_MU, REG_Q, REG_QINV,
+    REG_STATUS, STATUS_APPLIED, SUM_WIDTH, TILE_ACT_EDGE, TILE_OUTPUT_EDGE,
+    MxuTile, SabalMxu, barrett, barrett_mu, modulus_constants,
     montgomery_product, montgomery_qinv,
 )
 
@@ -385,6 +386,212 @@ class RegisterTest(unittest.TestCase):
 
 
 # ============================================================================
+# Tile model
+# ============================================================================
+
+
+def loaded_tile(q: int = (1 << 31) - 1, entries: int = 16) -> MxuTile:
+    tile = MxuTile(entries)
+    tile.edge(1, in_load=1, in_a=q, in_b=montgomery_qinv(q))
+    settle(tile)
+    return tile
+
+
+def settle(tile: MxuTile, rst_n: int = 1) -> None:
+    for _ in range(TILE_OUTPUT_EDGE + 1):
+        tile.edge(rst_n)
+
+
+class TileTest(unittest.TestCase):
+
+    def setUp(self):
+        self.q = (1 << 31) - 1
+        self.qinv = montgomery_qinv(self.q)
+        self.tile = loaded_tile(self.q)
+
+    def acc(self, entry, a, b, rst_n=1):
+        self.tile.edge(rst_n, in_acc=1, in_entry=entry, in_a=a, in_b=b)
+        return montgomery_product(a, b, self.q, self.qinv)
+
+    def read_value(self, entry):
+        self.tile.edge(1, in_read=1, in_entry=entry)
+        settle(self.tile)
+        read = self.tile.reads[-1]
+        self.assertTrue(read.reached)
+        return read.value
+
+    def test_entries_cleared_by_load(self):
+        for entry in range(16):
+            self.assertEqual(self.read_value(entry), 0)
+        self.assertEqual((self.tile.q, self.tile.qinv), (self.q, self.qinv))
+
+    def test_out_data_at_eleventh_edge(self):
+        u = self.acc(3, 12345, 67890)
+        outputs = [self.tile.edge(1, in_read=1, in_entry=3)]
+        outputs += [self.tile.edge(1) for _ in range(TILE_OUTPUT_EDGE)]
+        self.assertEqual(outputs[:TILE_OUTPUT_EDGE], [None] * TILE_OUTPUT_EDGE)
+        self.assertEqual(outputs[TILE_OUTPUT_EDGE], u)
+
+        # Held between READs and through a reset
+        for rst_n in [1] * 20 + [0] * 6 + [1] * 20:
+            self.assertEqual(self.tile.edge(rst_n), u)
+        self.assertEqual(self.read_value(3), 0)
+
+    def test_commands_to_one_entry_in_consecutive_cycles(self):
+        first = self.acc(5, 7, 9)
+        second = self.acc(5, 11, 13)
+        self.tile.edge(1, in_read=1, in_entry=5)
+        third = self.acc(5, 17, 19)
+        self.tile.edge(1, in_read=1, in_entry=5)
+        self.tile.edge(1, in_zero=1, in_entry=5)
+        self.tile.edge(1, in_read=1, in_entry=5)
+        settle(self.tile)
+        values = [read.value for read in self.tile.reads]
+        self.assertEqual(values, [first + second, third, 0])
+
+    def test_read_then_acc_to_another_entry(self):
+        u = self.acc(1, 3, 5)
+        self.tile.edge(1, in_read=1, in_entry=1)
+        v = self.acc(2, 7, 11)
+        settle(self.tile)
+        self.assertEqual(self.tile.reads[-1].value, u)
+        self.assertEqual(self.read_value(2), v)
+
+    def test_accumulation_wraps_at_44_bits(self):
+        u = montgomery_product(MASK32, MASK32, self.q, self.qinv)
+        count = (1 << ENTRY_WIDTH) // u + 2
+        for _ in range(count):
+            self.acc(7, MASK32, MASK32)
+        self.assertEqual(self.read_value(7), count * u & ENTRY_MASK)
+        self.assertLess(self.read_value(7), count * u)
+
+    def test_reset_at_each_stage_of_a_read(self):
+        for stage in range(TILE_OUTPUT_EDGE + 1):
+            u = self.acc(4, 100 + stage, 200)
+            settle(self.tile)
+            before = self.tile.out_data
+            levels = [0 if cycle == stage else 1
+                      for cycle in range(TILE_OUTPUT_EDGE + 2)]
+            self.tile.edge(levels[0], in_read=1, in_entry=4)
+            for level in levels[1:]:
+                self.tile.edge(level)
+            reached = self.tile.reads[-1].reached
+            after = self.tile.out_data
+            left = self.read_value(4)
+
+            self.assertEqual(reached, stage == TILE_OUTPUT_EDGE, stage)
+            self.assertEqual(after, u if reached else before, stage)
+            self.assertEqual(left, 0 if stage >= TILE_ACT_EDGE else u, stage)
+
+    def test_reset_drops_acc_and_zero_before_s10(self):
+        for stage, kept in ((0, False), (1, False), (9, False), (10, True), (11, True)):
+            base = self.acc(6, 1, 2)
+            settle(self.tile)
+            u = self.acc(6, 3, 4, rst_n=0 if stage == 0 else 1)
+            for cycle in range(1, TILE_OUTPUT_EDGE + 2):
+                self.tile.edge(0 if cycle == stage else 1)
+            self.assertEqual(self.read_value(6), base + u if kept else base, stage)
+
+            self.acc(6, 5, 6)
+            settle(self.tile)
+            self.tile.edge(0 if stage == 0 else 1, in_zero=1, in_entry=6)
+            for cycle in range(1, TILE_OUTPUT_EDGE + 2):
+                self.tile.edge(0 if cycle == stage else 1)
+            self.assertEqual(self.read_value(6) == 0, kept, stage)
+
+    def test_load_dropped_after_copy(self):
+        u = self.acc(9, 5, 6)
+        settle(self.tile)
+        q = (1 << 30) + 3
+        self.tile.edge(1, in_load=1, in_a=q, in_b=montgomery_qinv(q))
+        self.tile.edge(1)
+        self.tile.edge(0)
+        settle(self.tile)
+        self.assertEqual(self.tile.q, q)
+
+        v = montgomery_product(5, 6, q, montgomery_qinv(q))
+        self.tile.edge(1, in_acc=1, in_entry=9, in_a=5, in_b=6)
+        self.assertEqual(self.read_value(9), u + v)
+
+    def test_load_dropped_at_s0(self):
+        q = (1 << 30) + 3
+        self.tile.edge(0, in_load=1, in_a=q, in_b=montgomery_qinv(q))
+        settle(self.tile)
+        self.assertEqual(self.tile.q, self.q)
+
+    def test_undefined_outcomes(self):
+        q = (1 << 30) + 3
+        tile = loaded_tile(self.q)
+        tile.edge(1, in_load=1, in_a=q, in_b=montgomery_qinv(q))
+        with self.assertRaises(RuntimeError):
+            tile.edge(0)
+
+        tile = loaded_tile(self.q)
+        tile.edge(1, in_acc=1, in_entry=0, in_a=1, in_b=1)
+        for _ in range(4):
+            tile.edge(1)
+        tile.edge(1, in_load=1, in_a=q, in_b=montgomery_qinv(q))
+        with self.assertRaises(RuntimeError):
+            settle(tile)
+
+        with self.assertRaises(ValueError):
+            self.tile.edge(1, in_acc=1, in_read=1)
+        with self.assertRaises(ValueError):
+            self.tile.edge(1, in_entry=16)
+        with self.assertRaises(ValueError):
+            self.tile.edge(2)
+        with self.assertRaises(ValueError):
+            self.tile.edge(1, in_a=1 << 32)
+
+    def test_unknown_before_load_and_first_read(self):
+        tile = MxuTile(16)
+        self.assertIsNone(tile.edge(1, in_read=1, in_entry=0))
+        settle(tile)
+        self.assertTrue(tile.reads[0].reached)
+        self.assertIsNone(tile.reads[0].value)
+
+    def test_grid_agrees_with_block_model(self):
+        rng = random.Random(6)
+        q = 0x78000001
+        block = applied_model(q)
+        grid = [[loaded_tile(q, ENTRIES) for _ in range(LANES)] for _ in range(LANES)]
+
+        results = []
+        for _ in range(600):
+            tile_index = rng.randrange(ENTRIES)
+            pick = rng.random()
+            a = tuple(rng.randrange(q) for _ in range(LANES))
+            b = tuple(rng.randrange(q) for _ in range(LANES))
+            if pick < 0.6:
+                block.command(OP_ACC, tile_index, 0, 0, a, b)
+                for i in range(LANES):
+                    for j in range(LANES):
+                        grid[i][j].edge(1, in_acc=1, in_entry=tile_index, in_a=a[i], in_b=b[j])
+            elif pick < 0.9:
+                row = rng.randrange(LANES)
+                results.append(block.command(OP_READ, tile_index, row, 0, a, b).lanes)
+                for i in range(LANES):
+                    for j in range(LANES):
+                        grid[i][j].edge(1, in_read=int(i == row), in_entry=tile_index)
+                results[-1] = (row, results[-1])
+            else:
+                block.command(OP_ZERO, tile_index, 0, 0, a, b)
+                for i in range(LANES):
+                    for j in range(LANES):
+                        grid[i][j].edge(1, in_zero=1, in_entry=tile_index)
+        for row in grid:
+            for tile in row:
+                settle(tile)
+
+        taken = [[0] * LANES for _ in range(LANES)]
+        for row, lanes in results:
+            for j in range(LANES):
+                read = grid[row][j].reads[taken[row][j]]
+                taken[row][j] += 1
+                self.assertEqual(barrett(read.value, q, barrett_mu(q)), lanes[j])
+
+
+# ============================================================================
 # Generated vectors
 # ============================================================================
 
@@ -429,6 +636,42 @@ class VectorTest(unittest.TestCase):
         reads = [item for item in commands if item[1] == "1"]
         self.assertEqual(len(reads), 4 * self.entries)
         self.assertEqual(reads, items[items.index(reads[0]):][:len(reads)])
+
+    def test_tile_replay_gives_expected_lines(self):
+        for name in gen_cases.TILE_CASES:
+            vec = (CASES / f"{name}.vec").read_text().splitlines()
+            exp = (CASES / f"{name}.exp").read_text().splitlines()
+            self.assertTrue(vec[0].startswith(gen_cases.HEADER))
+            self.assertTrue(exp[0].startswith(gen_cases.HEADER))
+            results = [line for line in exp if not line.startswith("#")]
+            reads = [line for line in vec if line.split()[1:2] == ["R"]]
+            self.assertEqual(len(results), len(reads), name)
+            self.assertEqual(gen_cases.replay_tile(vec, self.entries), results, name)
+
+    def test_tile_workload_stream(self):
+        lines = (CASES / "tile_workload.vec").read_text().splitlines()
+        items = [line.split() for line in lines if not line.startswith("#")]
+        load = items[0]
+        self.assertEqual(load[:2], ["1", "L"])
+        q = int(load[2], 16)
+
+        # Longest run of ACCs in consecutive cycles, operands below q
+        stream = items[1:1 + gen_cases.TILE_WORKLOAD_ACCS]
+        self.assertGreaterEqual(len(stream), 4096)
+        self.assertTrue(all(item[:2] == ["1", "A"] for item in stream))
+        self.assertTrue(all(int(value, 16) < q for item in stream for value in item[3:]))
+
+        entries = [item[2] for item in stream]
+        same = sum(1 for x, y in zip(entries, entries[1:]) if x == y)
+        alternating = sum(1 for x, y, z in zip(entries, entries[1:], entries[2:])
+                          if x == z != y)
+        self.assertGreater(same, 1000)
+        self.assertGreater(alternating, 500)
+
+        reads = items[1 + len(stream):1 + len(stream) + self.entries]
+        self.assertEqual(reads, [["1", "R", f"{entry:x}"] for entry in range(self.entries)])
+        exp = (CASES / "tile_workload.exp").read_text().splitlines()
+        self.assertTrue(all(line.startswith("R ") for line in exp[3:]))
 
 
 if __name__ == "__main__":

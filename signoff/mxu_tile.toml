@@ -61,16 +61,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Sustained ACC run of the tile bench, one ACC in every cycle
 [power]
 workload = "test=workload"
-
-# ----------------------------------------------------------------------------
-# Tile-level bench
-# ----------------------------------------------------------------------------
-
-# The top's bench reaches the tile only through the readout, so the tile's
-# own reset and output timing are driven here at its ports
-[[extra_bench]]
-top      = "mxu_tile_tb"
-files    = ["tb/mxu_tile_tb.sv"]
-plusargs = ["+test=traffic", "+test=reset", "+test=reset +seed=2"]
