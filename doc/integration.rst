@@ -131,14 +131,16 @@ and M9 mesh, and its supply pins are the M9 straps under the bumps: VDD on a
 50 um grid and VSS on the same grid offset by 25 um in x, each a 16 um pad
 fed across its width. ``sabal_mxu.power.txt`` lists the bump centres. The
 static drop limit of 3% per rail is shared as 0.5% inside the tile and 2.5%
-at the top. The drops measured at the workload's power are listed below
-(run r12 for the top, run r06 for the tile).
+at the top. The drops measured at the workloads' power are listed below (run
+r15). The tile's power is that of its own bench's workload, 6.725 mW, with an
+ACC in every cycle, and the top counts each of its 16 copies at that power,
+117.2 mW in all.
 
 =====  ======  ======  ========
 Rail   Top     Tile    Together
 =====  ======  ======  ========
-VDD    1.86%   0.11%   1.97%
-VSS    0.91%   0.12%   1.02%
+VDD    1.86%   0.12%   1.99%
+VSS    0.91%   0.12%   1.03%
 =====  ======  ======  ========
 
 5. Resets

@@ -41,4 +41,6 @@ r13  make signoff, tile                GDS        +22.6     0         +12.8     
 r13  make signoff and handoff, top     GDS        +36.9     0         +5.1       0         0    3,354.0     `r13 <r13_clean_signoff.rst>`_
 r14  Release 1.0, tile                 GDS        +22.6     0         +12.8      0         0    1,735.8     `r14 <r14_release.rst>`_
 r14  Release 1.0, top                  GDS        +36.9     0         +5.1       0         0    3,354.0     `r14 <r14_release.rst>`_
+r15  Tile design bench, tile sign-off  GDS        +22.6     0         +12.8      0         0    1,735.8     `r15 <r15_tile_bench.rst>`_
+r15  Top power, drop, levels           GDS                                                      3,354.0     `r15 <r15_tile_bench.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================

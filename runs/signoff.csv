@@ -1,6 +1,5 @@
 name,figure,value
-mxu_tile,bench_macs_per_cycle,16
-mxu_tile,bench_tile_read_cycles,4
+mxu_tile,bench_acc_per_cycle,1
 mxu_tile,cell_area_um2,1735.78
 mxu_tile,core_area_um2,2441.35
 mxu_tile,die_area_um2,2659.46
@@ -8,7 +7,7 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
 mxu_tile,hold_slack_ns,0.012776
 mxu_tile,period_ns,0.889
-mxu_tile,power_mw,6.17128
+mxu_tile,power_mw,6.72508
 mxu_tile,setup_slack_ns,0.022582
 mxu_tile,synth_cells,8898
 mxu_tile,timed_endpoints,7874
@@ -23,7 +22,7 @@ sabal_mxu,exceptions,12
 sabal_mxu,hold_slack_ns,0.005075
 sabal_mxu,max_delays_ns,5.889
 sabal_mxu,period_ns,0.889
-sabal_mxu,power_mw,108.334
+sabal_mxu,power_mw,117.195
 sabal_mxu,setup_slack_ns,0.036933
 sabal_mxu,synth_cells,13258
 sabal_mxu,timed_endpoints,11362
