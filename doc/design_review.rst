@@ -178,3 +178,43 @@ E3   STATUS bits 11:8 of the read register     medium    The replaced cells are 
      frozen placement check fails, and
      keeping them leaves dead cells.
 ===  ========================================  ========  ========================================  ==============================
+
+The specification's text of the change was then reviewed again, with the
+requirements, by a reviewer who had no part in it and who worked the
+coincident cases cycle by cycle on both clocks. The four faults below were
+shown and fixed. The refusal against the clear, both resets alone and
+together in mid-transfer at their minimum lengths, the visibility of
+ERR_DEPTH at the longest allowed delays, power-up from X and scan mode were
+found sound.
+
+===  ========================================  ========  ========================================  ==============================
+Id   Failing case                              Severity  Fix or reason for none                    Covered by
+===  ========================================  ========  ========================================  ==============================
+F1   The ECO copied every cone back to         high      A cone stops at a net that the released   The ECO's whole sign-off run:
+     register outputs, so the log's cones                layout already computes from the same     cells_added, cells_removed
+     took the depth guard's comparison of                registers and ports with the same cells   and nets_rerouted against the
+     all 16 counts with them: 181 gates and              (specification, section 9.3). The copy    goals, and equivalence of the
+     about 450 nets against goals of 150                 is then 59 gates.                         ECO netlist with its
+     cells and 250 nets.                                                                           synthesis.
+
+F2   The interface said that an error clear    medium    The text now names the clear cycle, the   ``+test=status``: refusals
+     acts in the copy cycle, but the core                cycle after the copy cycle, in which a    swept around an ERR_DEPTH
+     clears in the next cycle. A refusal in              refusal keeps ERR_DEPTH set (interface,   clear, each offset's outcome
+     the copy cycle is cleared, and one in               section 8.3). The RTL was right and is    checked.
+     the cycle after keeps ERR_DEPTH set,                unchanged.
+     the reverse of what the text gave.
+
+F3   DEPTH_MULTI crossed without the hold of   low       The published DEPTH_MULTI falls two       RTL assertions
+     the tile. With the longest allowed                  cycles after the published error, like    ``log_still_after_error_falls``
+     delay on ERR_DEPTH and a short one on               the tile, and has no reset                and
+     DEPTH_MULTI, a read after a clear or a              (specification, section 4.1).             ``log_still_before_error_rises``
+     core reset returned ERR_DEPTH 1 with                                                          in every run of the bench on
+     DEPTH_MULTI 0.                                                                                the patched copy.
+
+F4   The text said that DEPTH_TILE never       low       The text states the rule by clears:       ``+test=status``: an ACC
+     changes while ERR_DEPTH reads 1. An ACC             DEPTH_TILE changes only after an error    refused just after the clear
+     refused just after a clear sets                     clear, and reads before the transfer      cycle; reads show the old or
+     ERR_DEPTH again within 3.6 ns, so reads             closes may show the old or the new log    the new log, each with
+     go from tile 7 to tile 8 with ERR_DEPTH             (interface, section 6.5).                 ERR_DEPTH 1.
+     1 in both.
+===  ========================================  ========  ========================================  ==============================

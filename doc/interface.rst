@@ -442,7 +442,11 @@ earlier releases. They are a first-error log of the depth guard. DEPTH_TILE
 never changes while ERR_DEPTH reads 1, so software reads the tile that hit
 its bound without scanning the tiles, and DEPTH_MULTI tells it that later
 ACCs were refused too, possibly to other tiles. Both read 0 whenever
-ERR_DEPTH reads 0. The outcomes are listed below.
+ERR_DEPTH reads 0. DEPTH_TILE changes only after an error clear of
+ERR_DEPTH. ERR_DEPTH can be low for less than a ``reg_clk`` cycle when an ACC
+is refused again just after the clear, so between the ERRCLR write and the
+close of its transfer a read can show the old log or the new one, each with
+ERR_DEPTH 1. The outcomes are listed below.
 
 ==========================================  =====================================  ===============
 Case                                        DEPTH_TILE                             DEPTH_MULTI
@@ -457,8 +461,8 @@ later refused ACCs while ERR_DEPTH is set   unchanged                           
 error clear with ERRCLR bit 2 set           0 with ERR_DEPTH                       0 with
                                                                                    ERR_DEPTH
 
-refused ACC in the cycle of that clear      unchanged, since ERR_DEPTH stays set   1
-                                            (section 8.3)
+refused ACC in the clear cycle of that      unchanged, since ERR_DEPTH stays set   1
+clear (section 8.3)
 
 core reset                                  0                                      0
 
@@ -581,12 +585,13 @@ the same way, and ``cmd_ready`` rises when it completes.
 8.3 Error clear
 ---------------
 
-In the copy cycle the core clears the sticky errors selected by the mask, and
-it raises its acknowledge in the next cycle. An error set by a refused command
-in the same cycle as the clear stays set. Clearing ERR_DEPTH also clears
-DEPTH_TILE and DEPTH_MULTI. An ACC refused by the depth guard in the cycle of
-that clear keeps ERR_DEPTH set, so DEPTH_TILE keeps the tile that it held and
-DEPTH_MULTI is set. An error clear changes only the
+In the cycle after the copy cycle (the clear cycle) the core clears the
+sticky errors selected by the mask, and it raises its acknowledge in the next
+cycle. An error set by a command refused in the clear cycle stays set, and one
+refused earlier is cleared. Clearing ERR_DEPTH also clears DEPTH_TILE and
+DEPTH_MULTI. An ACC refused by the depth guard in the clear cycle keeps
+ERR_DEPTH set, so DEPTH_TILE keeps the tile that it held and DEPTH_MULTI is
+set. An error clear changes only the
 selected error bits and the log of a cleared ERR_DEPTH. It does not touch ``cmd_ready``, the entries, the depth
 counts or the applied modulus, and it does not reload any constant.
 
@@ -613,9 +618,11 @@ re-apply while APPLIED is 1           APPLIED stays 1 throughout
 error clear completes                 BUSY 0 only with the selected bits 0, unless
                                       a new error of that kind has since set them
                                       again. DEPTH_TILE and DEPTH_MULTI read 0 with
-                                      a cleared ERR_DEPTH. If a refused ACC has
-                                      set it again, DEPTH_TILE shows that ACC's
-                                      tile in the first read with ERR_DEPTH 1
+                                      a cleared ERR_DEPTH. If an ACC refused after
+                                      the clear cycle has set it again, DEPTH_TILE
+                                      shows that ACC's tile in every read sampled
+                                      at the fourth ``reg_clk`` edge after its
+                                      ``cmd_err`` rises, or later
 
 error raised by a command             seen in a read sampled at the fourth
                                       ``reg_clk`` edge after ``cmd_err`` rises, or

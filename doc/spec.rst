@@ -291,6 +291,8 @@ the two never change close together.
   falls in the same cycle as the sticky one.
 - The published DEPTH_TILE takes the log only in a cycle in which the
   published ERR_DEPTH has been 0 for two cycles, and it has no reset.
+- The published DEPTH_MULTI rises one cycle after the log's bit and falls two
+  cycles after the published ERR_DEPTH falls, and it has no reset.
 
 Each of the five log bits and ERR_DEPTH has its own two-flop synchronizer of
 the same depth, and the register port returns DEPTH_TILE and DEPTH_MULTI only
@@ -366,8 +368,8 @@ and the removal window of the synchronizer. The core reset needs nothing from
 ``reg_clk``.
 
 From release 1.1 the published ERR_DEPTH also clears at the first edge, and
-the published DEPTH_TILE, which has no reset, takes the cleared log two cycles
-later, at the third edge, as section 4.1 requires. The third edge lies within
+the published DEPTH_TILE and DEPTH_MULTI, which have no reset, take the
+cleared log two cycles later, at the third edge, as section 4.1 requires. The third edge lies within
 the minimum of four cycles, which therefore stays as it is.
 
 The register-port reset clears its registers at the first ``reg_clk`` edge,
@@ -468,6 +470,17 @@ levels add, so the limit is shared as 0.5% (3.15 mV) inside the tile and 2.5%
 about 118 mW. At that density a tile drops about 0.2%, while a top fed at one
 point per bump drops about 2.7%, so the top takes the larger share and is fed
 across each bump's width.
+
+The measured drops are listed below (run r15). The tile's power comes from
+its own bench's workload, an ACC in every cycle (6.725 mW), and the top counts
+each tile copy at that power (117.2 mW for the block).
+
+=====  =================  =================  ========
+Rail   Tile (limit 0.5%)  Top (limit 2.5%)   Sum
+=====  =================  =================  ========
+VDD    0.121%             1.864%             1.99%
+VSS    0.123%             0.909%             1.03%
+=====  =================  =================  ========
 
 6. Clocking
 ===========
@@ -661,8 +674,33 @@ Test             What it runs
                  close of its transfer
 ===============  ==============================================================
 
-The tile's own bench drives the tile's ports and checks ``out_data`` in every
-cycle, in tests ``traffic`` and ``reset``.
+The tile has a self-checking bench of its own, which is its design bench at
+sign-off, because a release counts only a level's own bench and the top's
+ports hide faults of the tile's control. It drives the tile's ports, predicts
+``out_data`` in every cycle as the Sabal-MXU interface specification,
+section 2, states, and checks every READ against vectors that the model
+writes for one tile. Its tests are listed below.
+
+===============  ==============================================================
+Test             What it runs
+===============  ==============================================================
+``workload``     the model's 4,096 ACCs in consecutive cycles with operands
+                 below q, runs to one entry and to alternating entries
+                 included, then every entry read back
+``directed``     the model's case of command order, operand corners, the
+                 wrap of an entry, LOAD and resets
+``random``       the model's seeded mix of commands, resets and modulus
+                 changes
+``traffic``      random commands checked by the bench's own model, and an
+                 ACC burst that wraps an entry
+``reset``        a reset at each stage of a READ, and reset rounds of one to
+                 six edges with commands in flight (two seeds)
+===============  ==============================================================
+
+The tile's workload test prints ``FIGURE acc_per_cycle``, the ACCs that
+reached their entries per cycle over its ACC window (1.0 at full rate), and
+gives the activity for the tile's power. The top counts each tile copy with
+that power.
 
 The workload test offers at least 4,096 ACCs, one every cycle with same-tile
 runs included, and prints ``FIGURE macs_per_cycle``, 16 times the accepted
@@ -737,10 +775,10 @@ The registers that it adds or changes are listed below.
 ==============================================  ======  ===============  ==========================
 Registers                                       Count   Clock            Scan
 ==============================================  ======  ===============  ==========================
-``u_ingress.depth_tile_log``, ``depth_multi``   13      ``clk``          added to one top chain
+``u_ingress.depth_tile_log``, ``depth_multi``   14      ``clk``          added to one top chain
 ``depth_error_d1``, ``depth_error_d2``,
 ``depth_error_out``, ``depth_error_out_d1``,
-``depth_tile_out`` (new)
+``depth_tile_out``, ``depth_multi_out`` (new)
 
 ``u_regs.u_sync_depth`` (new)                   10      ``reg_clk``      none, synchronizer
 
@@ -751,26 +789,33 @@ the published ERR_DEPTH)
 ==============================================  ======  ===============  ==========================
 
 The patched RTL is synthesized by the top's own synthesis script. The ECO
-stage reads the routed database of release 1.0.1, copies into it the fan-in
-cone of each register above from the new netlist, back to register outputs,
-ports and constants, creates the new registers as the kit's scan flops (the
-synchronizers as plain flops) on the nearest leaf of their clock's tree,
-reconnects the changed registers, and removes the released cells that then
-drive nothing. The new core flops are stitched into the chain that holds the
-sticky errors, next to the nearest flop of that chain. New cells are placed at
-the centre of their pins and legalized with every released cell held, and
-only the new and changed nets are routed again.
+stage reads the routed database of release 1.0.1 and copies into it the
+fan-in cone of each register above from the new netlist. A cone is copied
+back to register outputs, ports and constants, and it stops early at a net
+that the released layout already computes from the same registers and ports
+with the same cells. Without that cut the log's cones would take the depth
+guard's comparison of all 16 counts with them. The stage creates the new
+registers as the kit's scan flops (the synchronizers as plain flops), hangs
+each on the nearest leaf of its clock's tree that has taken fewer than four
+new registers, reconnects the changed registers, and removes the released
+cells that then drive nothing. The new core flops are stitched into the chain
+that holds the sticky errors as one segment between two ``clk`` flops, which
+lengthens that chain by 14. New cells are placed at the centre of their pins
+and legalized with every released cell held, after the fillers near them are
+taken out, and only the new and changed nets are routed again. Hold on the new
+paths is repaired by buffers on the new pins alone.
 
-The cones are small. The log and the published error need about 25 gates,
-and each of the five read bits about 8, since its cone is copied with its own
-address decode, about 90 cells with the 23 registers. Up to 20 hold buffers
-are allowed for the short core paths, which gives an estimate of at most 150
-cells added. The released cones of ``read_q[12:8]`` that are replaced hold
-about two cells a bit, so at most 20 cells are removed. The nets that are
-routed again are those of the new cells (about 120), the register outputs and
-ports that feed the cones (about 40), two clock leaves, the scan chain's two
-joins and the scan enable's leaf, at most 250 in all. These three figures are
-the ECO's goals in its sign-off configuration.
+The cones are small. The log, the published error and DEPTH_MULTI need about
+25 gates, and each of the five read bits about 8, since its cone is copied
+with its own address decode, about 90 cells with the 24 registers. Up to 20
+hold buffers are allowed for the short core paths, which gives an estimate of
+at most 150 cells added. The released cones of ``read_q[12:8]`` that are
+replaced hold about two cells a bit, so at most 20 cells are removed. The nets
+that are routed again are those of the new cells (about 120), the register
+outputs and ports that feed the cones (about 40), the clock leaves, the scan
+chain's two joins and the scan enable's leaf, at most 250 in all. These three
+figures are the ECO's goals in its sign-off configuration. Fillers are not
+counted in them.
 
 10. References
 ==============
