@@ -7,6 +7,13 @@ HANDOFF_TOP     := $(HANDOFF_DIR)/$(TOP)
 HANDOFF_TILE    := $(HANDOFF_DIR)/$(TILE)
 HANDOFF_CORNERS := SS TT FF
 
+# The top's views come from the latest release's layout, the ECO of release
+# 1.1 on the routed top of release 1.0.1. The tile's are those it was built with.
+HANDOFF_TOP_DIR    := $(ECO_FINAL_DIR)
+HANDOFF_TOP_DB     := $(ECO_FINAL)
+HANDOFF_TOP_CHAINS := $(ECO_CHAINS)
+HANDOFF_TOP_REPORT := build/signoff/$(TOP)_$(ECO)/report.json
+
 -include flow/handoff_timing.mk
 
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
@@ -26,7 +33,7 @@ handoff-timing:
 	@echo "handoff-timing: flow/handoff_timing.mk is missing, timing views left out"
 endif
 
-handoff: tile-final top-final $(HANDOFF_DIR)/MANIFEST
+handoff: tile-final top-final eco-layout $(HANDOFF_DIR)/MANIFEST
 
 handoff-physical: $(HANDOFF_PHYSICAL)
 
@@ -39,32 +46,32 @@ handoff-physical: $(HANDOFF_PHYSICAL)
 HANDOFF_SUM := $(HANDOFF_DIR:%=%_inputs.sum)
 
 $(HANDOFF_SUM): FORCE
-	$(call refresh_sum,$@,$(wildcard $(TOP_FINAL_DIR)/$(TOP).* $(TILE_FINAL_DIR)/$(TILE)*.* \
-	  build/signoff/$(TOP)/report.json build/signoff/$(TILE)/report.json $(TOP_DIR)/bumps.csv \
-	  $(TOP_SCAN_CHAINS) $(TOP_TILE_CHAINS) constraints/*.sdc signoff/*.limits.toml),handoff)
+	$(call refresh_sum,$@,$(wildcard $(HANDOFF_TOP_DIR)/$(TOP).* $(TILE_FINAL_DIR)/$(TILE)*.* \
+	  $(HANDOFF_TOP_REPORT) build/signoff/$(TILE)/report.json $(TOP_DIR)/bumps.csv \
+	  $(HANDOFF_TOP_CHAINS) $(TOP_TILE_CHAINS) constraints/*.sdc signoff/*.limits.toml),handoff)
 
 $(HANDOFF_PHYSICAL) $(HANDOFF_TIMING_FILES): $(HANDOFF_SUM)
 
 $(TILE_FINAL_DIR)/$(TILE).v: $(TILE_FINAL)
-$(TOP_FINAL_DIR)/$(TOP).spef: $(TOP_FINAL)
+$(HANDOFF_TOP_DIR)/$(TOP).spef: $(HANDOFF_TOP_DB)
 $(TOP_DIR)/bumps.csv: $(TOP_FLOORPLAN)
-$(TOP_SCAN_CHAINS) $(TOP_TILE_CHAINS): $(TOP_SCANNED)
+$(TOP_TILE_CHAINS): $(TOP_SCANNED)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(TILE_FINAL_DIR)/$(TILE)_$(corner).spef): \
   $(TILE_FINAL_DIR)/$(TILE)_%.spef: $(TILE_FINAL_DIR)/$(TILE)_%.lib
 
 # Sign-off takes too long to be a step of this target
-build/signoff/$(TOP)/report.json build/signoff/$(TILE)/report.json:
+$(HANDOFF_TOP_REPORT) build/signoff/$(TILE)/report.json:
 	@echo "handoff: $@ is missing, run make signoff first" ; exit 1
 
 # ============================================================================
 # GDS
 # ============================================================================
 
-$(HANDOFF_TOP)/$(TOP).gds: $(TOP_FINAL_DIR)/$(TOP).gds $(TOP_FINAL_DIR)/$(TOP).v $(TILE_FINAL_DIR)/$(TILE).gds \
+$(HANDOFF_TOP)/$(TOP).gds: $(HANDOFF_TOP_DIR)/$(TOP).gds $(HANDOFF_TOP_DIR)/$(TOP).v $(TILE_FINAL_DIR)/$(TILE).gds \
   scripts/handoff_gds.py
 	mkdir -p $(@D)
-	tiles=$$(grep -cE '^\s*$(TILE)\s' $(TOP_FINAL_DIR)/$(TOP).v) && \
+	tiles=$$(grep -cE '^\s*$(TILE)\s' $(HANDOFF_TOP_DIR)/$(TOP).v) && \
 	  $(KLAYOUT_PYTHON) scripts/handoff_gds.py $< --top-cell $(TOP) --block $(TILE_FINAL_DIR)/$(TILE).gds \
 	    --block-cell $(TILE) --instances $$tiles
 	cp $< $@.tmp && mv $@.tmp $@
@@ -80,11 +87,11 @@ $(HANDOFF_TILE)/$(TILE).gds: $(TILE_FINAL_DIR)/$(TILE).gds scripts/handoff_gds.p
 
 # The top is blocked on every layer it uses and offers its supplies on M9 for
 # the bumps. The tile's abstract is the one that the top was built with.
-$(HANDOFF_TOP)/$(TOP).lef: $(TOP_FINAL) $(TOP_FINAL_DIR)/$(TOP).v flow/scripts/handoff_views.tcl \
+$(HANDOFF_TOP)/$(TOP).lef: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_DIR)/$(TOP).v flow/scripts/handoff_views.tcl \
   scripts/handoff_lef.py scripts/netlist.py
 	mkdir -p $(@D)
-	DB_FILE=$(TOP_FINAL) LEF_VIEW=$@.tmp $(PNR_BATCH) flow/scripts/handoff_views.tcl
-	$(PYTHON) scripts/handoff_lef.py $@.tmp --macro $(TOP) --netlist $(TOP_FINAL_DIR)/$(TOP).v \
+	DB_FILE=$(HANDOFF_TOP_DB) LEF_VIEW=$@.tmp $(PNR_BATCH) flow/scripts/handoff_views.tcl
+	$(PYTHON) scripts/handoff_lef.py $@.tmp --macro $(TOP) --netlist $(HANDOFF_TOP_DIR)/$(TOP).v \
 	  --edges west,south --blocked M1-M7 --supply-layer M9
 	mv $@.tmp $@
 
@@ -99,7 +106,7 @@ $(HANDOFF_TILE)/$(TILE).lef: $(TILE_FINAL_DIR)/$(TILE).lef $(TILE_FINAL_DIR)/$(T
 # Netlists
 # ============================================================================
 
-$(HANDOFF_TOP)/$(TOP).v: $(TOP_FINAL_DIR)/$(TOP).v
+$(HANDOFF_TOP)/$(TOP).v: $(HANDOFF_TOP_DIR)/$(TOP).v
 	mkdir -p $(@D)
 	cp $< $@.tmp && mv $@.tmp $@
 
@@ -107,7 +114,7 @@ $(HANDOFF_TILE)/$(TILE).v: $(TILE_FINAL_DIR)/$(TILE).v
 	mkdir -p $(@D)
 	cp $< $@.tmp && mv $@.tmp $@
 
-$(HANDOFF_TOP)/$(TOP)_pg.v: $(TOP_FINAL) flow/scripts/handoff_views.tcl
+$(HANDOFF_TOP)/$(TOP)_pg.v: $(HANDOFF_TOP_DB) flow/scripts/handoff_views.tcl
 	mkdir -p $(@D)
 	DB_FILE=$< PG_NETLIST=$@.tmp $(PNR_BATCH) flow/scripts/handoff_views.tcl
 	mv $@.tmp $@
@@ -123,7 +130,7 @@ $(HANDOFF_TILE)/$(TILE)_pg.v: $(TILE_FINAL) flow/scripts/handoff_views.tcl
 
 # The kit has one set of extraction rules, so every corner's file holds the
 # same extraction of the final layout
-$(HANDOFF_TOP)/$(TOP)_%.spef: $(TOP_FINAL_DIR)/$(TOP).spef
+$(HANDOFF_TOP)/$(TOP)_%.spef: $(HANDOFF_TOP_DIR)/$(TOP).spef
 	mkdir -p $(@D)
 	cp $< $@.tmp && mv $@.tmp $@
 
@@ -136,11 +143,11 @@ $(HANDOFF_TILE)/$(TILE)_%.spef: $(TILE_FINAL_DIR)/$(TILE)_%.spef
 # ============================================================================
 
 # Traced through the final netlists and held against the lists of stitching
-$(HANDOFF_TOP)/$(TOP).scan.txt: $(TOP_FINAL_DIR)/$(TOP).v $(TILE_FINAL_DIR)/$(TILE).v $(TOP_SCAN_CHAINS) \
+$(HANDOFF_TOP)/$(TOP).scan.txt: $(HANDOFF_TOP_DIR)/$(TOP).v $(TILE_FINAL_DIR)/$(TILE).v $(HANDOFF_TOP_CHAINS) \
   scripts/handoff_scan.py scripts/netlist.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_scan.py --netlist $< --module $(TOP) --tile-netlist $(TILE_FINAL_DIR)/$(TILE).v \
-	  --tile-module $(TILE) --lef $(CELL_LEFS) --chain-list $(TOP_SCAN_CHAINS) --out $@.tmp
+	  --tile-module $(TILE) --lef $(CELL_LEFS) --chain-list $(HANDOFF_TOP_CHAINS) --out $@.tmp
 	mv $@.tmp $@
 
 $(HANDOFF_TILE)/$(TILE).scan.txt: $(TILE_FINAL_DIR)/$(TILE).v $(TOP_TILE_CHAINS) scripts/handoff_scan.py \
@@ -154,12 +161,12 @@ $(HANDOFF_TILE)/$(TILE).scan.txt: $(TILE_FINAL_DIR)/$(TILE).v $(TOP_TILE_CHAINS)
 # Supplies
 # ============================================================================
 
-$(HANDOFF_TOP)/$(TOP).power.txt: build/signoff/$(TOP)/report.json build/signoff/$(TILE)/report.json \
-  signoff/$(TOP).limits.toml $(TOP_FINAL_DIR)/$(TOP).def $(HANDOFF_TOP)/$(TOP).lef $(TOP_DIR)/bumps.csv \
+$(HANDOFF_TOP)/$(TOP).power.txt: $(HANDOFF_TOP_REPORT) build/signoff/$(TILE)/report.json \
+  signoff/$(TOP).limits.toml $(HANDOFF_TOP_DIR)/$(TOP).def $(HANDOFF_TOP)/$(TOP).lef $(TOP_DIR)/bumps.csv \
   scripts/handoff_power.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_power.py --level $(TOP) --report $< --block-report build/signoff/$(TILE)/report.json \
-	  --limits signoff/$(TOP).limits.toml --layout $(TOP_FINAL_DIR)/$(TOP).def --lef $(HANDOFF_TOP)/$(TOP).lef \
+	  --limits signoff/$(TOP).limits.toml --layout $(HANDOFF_TOP_DIR)/$(TOP).def --lef $(HANDOFF_TOP)/$(TOP).lef \
 	  --bumps $(TOP_DIR)/bumps.csv --out $@.tmp
 	mv $@.tmp $@
 

@@ -366,6 +366,8 @@ parser.add_argument("--netlist", help="synthesized netlist, for the starting uti
 parser.add_argument("--tile-lef", help="abstract of the tile, at the top")
 parser.add_argument("--floorplan-def", help="floorplan of the top, with its strips region")
 parser.add_argument("--tile-netlist", help="final netlist of the tile, for its chain lengths")
+parser.add_argument("--chain-lengths", default=",".join(map(str, CHAIN_LENGTHS)),
+                    help="allowed top chain lengths, comma-separated (an ECO lengthens one chain)")
 parser.add_argument("--scan-chains", help="chain list written at stitching")
 args = parser.parse_args()
 
@@ -605,8 +607,9 @@ else:
         judge(not problems, f"every chain traced from scan_out back to scan_in"
                             f"{' (' + '; '.join(problems[:3]) + ')' if problems else ''}")
         lengths = [traced[chain][1] for chain in range(TOP_CHAINS)]
-        judge(all(length in CHAIN_LENGTHS for length in lengths),
-              f"chains of {' or '.join(f'{length:,}' for length in CHAIN_LENGTHS)} flops "
+        allowed = [int(length) for length in args.chain_lengths.split(",")]
+        judge(all(length in allowed for length in lengths),
+              f"chains of {' or '.join(f'{length:,}' for length in allowed)} flops "
               f"({', '.join(map(str, lengths))})")
 
         top_flops = [name for name, master, _ in components if master.startswith("SDF")]
