@@ -167,8 +167,11 @@ E2   ERR_DEPTH falls at an error clear and     medium    Each field bit has a tw
      but the synchronized ERR_DEPTH lags by              field is written two core cycles before   read in every ``reg_clk`` cycle
      up to three ``reg_clk`` edges, so a read            the error rises and cleared two after it  across a refusal, an error
      returns ERR_DEPTH 1 with DEPTH_TILE 0. A            falls, in a core reset too                clear and a core reset at
-     core reset that clears both at its first            (specification, section 4.1).             several phases. Sign-off's
-     edge leaves no gap at all.                                                                    crossing check on the ECO.
+     core reset that clears both at its first            (specification, section 4.1).             several phases, and the RTL
+     edge leaves no gap at all.                                                                    assertion
+                                                                                                   ``log_still_as_error_falls``.
+                                                                                                   Sign-off's crossing check on
+                                                                                                   the ECO.
 
 E3   STATUS bits 11:8 of the read register     medium    The replaced cells are removed and        The ECO's whole sign-off run:
      take D from AO332 cells whose three                 listed under the frozen table's           frozen check, and the figures
@@ -207,9 +210,10 @@ F2   The interface said that an error clear    medium    The text now names the 
 F3   DEPTH_MULTI crossed without the hold of   low       The published DEPTH_MULTI falls two       RTL assertions
      the tile. With the longest allowed                  cycles after the published error, like    ``log_still_after_error_falls``
      delay on ERR_DEPTH and a short one on               the tile, and has no reset                and
-     DEPTH_MULTI, a read after a clear or a              (specification, section 4.1).             ``log_still_before_error_rises``
+     DEPTH_MULTI, a read after a clear or a              (specification, section 4.1).             ``log_still_as_error_falls``
      core reset returned ERR_DEPTH 1 with                                                          in every run of the bench on
-     DEPTH_MULTI 0.                                                                                the patched copy.
+     DEPTH_MULTI 0.                                                                                the patched copy. Zero-delay
+                                                                                                   reads cannot show this fault.
 
 F4   The text said that DEPTH_TILE never       low       The text states the rule by clears:       ``+test=status``: an ACC
      changes while ERR_DEPTH reads 1. An ACC             DEPTH_TILE changes only after an error    refused just after the clear

@@ -674,6 +674,20 @@ Test             What it runs
                  close of its transfer
 ===============  ==============================================================
 
+From release 1.1 the bench, applied with the ECO's patch, checks DEPTH_TILE
+and DEPTH_MULTI in every STATUS read against its own model of the log, with
+the visibility of the Sabal-MXU interface specification, section 6.5. The
+twelve tests stay, and the new cases go into them. ``status`` refuses tiles 7
+and 8 one to four cycles apart and sweeps a refused ACC over 14 cycles around
+an ERR_DEPTH clear, at three ``reg_clk`` phases, with STATUS read back to back,
+and it applies a core reset of minimum length in a STATUS stream. ``depth``
+checks the log of every tile, a second refusal and a refusal after a clear.
+``reset_core``, ``reset_reg`` and ``reset_min`` meet a logged error with each
+reset at its minimum length, and ``traffic`` mixes refusals with random error
+clears. Three assertions in the core check that the published log never
+moves within two cycles of a change of the published ERR_DEPTH, the third
+also in a core reset.
+
 The tile has a self-checking bench of its own, which is its design bench at
 sign-off, because a release counts only a level's own bench and the top's
 ports hide faults of the tile's control. It drives the tile's ports, predicts

@@ -21,7 +21,6 @@ def main() -> None:
     design = json.loads(Path(args.design).read_text())
     design["files"] = [under(args.prefix, name) for name in design["files"]]
     design["inc"] = [under(args.prefix, name) for name in design["inc"]]
-    design["spec"] = under(args.prefix, design["spec"])
     design["model"] = under(args.prefix, design["model"])
 
     # The bench reads its vectors from the copy, which has its own

@@ -2,7 +2,8 @@ Depth error log in STATUS: RTL
 
 The core logs the tile of the first ACC refused while ERR_DEPTH is clear and
 sets a second bit for every later refusal. Both cross to reg_clk through
-two-flop synchronizers beside ERR_DEPTH, and STATUS returns them in bits 12:8
+two-flop synchronizers beside ERR_DEPTH, held still for two cycles around
+every change of the published ERR_DEPTH, and STATUS returns them in bits 12:8
 while the synchronized ERR_DEPTH is set.
 
 --- a/rtl/mxu_ingress.sv
@@ -21,7 +22,7 @@ while the synchronized ERR_DEPTH is set.
  
    // Tile broadcast
    output logic [3:0]            tile_rst_n,
-@@ -86,6 +88,17 @@
+@@ -86,6 +88,18 @@
    logic [4:0]      drain_count;
    logic            issue_load;
    logic [2:0]      clear_now;
@@ -36,10 +37,11 @@ while the synchronized ERR_DEPTH is set.
 +  logic            depth_error_out;
 +  logic            depth_error_out_d1;
 +  logic [3:0]      depth_tile_out;
++  logic            depth_multi_out;
  
    logic [31:0]     q_copy;
    logic [31:0]     qinv_copy;
-@@ -194,14 +207,72 @@
+@@ -194,14 +208,89 @@
  
    assign clear_now = (state == SEQ_CLEAR) ? clear_copy : 3'b000;
  
@@ -69,9 +71,9 @@ while the synchronized ERR_DEPTH is set.
 +      depth_tile_log <= tile_p0;
 +    end else if (clear_now[0] && !error_depth) begin
 +      depth_tile_log <= '0;
-+    end
-+  end
-+
+     end
+   end
+ 
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      depth_multi <= 1'b0;
@@ -94,11 +96,11 @@ while the synchronized ERR_DEPTH is set.
 +      depth_error_d1  <= errors[0];
 +      depth_error_d2  <= depth_error_d1;
 +      depth_error_out <= errors_next[0] & errors[0] & depth_error_d1 & depth_error_d2;
-     end
-   end
- 
-+  // No reset, so that a core reset also clears the published tile two
-+  // cycles after the published error
++    end
++  end
++
++  // No reset, so that a core reset also clears the published tile and the
++  // published DEPTH_MULTI two cycles after the published error
 +  always_ff @(posedge clk) begin
 +    depth_error_out_d1 <= depth_error_out;
 +    if (!depth_error_out && !depth_error_out_d1) begin
@@ -106,9 +108,26 @@ while the synchronized ERR_DEPTH is set.
 +    end
 +  end
 +
++  always_ff @(posedge clk) begin
++    depth_multi_out <= depth_multi | (depth_multi_out & (depth_error_out | depth_error_out_d1));
++  end
++
 +  assign status_errors      = {errors[2:1], depth_error_out};
 +  assign status_depth_tile  = depth_tile_out;
-+  assign status_depth_multi = depth_multi;
++  assign status_depth_multi = depth_multi_out;
++
++  // The crossing relies on these, and the bench sees only their reads
++  log_still_after_error_falls : assert property (@(posedge clk) disable iff (!rst_n)
++    $changed(depth_tile_out) || $fell(depth_multi_out) |-> !$past(depth_error_out) && !$past(depth_error_out, 2));
++
++  log_still_before_error_rises : assert property (@(posedge clk) disable iff (!rst_n)
++    $rose(depth_error_out) |-> $stable(depth_tile_out) && $past($stable(depth_tile_out)));
++
++  // Also in a core reset, once the log is known
++  log_still_as_error_falls : assert property (@(posedge clk)
++    ($fell(depth_error_out) || $past($fell(depth_error_out)))
++    && !$isunknown($past({depth_tile_out, depth_multi_out}))
++    |-> $stable(depth_tile_out) && !$fell(depth_multi_out));
 +
    // ==========================================================================
    // Transfer sequencing
