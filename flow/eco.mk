@@ -132,7 +132,7 @@ $(ECO_FINAL_DIR)/timing_%.rpt: $(ECO_FINAL) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flo
 # Picture
 # ============================================================================
 
-eco-picture: $(ECO_FINAL_DIR)/$(TOP).png
+eco-picture: $(ECO_FINAL_DIR)/$(TOP).png $(ECO_FINAL_DIR)/$(TOP)_cells.png
 
 $(ECO_FINAL_DIR)/$(TOP).png: $(ECO_FINAL_DIR)/$(TOP).def flow/scripts/top_image.tcl
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
@@ -177,3 +177,12 @@ eco-checks: eco-layout
 	$(MAKE) --no-print-directory floorplan-top TOP_CHECK_DEF=$(ECO_FINAL_DIR)/$(TOP).def \
 	  TOP_CHECK_CHAINS=$(ECO_CHAINS) TOP_CHECK_LENGTHS=$(ECO_CHAIN_LENGTHS) || status=1 ; \
 	exit $$status
+
+# ============================================================================
+# Picture of the new cells
+# ============================================================================
+
+$(ECO_FINAL_DIR)/$(TOP)_cells.png: $(ECO_FINAL_DIR)/$(TOP).def flow/scripts/eco_image.tcl
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(ECO_FLOW) OPENROAD_EXE=$(shell command -v openroad) RUN_LOG_NAME_STEM=picture_cells \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_image.tcl) run

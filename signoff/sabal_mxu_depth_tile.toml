@@ -42,8 +42,10 @@ lef  = "build/mxu_tile/final/mxu_tile.lef"
 gds  = "build/mxu_tile/final/mxu_tile.gds"
 lib  = { slow = "build/mxu_tile/final/mxu_tile_SS.lib", fast = "build/mxu_tile/final/mxu_tile_FF.lib", typical = "build/mxu_tile/final/mxu_tile_TT.lib" }
 
+# The bench's runs read their vectors from the patched copy, and sign-off
+# names them by the plusargs' last path element
 [power]
-workload = "test=workload"
+workload = "test=workload,case_dir=cases"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
