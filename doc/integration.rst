@@ -10,8 +10,8 @@ Sabal-MXU is delivered as one hard block, ``sabal_mxu``, which contains 16
 placements of the hardened tile ``mxu_tile``. The core sees only the ports of
 ``sabal_mxu``, which the Sabal-MXU interface specification describes. These
 notes give what the chip needs to place, time, clock, power and test the
-block. Figures name the run that gave them; the views of release 1.0 come
-from run r13.
+block. Figures name the run that gave them. The views of release 1.1 come
+from run r18, and section 9 lists what changed from release 1.0.1.
 
 1. Views
 ========
@@ -157,8 +157,9 @@ section 4.2, gives what each reset clears and keeps.
 =======
 
 The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-south edge, 7 of 4,141 flops and one of 4,142: a segment of the top's own
-flops and then both chains of two tiles in one column. Chains 5 to 7 include
+south edge, six of 4,141 flops, one of 4,142 and one (chain 6) of 4,155: a
+segment of the top's own flops and then both chains of two tiles in one
+column. Chains 5 to 7 include
 registers of the register port, so ``clk`` and ``reg_clk`` must shift
 together. Shift runs at 100 MHz (10 ns) on both clocks, with ``scan_en`` and
 ``scan_mode`` at 1. ``scan_mode`` makes each synchronized reset follow its
@@ -171,10 +172,10 @@ netlist.
 7. Cells
 ========
 
-The block holds 199,105 placed cells with its 16 tiles (run r12), against the
+The block holds 199,188 placed cells with its 16 tiles (run r17), against the
 statement of work's estimate of about 400,000: the tile synthesizes to about
 8,900 cells against a planned 24,000. SLVT cells are 15.9% of all cells,
-against a limit of 28% (run r12). There is no macro other than the tiles.
+against a limit of 28% (run r17). There is no macro other than the tiles.
 
 8. Not included or not checked
 ==============================
@@ -205,3 +206,34 @@ against a limit of 28% (run r12). There is no macro other than the tiles.
   is left out.
 * The merged GDS holds each tile cell's shapes twice, from the merge, which
   does not change the layout.
+
+9. Changes in release 1.1
+=========================
+
+Release 1.1 adds the depth error log to STATUS (Sabal-MXU interface
+specification, section 6.5) as an ECO on the routed top of release 1.0.1
+(Sabal-MXU specification, section 9.3). The changes that the chip sees are
+listed below, with the figures of run r17.
+
+===================  ==========================================================
+Item                 Change from release 1.0.1
+===================  ==========================================================
+STATUS               bits 11:8 DEPTH_TILE and bit 12 DEPTH_MULTI, read only;
+                     the other bits and addresses are unchanged
+Netlist              90 cells added (24 registers, 59 gates, 7 hold buffers)
+                     and 7 removed, none of the others moved or resized; 211
+                     nets routed again
+Scan                 chain 6 has 4,155 flops (was 4,141); the other seven
+                     chains are unchanged
+Timing               setup at SS +36.8 ps (was +36.9), hold at FF +4.0 ps (was
+                     +5.1) at sign-off; the new paths +240.9 ps and +13.1 ps;
+                     crossing skew unchanged (5.1 ps, 10.4 ps over all pairs)
+Power and drop       117.2 mW; drop 1.860% VDD and 0.910% VSS at the top
+===================  ==========================================================
+
+The LEF abstract, the pins and their order, the outline, the supply pins, the
+clock tree's cells and places, the tile and its views, the constraints and
+the port budgets are those of release 1.0.1. The integration views of the top
+(GDS, netlists, SPEF, timing models, scan and supply lists) are written again
+from the ECO's database and replace those of release 1.0.1.
+

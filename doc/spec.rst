@@ -829,7 +829,8 @@ that are routed again are those of the new cells (about 120), the register
 outputs and ports that feed the cones (about 40), the clock leaves, the scan
 chain's two joins and the scan enable's leaf, at most 250 in all. These three
 figures are the ECO's goals in its sign-off configuration. Fillers are not
-counted in them.
+counted in them. The ECO as made adds 90 cells (24 registers, 59 gates and
+7 hold buffers), removes 7 and routes 211 nets again (run r17).
 
 10. References
 ==============

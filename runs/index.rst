@@ -45,4 +45,5 @@ r15  Tile design bench, tile sign-off  GDS        +22.6     0         +12.8     
 r15  Top power, drop, levels           GDS                                                      3,354.0     `r15 <r15_tile_bench.rst>`_
 r16  Release 1.0.1, tile               GDS        +22.6     0         +12.8      0         0    1,735.8     `r16 <r16_release.rst>`_
 r16  Release 1.0.1, top                GDS        +36.9     0         +5.1       0         0    3,354.0     `r16 <r16_release.rst>`_
+r17  ECO of release 1.1, top           GDS        +36.8     0         +4.0       0         0    3,366.6     `r17 <r17_depth_eco.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
