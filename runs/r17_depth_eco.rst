@@ -79,7 +79,8 @@ The figures before and after are listed below.
 =================================  =====================  =====================
 Figure                             Release 1.0.1          ECO (r17)
 =================================  =====================  =====================
-Top setup SS, hold FF (sign-off)   +36.9, +5.1 ps         +36.8, +4.0 ps
+Top setup SS, FF (sign-off, func)  +36.9, +155.2 ps       +36.8, +155.1 ps
+Top hold SS, FF (sign-off, func)   +22.2, +5.1 ps         +20.0, +4.0 ps
 New paths, setup SS and hold FF    none                   +240.9, +13.1 ps
 Flat setup SS, hold SS, hold FF    +17.7, +21.6, +4.5 ps  +17.7, +19.0, +3.3 ps
 Crossing skew, paths and pairs     5.1, 10.4 ps           5.1, 10.4 ps
