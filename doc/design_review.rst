@@ -153,14 +153,14 @@ the design of the change answers each of them.
 ===  ========================================  ========  ========================================  ==============================
 Id   Failing case                              Severity  Fix or reason for none                    Covered by
 ===  ========================================  ========  ========================================  ==============================
-E1   ERR_DEPTH is 1 with DEPTH_TILE 7, and an  high      DEPTH_TILE changes only while the core's  ``+test=status``: an ACC
-     error clear of ERR_DEPTH meets an ACC               ERR_DEPTH is 0, so it keeps tile 7.       refused in the copy cycle of
-     to tile 8 refused in its copy cycle.                DEPTH_MULTI (STATUS bit 12) is set by     an ERR_DEPTH clear, at several
-     ERR_DEPTH stays 1 and the field goes                every refusal while ERR_DEPTH is set, so  ``reg_clk`` phases. Every read
-     from 0111 to 1000 with the synchronized             software knows that the log overflowed.   shows DEPTH_TILE 7, or 0 with
-     error still 1. A ``reg_clk`` edge                                                             ERR_DEPTH 0, and DEPTH_MULTI 1
-     between the bits' arrivals reads tile                                                         after it.
-     11, which was never refused.
+E1   ERR_DEPTH is 1 with DEPTH_TILE 7, and an  high      DEPTH_TILE changes only while the core's  ``+test=status``: an ACC to
+     error clear of ERR_DEPTH meets an ACC               ERR_DEPTH is 0, so it keeps tile 7.       tile 8 swept over 14 cycles
+     to tile 8 refused in its copy cycle.                DEPTH_MULTI (STATUS bit 12) is set by     around an ERR_DEPTH clear, at
+     ERR_DEPTH stays 1 and the field goes                every refusal while ERR_DEPTH is set, so  three ``reg_clk`` phases. The
+     from 0111 to 1000 with the synchronized             software knows that the log overflowed.   one refused in the clear cycle
+     error still 1. A ``reg_clk`` edge                                                             leaves DEPTH_TILE 7 and
+     between the bits' arrivals reads tile                                                         DEPTH_MULTI 1, and no read
+     11, which was never refused.                                                                  shows a mix.
 
 E2   ERR_DEPTH falls at an error clear and     medium    Each field bit has a two-flop             ``+test=status`` and
      the field clears one core cycle later,              synchronizer of ERR_DEPTH's depth. The    ``+test=reset_core``: STATUS
