@@ -46,4 +46,7 @@ r15  Top power, drop, levels           GDS                                      
 r16  Release 1.0.1, tile               GDS        +22.6     0         +12.8      0         0    1,735.8     `r16 <r16_release.rst>`_
 r16  Release 1.0.1, top                GDS        +36.9     0         +5.1       0         0    3,354.0     `r16 <r16_release.rst>`_
 r17  ECO of release 1.1, top           GDS        +36.8     0         +4.0       0         0    3,366.6     `r17 <r17_depth_eco.rst>`_
+r18  Release 1.1, tile                 GDS        +22.6     0         +12.8      0         0    1,735.8     `r18 <r18_release.rst>`_
+r18  Release 1.1, released top         GDS        +36.9     0         +5.1       0         0    3,354.0     `r18 <r18_release.rst>`_
+r18  Release 1.1, ECO top              GDS        +36.8     0         +4.0       0         0    3,366.6     `r18 <r18_release.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
