@@ -7,14 +7,13 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include flow/sabal_mxu/top.mk
 -include tools/checks.mk
--include flow/eco.mk
 -include flow/handoff.mk
 
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 PYTHON        ?= python3
 
-.PHONY: help signoff model-test cases function function-top function-tile function-eco early-tile early-top \
+.PHONY: help signoff model-test cases function function-top function-tile early-tile early-top \
         floorplan-tile floorplan-top floorplan-top-placed latency ci
 
 help:
@@ -22,7 +21,7 @@ help:
 	@echo "make model-test    reference model tests"
 	@echo "make cases         testbench vectors from the model"
 	@echo "make tile-place    tile through placement"
-	@echo "make signoff       every level to GDS, the ECO and the whole sign-off"
+	@echo "make signoff       every level to GDS and the whole sign-off"
 
 # ============================================================================
 # Model and vectors
@@ -49,11 +48,6 @@ function-tile:
 # Both levels at once, since each spends most of its time building the bench
 function:
 	$(MAKE) --no-print-directory -j 2 function-top function-tile
-
-# The top of release 1.1 on its patched copy of the sources
-function-eco: eco-src
-	signoff run signoff/sabal_mxu_depth_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	  --out build/signoff/function_sabal_mxu_depth_tile
 
 # ============================================================================
 # Early sign-off of constraints and taps
@@ -117,7 +111,7 @@ latency: $(TILE_NETLIST) top-synth
 # Continuous integration
 # ============================================================================
 
-CI_STEPS ?= model-test reset-sim function function-eco early-tile floorplan-tile \
+CI_STEPS ?= model-test reset-sim function early-tile floorplan-tile \
             tile-equiv tile-scan-sim vt-share early-top latency floorplan-top-placed
 
 ci:
@@ -138,20 +132,15 @@ ci:
 # ============================================================================
 
 # The tile is signed off first, since the top's level check reads its report.
-# The released top is signed off as it was built, then the late change of
-# release 1.1 is made on it and signed off in its own configuration. The
-# project's own checks all run on both tops, each failure failing the target.
-# A release is signed off with SIGNOFF_FLAGS=--release, sign-off's release bars.
+# The project's own checks all run, each failure failing the target. A
+# release is signed off with SIGNOFF_FLAGS=--release, sign-off's release bars.
 signoff: tile-final top-final top-timing
 	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/sabal_mxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-layout
-	signoff run signoff/sabal_mxu_depth_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	status=0 ; \
 	$(MAKE) -k --no-print-directory reset-sim latency || status=1 ; \
 	$(MAKE) --no-print-directory vt-share VT_DESIGN=build/sabal_mxu/final/sabal_mxu.v \
 	  VT_BLOCKS=mxu_tile=build/mxu_tile/final/mxu_tile.v || status=1 ; \
 	$(MAKE) --no-print-directory tile-scan-sim SCAN_NETLIST=build/mxu_tile/final/mxu_tile.v || status=1 ; \
 	$(MAKE) -k --no-print-directory top-scan-sim top-flat-timing floorplan-top || status=1 ; \
-	$(MAKE) --no-print-directory eco-checks || status=1 ; \
 	exit $$status

@@ -7,12 +7,11 @@ HANDOFF_TOP     := $(HANDOFF_DIR)/$(TOP)
 HANDOFF_TILE    := $(HANDOFF_DIR)/$(TILE)
 HANDOFF_CORNERS := SS TT FF
 
-# The top's views come from the latest release's layout, the ECO of release
-# 1.1 on the routed top of release 1.0.1. The tile's are those it was built with.
-HANDOFF_TOP_DIR    := $(ECO_FINAL_DIR)
-HANDOFF_TOP_DB     := $(ECO_FINAL)
-HANDOFF_TOP_CHAINS := $(ECO_CHAINS)
-HANDOFF_TOP_REPORT := build/signoff/$(TOP)_$(ECO)/report.json
+# Final layouts and sign-off reports that the views are written from
+HANDOFF_TOP_DIR    := $(TOP_FINAL_DIR)
+HANDOFF_TOP_DB     := $(TOP_FINAL)
+HANDOFF_TOP_CHAINS := $(TOP_SCAN_CHAINS)
+HANDOFF_TOP_REPORT := build/signoff/$(TOP)/report.json
 
 -include flow/handoff_timing.mk
 
@@ -33,7 +32,7 @@ handoff-timing:
 	@echo "handoff-timing: flow/handoff_timing.mk is missing, timing views left out"
 endif
 
-handoff: tile-final top-final eco-layout $(HANDOFF_DIR)/MANIFEST
+handoff: tile-final top-final $(HANDOFF_DIR)/MANIFEST
 
 handoff-physical: $(HANDOFF_PHYSICAL)
 
@@ -55,7 +54,7 @@ $(HANDOFF_PHYSICAL) $(HANDOFF_TIMING_FILES): $(HANDOFF_SUM)
 $(TILE_FINAL_DIR)/$(TILE).v: $(TILE_FINAL)
 $(HANDOFF_TOP_DIR)/$(TOP).spef: $(HANDOFF_TOP_DB)
 $(TOP_DIR)/bumps.csv: $(TOP_FLOORPLAN)
-$(TOP_TILE_CHAINS): $(TOP_SCANNED)
+$(TOP_SCAN_CHAINS) $(TOP_TILE_CHAINS): $(TOP_SCANNED)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(TILE_FINAL_DIR)/$(TILE)_$(corner).spef): \
   $(TILE_FINAL_DIR)/$(TILE)_%.spef: $(TILE_FINAL_DIR)/$(TILE)_%.lib

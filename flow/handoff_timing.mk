@@ -38,7 +38,7 @@ logged      = > $(1) 2>&1 || { tail -n 30 $(1) ; echo "failed, log in $(1)" ; ex
 # layout stage for them. A folder that is missing comes from its own rules.
 layout_result = $(if $(wildcard $(1)),$(abspath $(1)),$(1))
 
-TOP_FINAL_RESULTS  := $(call layout_result,build/eco/depth_tile/final)
+TOP_FINAL_RESULTS  := $(call layout_result,build/sabal_mxu/final)
 TILE_FINAL_RESULTS := $(call layout_result,build/mxu_tile/final)
 
 TOP_HANDOFF_DB    := $(TOP_FINAL_RESULTS)/sabal_mxu.odb

@@ -42,6 +42,8 @@ ERR_DEPTH      = 1 << 2
 ERR_OP         = 1 << 3
 ERR_TILE       = 1 << 4
 ERR_ALL        = ERR_DEPTH | ERR_OP | ERR_TILE
+DEPTH_TILE_LSB = 8
+DEPTH_MULTI    = 1 << 12
 
 CTRL_APPLY     = 1 << 0
 MU_MASK        = 0xFFFF
@@ -143,6 +145,10 @@ class SabalMxu:
         self.applied = False
         self.errors = 0
 
+        # Depth error log: first refused tile, and later refusals
+        self.depth_tile = 0
+        self.depth_multi = False
+
         # Accumulators and depth guard
         self.accumulators = [[[0] * LANES for _ in range(LANES)]
                              for _ in range(entries)]
@@ -186,7 +192,8 @@ class SabalMxu:
 
     def status(self) -> int:
         applied = STATUS_APPLIED if self.applied else 0
-        return applied | self.errors
+        multi = DEPTH_MULTI if self.depth_multi else 0
+        return applied | self.errors | self.depth_tile << DEPTH_TILE_LSB | multi
 
     def apply(self) -> None:
         staged = (self.staged_q, self.staged_qinv, self.staged_mu)
@@ -200,6 +207,26 @@ class SabalMxu:
 
     def clear_errors(self, mask: int) -> None:
         self.errors &= ~mask
+        if mask & ERR_DEPTH:
+            self.depth_tile = 0
+            self.depth_multi = False
+
+    # ------------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------------
+
+    def core_reset(self) -> None:
+        """rst_n: the modulus must be applied again before any command."""
+        self.applied = False
+        self.errors = 0
+        self.depth_tile = 0
+        self.depth_multi = False
+        self.depth = [0] * self.entries
+        self.rows_read = [0] * self.entries
+
+    def register_reset(self) -> None:
+        """reg_rst_n: BUSY and a held write are its only state, and neither
+        is modelled, so staging, constants and STATUS are all kept."""
 
     # ------------------------------------------------------------------------
     # Command interface
@@ -230,6 +257,8 @@ class SabalMxu:
         elif op == OP_ACC and self.depth[tile] == DEPTH_LIMIT:
             error = ERR_DEPTH
         if error:
+            if error == ERR_DEPTH:
+                self._log_depth_refusal(tile)
             self.errors |= error
             return Outcome(error=error)
 
@@ -240,6 +269,12 @@ class SabalMxu:
             return Outcome(tag=tag, lanes=self._read_row(tile, row))
         self._clear_tile(tile)
         return Outcome()
+
+    def _log_depth_refusal(self, tile) -> None:
+        if self.errors & ERR_DEPTH:
+            self.depth_multi = True
+        else:
+            self.depth_tile = tile
 
     def _accumulate(self, tile, a, b) -> None:
         entries = self.accumulators[tile]

@@ -11,12 +11,12 @@ from pathlib import Path
 
 import gen_cases
 from mxu_model import (
-    CTRL_APPLY, DEPTH_LIMIT, ENTRIES, ENTRY_MASK, ENTRY_WIDTH, ERR_ALL,
-    ERR_DEPTH, ERR_OP, ERR_TILE, LANES, MASK32, OP_ACC, OP_READ, OP_RESERVED,
-    OP_ZERO, REG_CONFIG, REG_CTRL, REG_ERRCLR, REG_MU, REG_Q, REG_QINV,
-    REG_STATUS, STATUS_APPLIED, SUM_WIDTH, TILE_ACT_EDGE, TILE_OUTPUT_EDGE,
-    MxuTile, SabalMxu, barrett, barrett_mu, modulus_constants,
-    montgomery_product, montgomery_qinv,
+    CTRL_APPLY, DEPTH_LIMIT, DEPTH_MULTI, DEPTH_TILE_LSB, ENTRIES, ENTRY_MASK,
+    ENTRY_WIDTH, ERR_ALL, ERR_DEPTH, ERR_OP, ERR_TILE, LANES, MASK32, OP_ACC,
+    OP_READ, OP_RESERVED, OP_ZERO, REG_CONFIG, REG_CTRL, REG_ERRCLR, REG_MU,
+    REG_Q, REG_QINV, REG_STATUS, STATUS_APPLIED, SUM_WIDTH, TILE_ACT_EDGE,
+    TILE_OUTPUT_EDGE, MxuTile, SabalMxu, barrett, barrett_mu,
+    modulus_constants, montgomery_product, montgomery_qinv,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -223,12 +223,14 @@ class DepthGuardTest(unittest.TestCase):
         self.read(guarded, 1)
         self.accumulate(guarded, 1)
         self.refused_all_ones(guarded)
-        self.assertEqual(self.model.status(), STATUS_APPLIED | ERR_DEPTH)
+        self.assertEqual(self.model.status(),
+                         STATUS_APPLIED | ERR_DEPTH | guarded << DEPTH_TILE_LSB)
 
         # Two rows read, count held
         self.read(guarded, 2)
         self.read(guarded, 3)
         self.refused_all_ones(guarded)
+        self.assertTrue(self.model.status() & DEPTH_MULTI)
 
         # Remaining rows read, count cleared
         self.read(guarded, 0)
@@ -253,6 +255,112 @@ class DepthGuardTest(unittest.TestCase):
         self.read(2, 3)
         self.assertEqual(self.model.depth[2], 11)
         self.assertEqual(self.model.rows_read[2], 0b1000)
+
+
+# ============================================================================
+# Depth error log
+# ============================================================================
+
+
+class DepthLogTest(unittest.TestCase):
+
+    def setUp(self):
+        self.model = applied_model()
+        self.first = 3
+        self.second = ENTRIES - 2
+        for tile in (self.first, self.second):
+            self.model.depth[tile] = DEPTH_LIMIT
+
+    def refuse(self, tile):
+        outcome = self.model.command(OP_ACC, tile, 0, 0, ZEROS, ZEROS)
+        self.assertEqual(outcome.error, ERR_DEPTH)
+
+    def assert_status(self, tile=None, multi=False, errors=ERR_DEPTH):
+        expected = STATUS_APPLIED | errors
+        if tile is not None:
+            expected |= tile << DEPTH_TILE_LSB | (DEPTH_MULTI if multi else 0)
+        self.assertEqual(self.model.read(REG_STATUS), expected)
+
+    def test_fields_zero_without_depth_error(self):
+        self.assert_status(errors=0)
+        self.model.command(OP_RESERVED, self.first, 0, 0, ZEROS, ZEROS)
+        self.model.command(OP_ACC, ENTRIES, 0, 0, ZEROS, ZEROS)
+        self.assert_status(errors=ERR_OP | ERR_TILE)
+
+    def test_first_refusal_logs_its_tile(self):
+        self.refuse(self.first)
+        self.assert_status(self.first)
+
+    def test_later_refusals_set_multi(self):
+        self.refuse(self.first)
+        self.refuse(self.first)
+        self.assert_status(self.first, multi=True)
+        self.refuse(self.second)
+        self.assert_status(self.first, multi=True)
+
+    def test_other_errors_leave_multi(self):
+        self.refuse(self.second)
+        self.model.command(OP_RESERVED, self.first, 0, 0, ZEROS, ZEROS)
+        self.model.command(OP_ACC, ENTRIES, 0, 0, ZEROS, ZEROS)
+        self.assert_status(self.second, errors=ERR_ALL)
+
+    def test_depth_clear_clears_log(self):
+        self.refuse(self.first)
+        self.refuse(self.second)
+        self.model.write(REG_ERRCLR, ERR_DEPTH)
+        self.assert_status(errors=0)
+
+        # The next refusal starts a new log
+        self.refuse(self.second)
+        self.assert_status(self.second)
+        self.refuse(self.first)
+        self.assert_status(self.second, multi=True)
+
+    def test_other_clears_keep_log(self):
+        self.refuse(self.first)
+        self.refuse(self.first)
+        self.model.command(OP_RESERVED, 0, 0, 0, ZEROS, ZEROS)
+        self.model.write(REG_ERRCLR, ERR_OP | ERR_TILE | ~ERR_ALL & MASK32)
+        self.assert_status(self.first, multi=True)
+
+    def test_apply_keeps_log(self):
+        self.refuse(self.second)
+        self.model.write(REG_CTRL, CTRL_APPLY)
+        self.assert_status(self.second)
+        self.assertEqual(self.model.depth, [0] * ENTRIES)
+
+    def test_core_reset_clears_log(self):
+        self.refuse(self.first)
+        self.refuse(self.second)
+        self.model.core_reset()
+        self.assertEqual(self.model.read(REG_STATUS), 0)
+        self.assertEqual(self.model.depth, [0] * ENTRIES)
+        with self.assertRaises(RuntimeError):
+            self.model.command(OP_ACC, self.first, 0, 0, ZEROS, ZEROS)
+
+        # Applied again, the tile accepts ACCs and a refusal logs anew
+        self.model.write(REG_CTRL, CTRL_APPLY)
+        self.model.command(OP_ACC, self.first, 0, 0, ZEROS, ZEROS)
+        self.model.depth[self.second] = DEPTH_LIMIT
+        self.refuse(self.second)
+        self.assert_status(self.second)
+
+    def test_register_reset_keeps_log(self):
+        self.refuse(self.first)
+        self.refuse(self.second)
+        before = self.model.read(REG_STATUS)
+        self.model.register_reset()
+        self.assertEqual(self.model.read(REG_STATUS), before)
+        self.assertEqual(self.model.read(REG_Q), (1 << 31) - 1)
+
+    def test_every_tile_code_fits_the_field(self):
+        for tile in range(ENTRIES):
+            model = applied_model()
+            model.depth[tile] = DEPTH_LIMIT
+            model.command(OP_ACC, tile, 0, 0, ZEROS, ZEROS)
+            status = model.read(REG_STATUS)
+            self.assertEqual(status >> DEPTH_TILE_LSB & 0xF, tile)
+            self.assertEqual(status & ~(0x1F << DEPTH_TILE_LSB | ERR_ALL | 0x3), 0)
 
 
 # ============================================================================

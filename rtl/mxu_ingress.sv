@@ -29,9 +29,11 @@ module mxu_ingress
   input  logic                  staged_apply,
   input  logic [2:0]            staged_clear,
 
-  // Status levels: errors are {tile, op, depth}
+  // Status levels: errors are {tile, op, depth}, and the depth error log
   output logic                  applied,
-  output logic [2:0]            errors,
+  output logic [2:0]            status_errors,
+  output logic [3:0]            status_depth_tile,
+  output logic                  status_depth_multi,
 
   // Tile broadcast
   output logic [3:0]            tile_rst_n,
@@ -86,6 +88,18 @@ module mxu_ingress
   logic [4:0]      drain_count;
   logic            issue_load;
   logic [2:0]      clear_now;
+  logic [2:0]      errors;
+  logic [2:0]      errors_next;
+
+  logic            depth_log_write;
+  logic [3:0]      depth_tile_log;
+  logic            depth_multi;
+  logic            depth_error_d1;
+  logic            depth_error_d2;
+  logic            depth_error_out;
+  logic            depth_error_out_d1;
+  logic [3:0]      depth_tile_out;
+  logic            depth_multi_out;
 
   logic [31:0]     q_copy;
   logic [31:0]     qinv_copy;
@@ -194,13 +208,88 @@ module mxu_ingress
 
   assign clear_now = (state == SEQ_CLEAR) ? clear_copy : 3'b000;
 
+  assign errors_next = (errors & ~clear_now) | {error_tile, error_op, error_depth};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errors <= '0;
     end else begin
-      errors <= (errors & ~clear_now) | {error_tile, error_op, error_depth};
+      errors <= errors_next;
     end
   end
+
+  // ==========================================================================
+  // Depth error log
+  // ==========================================================================
+
+  // The tile of the first ACC refused while ERR_DEPTH is clear. A refusal in
+  // the cycle of a clear keeps ERR_DEPTH set, so it keeps the logged tile too.
+  assign depth_log_write = error_depth & ~errors[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depth_tile_log <= '0;
+    end else if (depth_log_write) begin
+      depth_tile_log <= tile_p0;
+    end else if (clear_now[0] && !error_depth) begin
+      depth_tile_log <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depth_multi <= 1'b0;
+    end else begin
+      depth_multi <= (depth_multi & ~clear_now[0]) | (error_depth & errors[0]);
+    end
+  end
+
+  // The tile crosses to reg_clk beside ERR_DEPTH, bit by bit. The published
+  // error rises three cycles after the sticky one and falls with it, and the
+  // published tile moves only after the published error has been low for two
+  // cycles, so a tile change and an error change always reach the
+  // synchronizers more than the crossing's 889 ps bound apart.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depth_error_d1  <= 1'b0;
+      depth_error_d2  <= 1'b0;
+      depth_error_out <= 1'b0;
+    end else begin
+      depth_error_d1  <= errors[0];
+      depth_error_d2  <= depth_error_d1;
+      depth_error_out <= errors_next[0] & errors[0] & depth_error_d1 & depth_error_d2;
+    end
+  end
+
+  // No reset, so that a core reset also clears the published tile and the
+  // published DEPTH_MULTI two cycles after the published error
+  always_ff @(posedge clk) begin
+    depth_error_out_d1 <= depth_error_out;
+    if (!depth_error_out && !depth_error_out_d1) begin
+      depth_tile_out <= depth_tile_log;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    depth_multi_out <= depth_multi | (depth_multi_out & (depth_error_out | depth_error_out_d1));
+  end
+
+  assign status_errors      = {errors[2:1], depth_error_out};
+  assign status_depth_tile  = depth_tile_out;
+  assign status_depth_multi = depth_multi_out;
+
+  // The crossing relies on these, and the bench sees only their reads
+  log_still_after_error_falls : assert property (@(posedge clk) disable iff (!rst_n)
+    $changed(depth_tile_out) || $fell(depth_multi_out) |-> !$past(depth_error_out) && !$past(depth_error_out, 2));
+
+  log_still_before_error_rises : assert property (@(posedge clk) disable iff (!rst_n)
+    $rose(depth_error_out) |-> $stable(depth_tile_out) && $past($stable(depth_tile_out)));
+
+  // Also in a core reset, once the log is known
+  log_still_as_error_falls : assert property (@(posedge clk)
+    ($fell(depth_error_out) || $past($fell(depth_error_out)))
+    && !$isunknown($past({depth_tile_out, depth_multi_out}))
+    |-> $stable(depth_tile_out) && !$fell(depth_multi_out));
 
   // ==========================================================================
   // Transfer sequencing

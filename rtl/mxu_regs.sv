@@ -27,7 +27,9 @@ module mxu_regs
 
   // Core status levels, not yet synchronized: errors are {tile, op, depth}
   input  logic        core_applied,
-  input  logic [2:0]  core_errors
+  input  logic [2:0]  core_errors,
+  input  logic [3:0]  core_depth_tile,
+  input  logic        core_depth_multi
 );
 
   localparam logic [3:0] ADDR_Q      = 4'd0;
@@ -41,6 +43,7 @@ module mxu_regs
   logic        ack_q;
   logic        busy;
   logic [3:0]  status_sync;
+  logic [4:0]  depth_sync;
   logic        transfer_address;
   logic        held;
   logic        answer;
@@ -129,13 +132,28 @@ module mxu_regs
     .q   (status_sync)
   );
 
+  // The depth log is read only while the synchronized ERR_DEPTH is set. The
+  // core keeps it still for two cycles around every ERR_DEPTH change.
+  mxu_sync #(
+    .WIDTH (5)
+  ) u_sync_depth (
+    .clk (reg_clk),
+    .d   ({core_depth_multi, core_depth_tile}),
+    .q   (depth_sync)
+  );
+
   always_comb begin
     read_data = '0;
     case (reg_addr)
       ADDR_Q:      read_data = staged_q;
       ADDR_QINV:   read_data = staged_qinv;
       ADDR_MU:     read_data[15:0] = staged_mu;
-      ADDR_STATUS: read_data[4:0] = {status_sync, busy};
+      ADDR_STATUS: begin
+        read_data[4:0] = {status_sync, busy};
+        if (status_sync[1]) begin
+          read_data[12:8] = depth_sync;
+        end
+      end
       ADDR_CONFIG: read_data[4:0] = 5'(ENTRIES);
       default:     read_data = '0;
     endcase

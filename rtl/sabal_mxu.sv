@@ -59,6 +59,8 @@ module sabal_mxu
   logic [2:0]                          staged_clear;
   logic                                applied;
   logic [2:0]                          errors;
+  logic [3:0]                          depth_tile;
+  logic                                depth_multi;
 
   logic [3:0]                          tile_rst_n;
   logic                                tile_acc;
@@ -99,23 +101,25 @@ module sabal_mxu
   // ==========================================================================
 
   mxu_regs u_regs (
-    .reg_clk        (reg_clk),
-    .rst_n          (regs_rst_n),
-    .reg_req        (reg_req),
-    .reg_we         (reg_we),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata),
-    .transfer_start (transfer_start),
-    .transfer_open  (transfer_open),
-    .staged_q       (staged_q),
-    .staged_qinv    (staged_qinv),
-    .staged_mu      (staged_mu),
-    .staged_apply   (staged_apply),
-    .staged_clear   (staged_clear),
-    .core_applied   (applied),
-    .core_errors    (errors)
+    .reg_clk          (reg_clk),
+    .rst_n            (regs_rst_n),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .transfer_start   (transfer_start),
+    .transfer_open    (transfer_open),
+    .staged_q         (staged_q),
+    .staged_qinv      (staged_qinv),
+    .staged_mu        (staged_mu),
+    .staged_apply     (staged_apply),
+    .staged_clear     (staged_clear),
+    .core_applied     (applied),
+    .core_errors      (errors),
+    .core_depth_tile  (depth_tile),
+    .core_depth_multi (depth_multi)
   );
 
   mxu_handshake u_handshake (
@@ -135,40 +139,42 @@ module sabal_mxu
   // ==========================================================================
 
   mxu_ingress u_ingress (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_ready    (cmd_ready),
-    .cmd_op       (cmd_op),
-    .cmd_tile     (cmd_tile),
-    .cmd_row      (cmd_row),
-    .cmd_tag      (cmd_tag),
-    .cmd_err      (cmd_err),
-    .opa_data     (opa_data),
-    .opb_data     (opb_data),
-    .request_seen (request_seen),
-    .core_idle    (core_idle),
-    .core_done    (core_done),
-    .staged_q     (staged_q),
-    .staged_qinv  (staged_qinv),
-    .staged_mu    (staged_mu),
-    .staged_apply (staged_apply),
-    .staged_clear (staged_clear),
-    .applied      (applied),
-    .errors       (errors),
-    .tile_rst_n   (tile_rst_n),
-    .tile_acc     (tile_acc),
-    .tile_read    (tile_read),
-    .tile_zero    (tile_zero),
-    .tile_load    (tile_load),
-    .tile_entry   (tile_entry),
-    .tile_a       (tile_a),
-    .tile_b       (tile_b),
-    .read_valid   (read_valid),
-    .read_row     (read_row),
-    .read_tag     (read_tag),
-    .modulus_q    (modulus_q),
-    .modulus_mu   (modulus_mu)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .cmd_valid          (cmd_valid),
+    .cmd_ready          (cmd_ready),
+    .cmd_op             (cmd_op),
+    .cmd_tile           (cmd_tile),
+    .cmd_row            (cmd_row),
+    .cmd_tag            (cmd_tag),
+    .cmd_err            (cmd_err),
+    .opa_data           (opa_data),
+    .opb_data           (opb_data),
+    .request_seen       (request_seen),
+    .core_idle          (core_idle),
+    .core_done          (core_done),
+    .staged_q           (staged_q),
+    .staged_qinv        (staged_qinv),
+    .staged_mu          (staged_mu),
+    .staged_apply       (staged_apply),
+    .staged_clear       (staged_clear),
+    .applied            (applied),
+    .status_errors      (errors),
+    .status_depth_tile  (depth_tile),
+    .status_depth_multi (depth_multi),
+    .tile_rst_n         (tile_rst_n),
+    .tile_acc           (tile_acc),
+    .tile_read          (tile_read),
+    .tile_zero          (tile_zero),
+    .tile_load          (tile_load),
+    .tile_entry         (tile_entry),
+    .tile_a             (tile_a),
+    .tile_b             (tile_b),
+    .read_valid         (read_valid),
+    .read_row           (read_row),
+    .read_tag           (read_tag),
+    .modulus_q          (modulus_q),
+    .modulus_mu         (modulus_mu)
   );
 
   // ==========================================================================

@@ -73,9 +73,14 @@ taken at the asserting edge is overwritten at the next edge, and release is sync
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_handshake.request", "u_handshake.acknowledge", "u_handshake.engaged", "u_ingress.applied", "u_ingress.errors"]
+from     = ["u_handshake.request", "u_handshake.acknowledge", "u_handshake.engaged", "u_ingress.applied", "u_ingress.errors", "u_ingress.depth_error_out"]
 gated_by = ["u_regs_reset_sync.u_second"]
 reason   = "four-phase request and acknowledge, the core's engaged level and the status levels, each a single bit into a two-flop synchronizer; the request is gated by the register port's synchronized reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.depth_tile_out", "u_ingress.depth_multi_out"]
+reason = "depth error log, each bit into its own two-flop synchronizer of ERR_DEPTH's depth; the core keeps the published tile still for two cycles before the published ERR_DEPTH rises and after it falls, more than the 889 ps set_max_delay bound apart, and STATUS returns the log only while the synchronized ERR_DEPTH is 1, so no read mixes two tiles"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,128 +1,0 @@
-# ============================================================================
-# sabal_mxu_depth_tile.toml : sign-off of the depth error log ECO
-# ============================================================================
-
-include = ["signoff/sabal_mxu.limits.toml", "signoff/sabal_mxu.bumps.toml"]
-design  = "build/eco/depth_tile/sabal_mxu.json"
-
-[files]
-synth = "build/eco/depth_tile/synth/sabal_mxu.v"
-def   = "build/eco/depth_tile/final/sabal_mxu.def"
-gds   = "build/eco/depth_tile/final/sabal_mxu.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/sabal_mxu.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sabal_mxu.shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in*" = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the tiles' scan inputs, tied low in the RTL, then carry the chains, and inside each tile scan_en = 0 keeps them out of the function"
-
-# ----------------------------------------------------------------------------
-# Hardened tile
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "mxu_tile"
-lef  = "build/mxu_tile/final/mxu_tile.lef"
-gds  = "build/mxu_tile/final/mxu_tile.gds"
-lib  = { slow = "build/mxu_tile/final/mxu_tile_SS.lib", fast = "build/mxu_tile/final/mxu_tile_FF.lib", typical = "build/mxu_tile/final/mxu_tile_TT.lib" }
-
-# The bench's runs read their vectors from the patched copy, and sign-off
-# names them by the plusargs' last path element
-[power]
-workload = "test=workload,case_dir=cases"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
-modes  = ["func"]
-reason = "core reset port into its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["reg_rst_n"]
-to     = ["u_regs_reset_sync.u_first", "u_regs_reset_sync.u_second"]
-modes  = ["func"]
-reason = "register-port reset port into its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
-reason = """each reset asserts at once through its synchronizer's clear and reaches the synchronous resets and \
-enables of its own domain; those registers stay in reset for at least four cycles of their clock, so a value \
-taken at the asserting edge is overwritten at the next edge, and release is synchronized"""
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_handshake.request", "u_handshake.acknowledge", "u_handshake.engaged", "u_ingress.applied", "u_ingress.errors", "u_ingress.depth_error_out"]
-gated_by = ["u_regs_reset_sync.u_second"]
-reason   = "four-phase request and acknowledge, the core's engaged level and the status levels, each a single bit into a two-flop synchronizer; the request is gated by the register port's synchronized reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ingress.depth_tile_out", "u_ingress.depth_multi_out"]
-reason = "depth error log, each bit into its own two-flop synchronizer of ERR_DEPTH's depth; the core keeps the published tile still for two cycles before the published ERR_DEPTH rises and after it falls, more than the 889 ps set_max_delay bound apart, and STATUS returns the log only while the synchronized ERR_DEPTH is 1, so no read mixes two tiles"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.staged_q", "u_regs.staged_qinv", "u_regs.staged_mu", "u_regs.staged_clear", "u_regs.staged_apply"]
-reason = "staging registers held stable while the request is high, copied by the core in the first cycle that the synchronized request is seen"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_regs_reset_sync.u_second"]
-to     = ["u_handshake.u_sync_request.first_stage"]
-modes  = ["func"]
-reason = "the register port's synchronized reset holds the request low at once, into the request's own two-flop synchronizer"
-
-# ----------------------------------------------------------------------------
-# Released layout
-# ----------------------------------------------------------------------------
-
-# The clock tree gains the 24 new registers as sinks on existing leaves. The
-# five AO332 cells fed STATUS bits 12:8 of the read register and drove nothing
-# once the new terms replaced them, and the two hold buffers sat on the old
-# input of the ERR_DEPTH synchronizer, which now takes the published error.
-[frozen]
-start  = "build/sabal_mxu/final/sabal_mxu.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ingress.depth_*", "u_regs.u_sync_depth.*",
-          "_25714_", "_25715_", "_25716_", "_25717_", "_25718_", "hold13291", "hold13292"]
-reason = "release 1.1 adds the depth error log's registers as clock sinks and removes the released cells that the new cones replace"
-
-# ----------------------------------------------------------------------------
-# ECO size, from the estimate of the specification
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "cells_added"
-max    = 150
-
-[[goal]]
-figure = "cells_removed"
-max    = 20
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 250
