@@ -699,10 +699,12 @@ first cycles after ``reg_rst_n`` rises                  the first request is ans
                                                         host writes it again
 ======================================================  ============================================
 
-A request that the register port has raised stays high until the first
-``reg_clk`` edge in reset, at least 5 ns, which the core's synchronizer sees
-within three ``clk`` cycles, so with ``clk`` running the core always takes
-it. The core holds a level, synchronized to ``reg_clk``, from the copy until
+A request that the register port has raised is gated low as soon as
+``reg_rst_n`` falls, whether or not ``reg_clk`` runs. The core takes it only
+if its synchronizer has passed it on while the core is idle, so a request cut
+short by the reset is either carried out once or lost, and the host reads
+which from STATUS after the reset (APPLIED, or the error bits of an error
+clear). The core holds a level, synchronized to ``reg_clk``, from the copy until
 its acknowledge has fallen, and the register side keeps the transfer open
 while that level is high. The acknowledge of an operation taken before a
 register-port reset therefore never closes a transfer started after it,
