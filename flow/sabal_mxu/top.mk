@@ -3,9 +3,9 @@
 # ============================================================================
 
 TOP           := sabal_mxu
-TOP_DIR       := build/$(TOP)
+TOP_DIR       := build/$(TOP)$(GRADE_SUFFIX)
 TOP_CONFIG    ?= flow/$(TOP)/config.mk
-TOP_FUNC_SDC  := constraints/$(TOP).func.sdc
+TOP_FUNC_SDC  := constraints/$(TOP)$(GRADE_SUFFIX).func.sdc
 TOP_RTL       ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP).json'))['files']))")
 TOP_NETLIST   ?= $(TOP_DIR)/synth/$(TOP).v
 
@@ -13,7 +13,12 @@ TOP_WORK      := $(abspath $(TOP_DIR)/orfs)
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/$(TOP)/base
 TOP_REPORTS   := $(TOP_WORK)/reports/asap7/$(TOP)/base
 TOP_FLOW       = $(FLOW) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
-                 DONT_USE_CELLS="$(DONT_USE)"
+                 DONT_USE_CELLS="$(DONT_USE)"$(if $(GRADE), $(TOP_GRADE_SETTINGS))
+
+# Another grade's constraints and netlist, as for the tile. The top reads the
+# routed tile of the released grade in every grade.
+TOP_GRADE_SETTINGS = SDC_FILE=$(abspath $(TOP_FUNC_SDC)) TOP_FUNC_SDC=$(abspath $(TOP_FUNC_SDC)) \
+                     SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST))
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/$(TOP)/, plan.tcl floorplan.tcl tiles.tcl regions.tcl \
                          pins.tcl tapcell.tcl pdn.tcl) flow/scripts/top_bumps.tcl flow/scripts/tile_scan.tcl
@@ -23,7 +28,7 @@ TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl place_repai
 # The tile's views and the cell libraries, as the flow's settings name them
 TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //; s|$(CURDIR)/||g')
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-final top-timing \
+.PHONY: top-synth top-floorplan top-place top-scan top-stages top-cts top-grt top-route top-eco top-final top-timing \
         top-picture top-final-picture
 
 # ============================================================================
@@ -109,6 +114,21 @@ $(TOP_SCANNED): $(TOP_DIR)/stamps/scan.sum
 	TILE_CHAINS_FILE=$(abspath $(TOP_TILE_CHAINS)) SCAN_CHAINS_FILE=$(abspath $(TOP_SCAN_CHAINS)) \
 	  $(TOP_FLOW) RUN_SCRIPT=$(abspath flow/scripts/top_scan.tcl) RUN_LOG_NAME_STEM=3_6_scan run
 	cp $(TOP_RESULTS)/3_6_scan.odb $@
+
+# ============================================================================
+# Stage timing of the placed top
+# ============================================================================
+
+# Worst setup path of each interface and stage, with the tile's timing view
+TILE_SLOW_VIEW := build/mxu_tile/final/mxu_tile_SS.lib
+
+top-stages: $(TOP_DIR)/scan/stages.rpt
+
+$(TOP_DIR)/scan/stages.rpt: $(TOP_SCANNED) $(TOP_FUNC_SDC) flow/scripts/stage_timing.tcl flow/$(TOP)/stages.tcl \
+  flow/$(TILE)/stages.tcl
+	DB_FILE=$< SDC_FILE=$(TOP_FUNC_SDC) LIB_FILES="$(SLOW_LIBS) $(TILE_SLOW_VIEW)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RC_FILE=flow/$(TOP)/layer_rc.tcl STAGES_FILE=flow/$(TOP)/stages.tcl REPORT_FILE=$@ \
+	  $(PNR_BATCH) flow/scripts/stage_timing.tcl
 
 # ============================================================================
 # Clock tree: tile clocks, register tree, port budgets on it, repair
