@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 PYTHON        ?= python3
 
-.PHONY: help signoff model-test cases function function-top function-tile early-tile early-top \
+.PHONY: help signoff model-test cases function function-top function-tile function-1250 early-tile early-top \
         floorplan-tile floorplan-top floorplan-top-placed latency ci
 
 help:
@@ -48,6 +48,13 @@ function-tile:
 # Both levels at once, since each spends most of its time building the bench
 function:
 	$(MAKE) --no-print-directory -j 2 function-top function-tile
+
+# The 1.25 GHz grade's configurations: lock, design and both benches at 800 ps
+function-1250:
+	signoff run signoff/mxu_tile_1250.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/function_mxu_tile_1250
+	signoff run signoff/sabal_mxu_1250.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/function_sabal_mxu_1250
 
 # ============================================================================
 # Early sign-off of constraints and taps
@@ -111,7 +118,7 @@ latency: $(TILE_NETLIST) top-synth
 # Continuous integration
 # ============================================================================
 
-CI_STEPS ?= model-test reset-sim function early-tile floorplan-tile \
+CI_STEPS ?= model-test reset-sim function function-1250 early-tile floorplan-tile \
             tile-equiv tile-scan-sim vt-share early-top latency floorplan-top-placed
 
 ci:
