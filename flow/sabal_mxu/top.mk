@@ -293,3 +293,41 @@ $(TOP_FINAL_DIR)/flat_%.rpt: $(TOP_FINAL_DIR)/timing_%.rpt $(TOP_FUNC_SDC) flow/
 	  TILE_FINAL_DIR=$(abspath build/mxu_tile/final) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
 	  $(TOP_FLOW) RUN_SCRIPT=$(abspath flow/scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=flat_$* run
 	mv $(TOP_FINAL_DIR)/flat_$*.fail.rpt $@
+
+# ============================================================================
+# Paths short of the 1.25 GHz grade
+# ============================================================================
+
+# Every path of the routed top, and of both levels flat, with under 89 ps of
+# setup slack at 889 ps, with its slack on the same layout under the 800 ps
+# constraints. The 800 ps runs list every path, so that each one is found.
+GRADE_MARGIN_PS := 89
+GRADE_FUNC_SDC  := constraints/$(TOP)_1250.func.sdc
+SLACK_INPUTS    := $(TOP_FINAL_DIR)/timing_slow.rpt $(TOP_FUNC_SDC) $(GRADE_FUNC_SDC) flow/scripts/stage_timing.tcl \
+                   flow/$(TOP)/stages.tcl flow/$(TILE)/stages.tcl
+
+slack_sdc   = $(if $(filter 800,$(1)),$(GRADE_FUNC_SDC),$(TOP_FUNC_SDC))
+slack_limit = $(if $(filter 800,$(1)),100000,$(GRADE_MARGIN_PS))
+
+.PHONY: top-slack-list
+
+top-slack-list: $(TOP_FINAL_DIR)/slack_top.txt $(TOP_FINAL_DIR)/slack_flat.txt
+
+$(TOP_FINAL_DIR)/stages_top_%.rpt: $(SLACK_INPUTS)
+	DB_FILE=$(TOP_FINAL) SPEF_FILE=$(TOP_FINAL_DIR)/timing_slow.spef SDC_FILE=$(call slack_sdc,$*) \
+	  LIB_FILES="$(SLOW_LIBS) $(TILE_SLOW_VIEW)" STAGES_FILE=flow/$(TOP)/stages.tcl \
+	  SLACK_LIMIT_PS=$(call slack_limit,$*) REPORT_FILE=$@ $(PNR_BATCH) flow/scripts/stage_timing.tcl \
+	  > $(@:.rpt=.log) 2>&1 || { tail -n 20 $(@:.rpt=.log) ; exit 1 ; }
+
+$(TOP_FINAL_DIR)/stages_flat_%.rpt: $(SLACK_INPUTS)
+	FLAT_TILE_DIR=build/$(TILE)/final TOP_NETLIST=$(TOP_FINAL_DIR)/$(TOP).v \
+	  SPEF_FILE=$(TOP_FINAL_DIR)/timing_slow.spef SDC_FILE=$(call slack_sdc,$*) LIB_FILES="$(SLOW_LIBS)" \
+	  STAGES_FILE=flow/$(TOP)/stages.tcl SLACK_LIMIT_PS=$(call slack_limit,$*) REPORT_FILE=$@ \
+	  $(PNR_BATCH) flow/scripts/stage_timing.tcl > $(@:.rpt=.log) 2>&1 || { tail -n 20 $(@:.rpt=.log) ; exit 1 ; }
+
+$(TOP_FINAL_DIR)/slack_%.txt: $(TOP_FINAL_DIR)/stages_%_889.rpt $(TOP_FINAL_DIR)/stages_%_800.rpt scripts/slack_list.py
+	$(PYTHON) scripts/slack_list.py --base $< --other $(word 2,$^) --margin $(GRADE_MARGIN_PS) \
+	  --title "Paths of the $* timing under $(GRADE_MARGIN_PS) ps of setup slack at 889 ps (before), timed at 800 ps (after), SS" \
+	  --out $@
+
+.SECONDARY: $(foreach view,top flat,$(foreach period,889 800,$(TOP_FINAL_DIR)/stages_$(view)_$(period).rpt))
