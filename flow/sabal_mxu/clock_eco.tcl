@@ -188,6 +188,7 @@ proc locations {} {
 
 remove_fillers
 set placed [locations]
+source [file join [file dirname [info script]] strip_registers.tcl]
 detailed_placement
 check_placement -verbose
 set moved $changed

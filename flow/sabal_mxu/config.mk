@@ -59,7 +59,7 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_release.tcl
 export POST_RESIZE_TCL      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_repair.tcl
-export POST_DETAIL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_strip.tcl
+export POST_DETAIL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_report.tcl
 
 # ============================================================================
 # Clock tree

@@ -1,5 +1,5 @@
 # ============================================================================
-# place_strip.tcl : port registers kept inside the west strip
+# strip_registers.tcl : port registers moved back into the west strip
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -9,7 +9,7 @@ set core  [$block getCoreArea]
 # through the row channels. Legalization can leave a P0 or R4 register one
 # site across that edge in a channel's mouth. Such a register is moved back
 # and legalized alone, with every other cell held and the rows east of the
-# edge blocked for the moment.
+# edge blocked for the moment. Fillers must be out of the rows.
 set strip_x1 [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : [continue]}
 }]]
@@ -45,8 +45,4 @@ if {[llength $outside]} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  check_placement -verbose
-  estimate_parasitics -placement
 }
-
-source [file join [file dirname [info script]] place_report.tcl]

@@ -22,8 +22,7 @@ TOP_GRADE_SETTINGS = SDC_FILE=$(abspath $(TOP_FUNC_SDC)) TOP_FUNC_SDC=$(abspath 
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/$(TOP)/, plan.tcl floorplan.tcl tiles.tcl regions.tcl \
                          pins.tcl tapcell.tcl pdn.tcl) flow/scripts/top_bumps.tcl flow/scripts/tile_scan.tcl
-TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl place_repair.tcl place_strip.tcl \
-                         place_report.tcl)
+TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl place_repair.tcl place_report.tcl)
 
 # The tile's views and the cell libraries, as the flow's settings name them
 TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //; s|$(CURDIR)/||g')
@@ -204,7 +203,7 @@ top-eco: $(TOP_ECO)
 
 $(TOP_DIR)/stamps/eco.sum: $(TOP_ROUTED) FORCE
 	$(call refresh_sum,$@,$(TOP_ROUTED) $(TOP_CONFIG) flow/$(TOP)/config.mk flow/$(TOP)/clock_eco.tcl \
-	  flow/scripts/top_clock.tcl,$(PNR_SETTINGS))
+	  flow/$(TOP)/strip_registers.tcl flow/scripts/top_clock.tcl,$(PNR_SETTINGS))
 
 $(TOP_ECO): $(TOP_DIR)/stamps/eco.sum
 	mkdir -p $(@D)
