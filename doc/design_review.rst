@@ -145,7 +145,7 @@ S3   A write refused while a transfer is open  high      Writes are held. ``reg_
 3. Review of the releases after 1.0
 ===================================
 
-The STATUS change of release 1.1 (Sabal-MXU specification, section 9.3) and
+The STATUS change of release 1.1 (Sabal-MXU specification, section 2.6) and
 the tile bench of release 1.0.1 were reviewed in the same way before the
 patch was written. The three faults below were shown, all in release 1.1, and
 the design of the change answers each of them.
@@ -196,8 +196,8 @@ Id   Failing case                              Severity  Fix or reason for none 
 F1   The ECO copied every cone back to         high      A cone stops at a net that the released   The ECO's whole sign-off run:
      register outputs, so the log's cones                layout already computes from the same     cells_added, cells_removed
      took the depth guard's comparison of                registers and ports with the same cells   and nets_rerouted against the
-     all 16 counts with them: 181 gates and              (specification, section 9.3). The copy    goals, and equivalence of the
-     about 450 nets against goals of 150                 is then 59 gates.                         ECO netlist with its
+     all 16 counts with them: 181 gates and              (specification of release 1.1, section    goals, and equivalence of the
+     about 450 nets against goals of 150                 9.3). The copy is then 59 gates.          ECO netlist with its
      cells and 250 nets.                                                                           synthesis.
 
 F2   The interface said that an error clear    medium    The text now names the clear cycle, the   ``+test=status``: refusals
@@ -211,9 +211,9 @@ F3   DEPTH_MULTI crossed without the hold of   low       The published DEPTH_MUL
      the tile. With the longest allowed                  cycles after the published error, like    ``log_still_after_error_falls``
      delay on ERR_DEPTH and a short one on               the tile, and has no reset                and
      DEPTH_MULTI, a read after a clear or a              (specification, section 4.1).             ``log_still_as_error_falls``
-     core reset returned ERR_DEPTH 1 with                                                          in every run of the bench on
-     DEPTH_MULTI 0.                                                                                the patched copy. Zero-delay
-                                                                                                   reads cannot show this fault.
+     core reset returned ERR_DEPTH 1 with                                                          in every run of the top's
+     DEPTH_MULTI 0.                                                                                bench. Zero-delay reads cannot
+                                                                                                   show this fault.
 
 F4   The text said that DEPTH_TILE never       low       The text states the rule by clears:       ``+test=status``: an ACC
      changes while ERR_DEPTH reads 1. An ACC             DEPTH_TILE changes only after an error    refused just after the clear
@@ -222,3 +222,69 @@ F4   The text said that DEPTH_TILE never       low       The text states the rul
      go from tile 7 to tile 8 with ERR_DEPTH             (interface, section 6.5).                 ERR_DEPTH 1.
      1 in both.
 ===  ========================================  ========  ========================================  ==============================
+
+4. Review of the 1.25 GHz grade
+===============================
+
+The grade's budgets (Sabal-MXU specification, section 10) were reviewed by a
+reviewer who had no part in them and who had the requirements, the plan and
+the released design's documents and run records. Four faults were shown. A
+fifth was found when the benches were run at an 800 ps period before being
+locked. Each is listed below with its cover. G1 to G3 are covered in full
+only by the runs of the next release, which changes the RTL for speed.
+
+===  ========================================  ========  ========================================  ==============================
+Id   Failing case                              Severity  Fix or reason for none                    Covered by
+===  ========================================  ========  ========================================  ==============================
+G1   The tile's 1,418.5 um² of synthesized     high      The synthesized tile area of 1,418.5 um²  Run r21 measures the area of
+     cells fill its 49.41 um core to 58.1%,              is a budget, checked at synthesis before  release 1.2's tile synthesized
+     and the 51.57 um die is 0.5 um² under               layout (specification, section 10.3). No  at 800 ps against the budget.
+     its 2,660 um² goal. Passing T's byte                cut is wider than today's (two rows       The first synthesis of the
+     products on in carry-save form widens               across T's 64 bits is 128 flops, under    retimed tile in the next
+     the S1 cut from 160 to 320 flops, about             160), and faster adders are paid for      release, and the die_area goal
+     +58 um² (60.5%), and about +146 um²                 inside the budget.                        of both tile configurations.
+     (64.1%) with m and U. Keeping 58% would
+     need a die of about 2,770 um², which
+     fails the tile's outline goal at both
+     grades and moves the tile grid.
+
+G2   ``cmd_valid`` to the P0 operand enables   high      The P0 operand flops load in every cycle  Run r21: the placement at 800
+     has +36.8 ps at 889 ps (release 1.1).               or on the registered ``cmd_ready``        ps of release 1.2's RTL and
+     The command keeps 400 ps outside, so it             alone, qualified in P1 by the registered  the list of paths by interface
+     falls to about −52 ps at 800 ps. The                valid. The Barrett lane is rebalanced     and stage. The top's setup at
+     worst Barrett path (+37.4 ps) falls to              inside R1 to R3, where R2 holds only a    SS in ``sabal_mxu_1250`` in
+     about −52 ps too, and the locked bench              carry-save tree (specification, section   the next release.
+     keeps R1 to R4 where they are.                      10.2). Every top and flat path under +89
+                                                         ps at 889 ps is listed with its 800 ps
+                                                         figure before the RTL changes.
+
+G3   The plan's 623 ps stage budget takes OCV  medium    Each path needs 89 ps less its slack at   Run r21: the stage table at
+     off a path delay that already carries               889 ps: 66 to 72 ps for S1, S4 and S7,    800 ps from the placed tile.
+     the derate: S7's 743 ps met 889 ps with             50 to 64 ps for S3, S6 and S9, and 16 ps  The placed and routed retimed
+     +17.6 ps, yet the formula says that it              for S10 (specification, section 10.2).    tile in the next release.
+     fails by 31 ps. Designing to 623 ps
+     spends area that G1 shows is not there.
+
+G4   Sign-off's record check holds the main    low       The rows of both grades are written from  Run r19 wrote the 1.125 GHz
+     figures within 2% of runs/signoff.csv. A            the new layout's runs with ``--record``.  rows from release 1.2's
+     layout closed at 800 ps has at least +89                                                      layout. Whole sign-off runs of
+     ps at 889 ps, so the first runs of the                                                        all four configurations with
+     1.125 GHz configurations fail against                                                         ``--record`` in the next
+     release 1.1's rows.                                                                           release.
+
+G5   At 800 ps, 5 ns / 0.8 ns = 6.25, so       high      Before the lock, the benches reach every  Run r20: every run of both
+     ``reg_clk`` edges fall at only four                 phase that they sweep at any ratio of     benches passes at 889 ps and
+     phases of ``clk``. The top bench's                  the periods, as a drifting asynchronous   at 800 ps, with the sweep's
+     ``status`` run then fails after the                 clock would, with no check weakened       order strings at its three
+     depth-log clear sweep at phase 0.15 (no             (specification, section 8).               phases.
+     ``reg_clk`` edge at phase 0.50 of
+     ``clk``). A bench locked in that state
+     could never pass at the grade.
+===  ========================================  ========  ========================================  ==============================
+
+The reviewer found sound the one layout passing at 1.125 GHz (the operand
+inside budget of 311 ps against 280 ps, the command's 489 ps against 400 ps,
+the crossing bound of 889 ps against 800 ps, and hold independent of the
+period), the depth-log crossing with an 800 ps bound, the P1-to-S0 broadcast
+(about 490 ps of 800), the operand and result ports (at least +5.8 ps left),
+the top's drop (about 2.07% against 2.5%) and the SLVT share.

@@ -10,8 +10,9 @@ Sabal-MXU is delivered as one hard block, ``sabal_mxu``, which contains 16
 placements of the hardened tile ``mxu_tile``. The core sees only the ports of
 ``sabal_mxu``, which the Sabal-MXU interface specification describes. These
 notes give what the chip needs to place, time, clock, power and test the
-block. Figures name the run that gave them. The views of release 1.1 come
-from run r18, and section 9 lists what changed from release 1.0.1.
+block. Figures name the run that gave them. The views of release 1.2 come
+from run r19 and were written again from a clean checkout in run r22, and
+section 9 lists what changed from release 1.1.
 
 1. Views
 ========
@@ -49,7 +50,7 @@ carries fast delays only and no driver on a clock port enters its arcs. The
 models were timed against the routed top at SS and FF on every judged port
 (operand, command and register inputs, result, command, register and scan
 outputs). They agree with the routed top, as the sign-off timer times it,
-within 1.2 ps, against a limit of 5 ps (run r13, ``model_check.txt``).
+within 1.2 ps, against a limit of 5 ps (run r19, ``model_check.txt``).
 
 The kit has one set of extraction rules, so the three SPEF files of the top
 hold the same extraction, and no separate maximum-RC or minimum-RC file
@@ -57,14 +58,15 @@ exists. The corners differ in the cell libraries only.
 
 The constraint files name no file of the flow or of the sign-off tool. Each
 was read into a plain OpenROAD session with the hand-off netlist, Liberty and
-SPEF, and matched every object with no unconstrained endpoint (run r13).
+SPEF, and matched every object with no unconstrained endpoint (run r19).
 
 2. Pins and layers
 ==================
 
 The core-facing interfaces are on the west edge and the register port and
 scan on the south edge, at a pitch of 0.384 um within each group. The groups
-are listed below (run r12).
+are listed below (run r12). The abstract of release 1.2 is byte-identical to
+that of releases 1.0.1 and 1.1 (run r19).
 
 ==================  =====  =====  =====  ==============================================
 Interface           Pins   Edge   Layer  Place along the edge
@@ -94,18 +96,18 @@ as one register's clock pin, whose arrival lies within 0.4 ps of the mean at
 SS, TT and FF. The chip's tree must therefore deliver ``clk`` to the block's
 pin early by the mean arrival below, so that the block's registers are
 clocked with the chip's own. The figures are those of the routed block as its
-sign-off measured them (run r12).
+sign-off measured them (run r19).
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
-Mean ``clk`` arrival at registers      323 ps      248 ps      205 ps
-Mean ``reg_clk`` arrival at registers  316 ps      231 ps      181 ps
-Tile clock pin arrival                 190-196 ps              122-126 ps
+Mean ``clk`` arrival at registers      328 ps      251 ps      207 ps
+Mean ``reg_clk`` arrival at registers  336 ps      245 ps      192 ps
+Tile clock pin arrival                 192-198 ps              123-127 ps
 Tile insertion delay                   131 ps                  74 ps
 =====================================  ==========  ==========  ==========
 
-The registers at the ports are clocked within 8.1 ps of that mean at every
+The registers at the ports are clocked within 15.4 ps of that mean at every
 corner. The port budgets, counted from the mean, are listed below.
 
 ==============================  ============  ============
@@ -132,15 +134,15 @@ and M9 mesh, and its supply pins are the M9 straps under the bumps: VDD on a
 fed across its width. ``sabal_mxu.power.txt`` lists the bump centres. The
 static drop limit of 3% per rail is shared as 0.5% inside the tile and 2.5%
 at the top. The drops measured at the workloads' power are listed below (run
-r15). The tile's power is that of its own bench's workload, 6.725 mW, with an
+r19). The tile's power is that of its own bench's workload, 6.725 mW, with an
 ACC in every cycle, and the top counts each of its 16 copies at that power,
 117.2 mW in all.
 
 =====  ======  ======  ========
 Rail   Top     Tile    Together
 =====  ======  ======  ========
-VDD    1.86%   0.12%   1.99%
-VSS    0.91%   0.12%   1.03%
+VDD    1.28%   0.12%   1.40%
+VSS    0.75%   0.12%   0.87%
 =====  ======  ======  ========
 
 5. Resets
@@ -157,8 +159,8 @@ section 4.2, gives what each reset clears and keeps.
 =======
 
 The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-south edge, six of 4,141 flops, one of 4,142 and one (chain 6) of 4,155: a
-segment of the top's own flops and then both chains of two tiles in one
+south edge, one of 4,142 flops (chain 0) and seven of 4,143: a segment of
+the top's own flops and then both chains of two tiles in one
 column. Chains 5 to 7 include
 registers of the register port, so ``clk`` and ``reg_clk`` must shift
 together. Shift runs at 100 MHz (10 ns) on both clocks, with ``scan_en`` and
@@ -172,10 +174,10 @@ netlist.
 7. Cells
 ========
 
-The block holds 199,188 placed cells with its 16 tiles (run r17), against the
+The block holds 199,336 placed cells with its 16 tiles (run r19), against the
 statement of work's estimate of about 400,000: the tile synthesizes to about
-8,900 cells against a planned 24,000. SLVT cells are 15.9% of all cells,
-against a limit of 28% (run r17). There is no macro other than the tiles.
+8,900 cells against a planned 24,000. SLVT cells are 16.0% of all cells,
+against a limit of 28% (run r19). There is no macro other than the tiles.
 
 8. Not included or not checked
 ==============================
@@ -183,12 +185,12 @@ against a limit of 28% (run r17). There is no macro other than the tiles.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, and the tiles were traced to their pins, not inside.
 * Sign-off's design-rule deck runs on the whole tile but on a sample of the
-  top's windows, 151 of the die's 754 in run r13. The other windows of the
+  top's windows, 151 of the die's 754 in run r19. The other windows of the
   top were not checked by the deck. Its GDS checks (every wire, via, pin and
   cell of the database present in the GDS) cover the whole top.
 * Equivalence of the final netlists with the RTL is a full proof except for
-  348 of the tile's 5,852 compare points and 61 of the top's 7,915, which
-  rest on 64 random runs of 20,000 cycles (run r13). They are registers of
+  348 of the tile's 5,852 compare points and 62 of the top's 7,987, which
+  rest on 64 random runs of 20,000 cycles (run r19). They are registers of
   the tile's multiplier and of the top's Barrett reducers, which synthesis
   restructures. The final netlists are proved fully equal to their own
   synthesis netlists. The project's own equivalence run (``make tile-equiv``
@@ -207,33 +209,31 @@ against a limit of 28% (run r17). There is no macro other than the tiles.
 * The merged GDS holds each tile cell's shapes twice, from the merge, which
   does not change the layout.
 
-9. Changes in release 1.1
+9. Changes in release 1.2
 =========================
 
-Release 1.1 adds the depth error log to STATUS (Sabal-MXU interface
-specification, section 6.5) as an ECO on the routed top of release 1.0.1
-(Sabal-MXU specification, section 9.3). The changes that the chip sees are
-listed below, with the figures of run r17.
+Release 1.2 takes the depth error log of release 1.1 into the sources and
+lays the top out again from them with the flow. The tile is unchanged. The
+changes that the chip sees are listed below, with the figures of run r19.
 
 ===================  ==========================================================
-Item                 Change from release 1.0.1
+Item                 Change from release 1.1
 ===================  ==========================================================
-STATUS               bits 11:8 DEPTH_TILE and bit 12 DEPTH_MULTI, read only;
-                     the other bits and addresses are unchanged
-Netlist              90 cells added (24 registers, 59 gates, 7 hold buffers)
-                     and 7 removed, none of the others moved or resized; 211
-                     nets routed again
-Scan                 chain 6 has 4,155 flops (was 4,141); the other seven
-                     chains are unchanged
-Timing               setup at SS +36.8 ps (was +36.9), hold at FF +4.0 ps (was
-                     +5.1) at sign-off; the new paths +240.9 ps and +13.1 ps;
-                     crossing skew unchanged (5.1 ps, 10.4 ps over all pairs)
-Power and drop       117.2 mW; drop 1.860% VDD and 0.910% VSS at the top
+STATUS               none; DEPTH_TILE and DEPTH_MULTI as in release 1.1
+Abstract, pins       none; the LEF is byte-identical, so every pin keeps its
+                     name, layer and place, and the outline is the same
+Netlist, layout      the top is placed and routed afresh: 26,600 placed cells
+                     of its own (26,452 before)
+Scan                 chain 0 has 4,142 flops and the others 4,143 (before six
+                     of 4,141, one of 4,142 and chain 6 of 4,155)
+Timing               setup at SS +12.7 ps (was +36.8), hold at FF +1.0 ps (was
+                     +4.0) at sign-off; crossing skew at most 11.2 ps over
+                     every pair (was 10.4)
+Clock                mean ``clk`` arrival at SS 328 ps (section 3); port
+                     registers within 15.4 ps of it
+Power and drop       117.2 mW; drop 1.28% VDD and 0.75% VSS at the top
 ===================  ==========================================================
 
-The LEF abstract, the pins and their order, the outline, the supply pins, the
-clock tree's cells and places, the tile and its views, the constraints and
-the port budgets are those of release 1.0.1. The integration views of the top
-(GDS, netlists, SPEF, timing models, scan and supply lists) are written again
-from the ECO's database and replace those of release 1.0.1.
-
+The constraints, the port budgets, the supply pins and the tile and its views
+are those of release 1.1. Every view of the top is written again from the
+new layout.

@@ -190,6 +190,32 @@ APPLY clears every count and mask. An ACC to a tile whose count is 4,096 is
 refused with ``ERR_DEPTH``. The exact rules and the error priorities are in
 the Sabal-MXU interface specification, section 3.
 
+2.6 Depth error log
+-------------------
+
+STATUS holds a first-error log of the depth guard beside ERR_DEPTH
+(Sabal-MXU interface specification, section 6.5). DEPTH_TILE is the tile of
+the first ACC refused by the depth guard while ERR_DEPTH was clear, and
+DEPTH_MULTI is set by every later refusal while ERR_DEPTH is set. The log
+never changes while ERR_DEPTH is 1, is cleared with it by an error clear or a
+core reset, and is left alone by a register-port reset. It crosses to
+``reg_clk`` as section 4.1 derives. Its registers are listed below.
+
+==============================================  ======  ===============  ==========================
+Registers                                       Count   Clock            Scan
+==============================================  ======  ===============  ==========================
+``u_ingress.depth_tile_log``, ``depth_multi``,  14      ``clk``          in one top chain
+``depth_error_d1``, ``depth_error_d2``,
+``depth_error_out``, ``depth_error_out_d1``,
+``depth_tile_out``, ``depth_multi_out``
+
+``u_regs.u_sync_depth``                         10      ``reg_clk``      none, synchronizer
+==============================================  ======  ===============  ==========================
+
+The log came in release 1.1 as an ECO on the routed top of release 1.0.1,
+which added 90 cells (run r17). From release 1.2 it is part of the sources
+and laid out by the flow with the rest of the top.
+
 3. Pipeline
 ===========
 
@@ -281,7 +307,7 @@ core sees the synchronized request it copies them into its own registers and
 uses only that copy. The core's APPLIED flag and sticky errors are read in the
 register domain through two-flop synchronizers that have no reset.
 
-From release 1.1 the depth guard's first-error log crosses beside ERR_DEPTH.
+The depth guard's first-error log (section 2.6) crosses beside ERR_DEPTH.
 The core keeps the sticky ERR_DEPTH, the tile of the first ACC refused while
 it is clear (DEPTH_TILE) and a bit for later refusals (DEPTH_MULTI). It sends
 the register port a published copy of ERR_DEPTH and DEPTH_TILE, built so that
@@ -367,10 +393,10 @@ cycles (3.6 ns) keeps two cycles of margin for the distribution of the reset
 and the removal window of the synchronizer. The core reset needs nothing from
 ``reg_clk``.
 
-From release 1.1 the published ERR_DEPTH also clears at the first edge, and
-the published DEPTH_TILE and DEPTH_MULTI, which have no reset, take the
-cleared log two cycles later, at the third edge, as section 4.1 requires. The third edge lies within
-the minimum of four cycles, which therefore stays as it is.
+The published ERR_DEPTH also clears at the first edge, and the published
+DEPTH_TILE and DEPTH_MULTI, which have no reset, take the cleared log two
+cycles later, at the third edge, as section 4.1 requires. The third edge lies
+within the minimum of four cycles.
 
 The register-port reset clears its registers at the first ``reg_clk`` edge,
 and its minimum of four cycles (20 ns) keeps the same margin. An operation
@@ -471,15 +497,15 @@ about 118 mW. At that density a tile drops about 0.2%, while a top fed at one
 point per bump drops about 2.7%, so the top takes the larger share and is fed
 across each bump's width.
 
-The measured drops are listed below (run r15). The tile's power comes from
+The measured drops are listed below (run r19). The tile's power comes from
 its own bench's workload, an ACC in every cycle (6.725 mW), and the top counts
 each tile copy at that power (117.2 mW for the block).
 
 =====  =================  =================  ========
 Rail   Tile (limit 0.5%)  Top (limit 2.5%)   Sum
 =====  =================  =================  ========
-VDD    0.121%             1.864%             1.99%
-VSS    0.123%             0.909%             1.03%
+VDD    0.121%             1.278%             1.40%
+VSS    0.123%             0.745%             0.87%
 =====  =================  =================  ========
 
 6. Clocking
@@ -606,7 +632,7 @@ The input budget leaves no room for the fan-out of an operand to its four
 tiles, so P0 sits in the west strip and the fan-out takes the whole P1-to-S0
 stage. The plan had P0 within about 20 um of its pins. The 256 operand pins
 spread over the whole west edge while P0 is placed beside the P1 logic of its
-row or column, so the routed top has P0 20 to 81 um from its pin (run r12).
+row or column, so the routed top has P0 23 to 77 um from its pin (run r19).
 
 Hold repair pads the operand and command inputs on estimated wires before
 routing and again after the global route, and on extracted wires those paths
@@ -639,9 +665,9 @@ therefore set to 16, the accepted value nearest 400,000 placed cells, and the
 planned size is corrected to the measured one rather than met by padding or
 by cutting function. Placement added about 5% to the tile before the clock
 tree (run r02), and the routed tile holds 10,796 cells with its tree and hold
-buffers. With the routed top, the design holds 16 x 10,796 + 26,369 = 199,105
-placed cells (run r12). LVT is the main threshold flavour, and SLVT is held to
-28% of the cells: 15.9% of the whole design (run r12) and 16.6% of the routed
+buffers. With the routed top, the design holds 16 x 10,796 + 26,600 = 199,336
+placed cells (run r19). LVT is the main threshold flavour, and SLVT is held to
+28% of the cells: 16.0% of the whole design (run r19) and 16.6% of the routed
 tile (run r06).
 
 8. Verification and sign-off
@@ -674,10 +700,9 @@ Test             What it runs
                  close of its transfer
 ===============  ==============================================================
 
-From release 1.1 the bench, applied with the ECO's patch, checks DEPTH_TILE
-and DEPTH_MULTI in every STATUS read against its own model of the log, with
-the visibility of the Sabal-MXU interface specification, section 6.5. The
-twelve tests stay, and the new cases go into them. ``status`` refuses tiles 7
+The bench checks DEPTH_TILE and DEPTH_MULTI in every STATUS read against its
+own model of the log, with the visibility of the Sabal-MXU interface
+specification, section 6.5. ``status`` refuses tiles 7
 and 8 one to four cycles apart and sweeps a refused ACC over 14 cycles around
 an ERR_DEPTH clear, at three ``reg_clk`` phases, with STATUS read back to back,
 and it applies a core reset of minimum length in a STATUS stream. ``depth``
@@ -723,6 +748,13 @@ ACCs over the cycles from the first to the last. It also prints
 ``res_valid`` of a tile's four READs offered back to back, plus one. The goals
 are 16 and 4. This run also gives the activity for power.
 
+Both benches take the core period from ``+period_ns`` (889 ps unless given)
+and pass unchanged at 800 ps, the period of the 1.25 GHz grade (section 10).
+Where a test needs a ``reg_clk`` edge at a given phase of ``clk``, the bench
+stretches one low phase of ``reg_clk`` by less than a ``clk`` period, as the
+drift of an asynchronous clock would, so that every phase that it sweeps is
+reached at any ratio of the two periods.
+
 Each level is signed off in modes ``func`` and ``shift`` at SS and FF with
 extracted parasitics and 5% OCV. The project's own checks cover the scan shift
 through every chain, the four-state reset simulation, flat timing across the
@@ -754,8 +786,9 @@ clock tree      the tile's tree, or the top's H-tree and register tree,
                 balanced for the crossings, with repair and hold repair
 global route    routing guides and repair on their parasitics
 detailed route  routing and fill
-post-route      at the top, clock sizes and hold buffers on extracted wires
-                (``make top-eco``)
+post-route      at the top, clock sizes and hold buffers on extracted wires,
+                and any P0 or R4 register that legalization left across the
+                west strip's edge moved back (``make top-eco``)
 final           GDS merged with the tile's, netlist, DEF, timing at SS and FF
 ==============  ===========================================================
 
@@ -776,63 +809,118 @@ equivalence runs, never to the released files. Each ECO has its own sign-off
 configuration in ``signoff/``, with the same locked limits, a ``[frozen]``
 table naming what must not change, and targets of its own in the Makefile.
 
-9.3 Depth error log (release 1.1)
----------------------------------
+10. The 1.25 GHz grade
+======================
 
-Release 1.1 adds DEPTH_TILE and DEPTH_MULTI to STATUS (Sabal-MXU interface
-specification, section 6.5) as an ECO on the routed top of release 1.0.1. The
-tile, the top's ports and pins, the outline and the clock tree's cells do not
-change. The patch ``eco/depth_tile`` changes ``mxu_ingress``, ``mxu_regs`` and
-``sabal_mxu``, the reference model, the case generator and the top's bench.
-The registers that it adds or changes are listed below.
+10.1 Clock and ports
+--------------------
 
-==============================================  ======  ===============  ==========================
-Registers                                       Count   Clock            Scan
-==============================================  ======  ===============  ==========================
-``u_ingress.depth_tile_log``, ``depth_multi``   14      ``clk``          added to one top chain
-``depth_error_d1``, ``depth_error_d2``,
-``depth_error_out``, ``depth_error_out_d1``,
-``depth_tile_out``, ``depth_multi_out`` (new)
+The processor's faster part runs its cores at 1.25 GHz, and its Sabal-MXU is
+the same design at an 800 ps core period, cycle for cycle and pin for pin. It
+is closed at 800 ps at SS (0.63 V, 100 C) and signed off at both periods, in
+``signoff/mxu_tile_1250.toml`` and ``signoff/sabal_mxu_1250.toml`` as well as
+in the configurations of the 1.125 GHz grade. Every maximum bound is looser at
+889 ps and hold does not depend on the period, so one layout serves both
+grades. The clocks of the grade are listed below.
 
-``u_regs.u_sync_depth`` (new)                   10      ``reg_clk``      none, synchronizer
+===========  ==============  ==============  ==================================
+Clock        Period, func    Period, shift   Uncertainty, setup and hold
+===========  ==============  ==============  ==================================
+``clk``      800 ps          10 ns           27 ps, 8 ps
+``reg_clk``  5 ns            10 ns           27 ps, 8 ps
+===========  ==============  ==============  ==================================
 
-``u_regs.read_q[12:8]`` (new terms)             5       ``reg_clk``      unchanged
+The port budgets of the grade are given below as the delay outside the block.
+Operands and results keep 65% of the period outside, and the command keeps
+the 400 ps of the 1.125 GHz grade.
 
-``u_regs.u_sync_status.first_stage[1]`` (takes  1       ``reg_clk``      none, synchronizer
-the published ERR_DEPTH)
-==============================================  ======  ===============  ==========================
+==================  ========  ========  ==================================================
+Interface           Outside   Inside    Change from 889 ps
+==================  ========  ========  ==================================================
+Operands, input     520 ps    280 ps    31 ps less inside; 223 ps remain for the pin
+                                        buffer, the load mux and the wire to P0
 
-The patched RTL is synthesized by the top's own synthesis script. The ECO
-stage reads the routed database of release 1.0.1 and copies into it the
-fan-in cone of each register above from the new netlist. A cone is copied
-back to register outputs, ports and constants, and it stops early at a net
-that the released layout already computes from the same registers and ports
-with the same cells. Without that cut the log's cones would take the depth
-guard's comparison of all 16 counts with them. The stage creates the new
-registers as the kit's scan flops (the synchronizers as plain flops), hangs
-each on the nearest leaf of its clock's tree that has taken fewer than four
-new registers, reconnects the changed registers, and removes the released
-cells that then drive nothing. The new core flops are stitched into the chain
-that holds the sticky errors as one segment between two ``clk`` flops, which
-lengthens that chain by 14. New cells are placed at the centre of their pins
-and legalized with every released cell held, after the fillers near them are
-taken out, and only the new and changed nets are routed again. Hold on the new
-paths is repaired by buffers on the new pins alone.
+Result, output      520 ps    280 ps    31 ps less inside; 173 ps remain from R4 to the
+                                        pin
 
-The cones are small. The log, the published error and DEPTH_MULTI need about
-25 gates, and each of the five read bits about 8, since its cone is copied
-with its own address decode, about 90 cells with the 24 registers. Up to 20
-hold buffers are allowed for the short core paths, which gives an estimate of
-at most 150 cells added. The released cones of ``read_q[12:8]`` that are
-replaced hold about two cells a bit, so at most 20 cells are removed. The nets
-that are routed again are those of the new cells (about 120), the register
-outputs and ports that feed the cones (about 40), the clock leaves, the scan
-chain's two joins and the scan enable's leaf, at most 250 in all. These three
-figures are the ECO's goals in its sign-off configuration. Fillers are not
-counted in them. The ECO as made adds 90 cells (24 registers, 59 gates and
-7 hold buffers), removes 7 and routes 211 nets again (run r17).
+Command             400 ps    400 ps    89 ps less inside
 
-10. References
+Register port       2 ns      3 ns      none, 40% of the 5 ns period outside
+
+Scan, shift         4 ns      6 ns      none, 40% of the 10 ns period outside
+==================  ========  ========  ==================================================
+
+The constraints of the grade are ``constraints/mxu_tile_1250.func.sdc`` and
+``constraints/sabal_mxu_1250.func.sdc``. They differ from those of the
+1.125 GHz grade only in the core period and the operand and result budgets,
+and shift mode uses the same constraints at both grades. The crossings
+between ``clk`` and ``reg_clk`` are bounded by one core period, 800 ps. The
+depth error log's derivation of section 4.1 then gives changes of the
+published tile and error at least 2 · 800 - 800 = 800 ps apart at the
+synchronizers, and the published error at its synchronizer within
+3 · 800 + 800 = 3,200 ps of ``cmd_err``, still within one ``reg_clk`` period.
+The tile keeps 550 ps outside on its broadcast inputs and read data outputs,
+which leaves the top about 490 ps for the broadcast wire.
+
+10.2 Stage budget
+-----------------
+
+Delays, derates and uncertainty do not change with the period, so a path that
+has a slack s at 889 ps has s - 89 ps at 800 ps and needs 89 ps - s from the
+logic. The table gives that need for the worst path of each tile stage in the
+routed tile (section 7.1, run r06, which the tile of release 1.2 repeats) and
+of each top stage that fails at 800 ps in the routed top of release 1.2 (run
+r19). Run r21 lists every path with less than 89 ps of slack at 889 ps.
+
+=====================  ====================================  ============  ============
+Stage                  Work                                  Slack,        Needed at
+                                                             889 ps        800 ps
+=====================  ====================================  ============  ============
+S1, S4, S7             byte products of T, m and U           23.2, 23.0,   65.8, 66.0,
+                                                             17.6 ps       71.4 ps
+S2, S5, S8             carry-save, four or five rows to two  580, 579,     none
+                                                             482 ps
+S3, S6, S9             carry-propagate add                   32.4, 25.5,   56.6, 63.5,
+                                                             39.1 ps       49.9 ps
+S10                    entry mux, 44-bit add, write-back     73.2 ps       15.8 ps
+P0                     ``cmd_valid`` to the command and      28.8, 37.5    60.2, 51.5
+                       operand registers' enables            ps            ps
+P1                     ``rst_n`` to the ``cmd_ready`` gate   82.5 ps       6.5 ps
+R1                     quotient estimate, from the modulus   5.4, 25.2     83.6, 63.8
+                       copy and from the row select          ps            ps
+R2                     multiply-subtract                     39.1 ps       49.9 ps
+R3                     remainder and correction              19.6 ps       69.4 ps
+=====================  ====================================  ============  ============
+
+Each multiply is rebalanced across its own three stages, because the
+carry-save stage has time to spare and the pipeline keeps its depth. No cut
+may be wider than today's, since the tile's area is held to its budget
+(section 10.3). The S10 loop stays in one cycle with no exception. The P0
+operand registers load in every cycle or on the registered ``cmd_ready``
+alone, and P1's registered valid qualifies them as it does now. The Barrett
+lane is rebalanced inside R1 to R3, whose worst path starts at the modulus
+copy.
+
+10.3 What stays the same
+------------------------
+
+The core's issue logic counts the block's latencies and the chip's floorplan
+holds its outline and pins, so the grade keeps them all.
+
+- The pipeline of section 3: 13 register stages from operand to entry, a
+  READ's result in cycle n + 19 and ``cmd_err`` in cycle n + 2.
+- The outlines: the tile 51.57 um square (at most 2,660 um²) and the top
+  286.2 x 257.85 um (at most 73,800 um²), with the same pins.
+- The tile's synthesized cell area of 1,418.5 um², which fills its core to
+  58%, as a budget that synthesis must meet before layout.
+- Every other target: SLVT at most 28% of cells, static drop of 0.5% in the
+  tile and 2.5% at the top, routing layers, channels, crossing skew of 15 ps
+  at SS and FF, hold at FF with 8 ps of uncertainty, 16 MACs per cycle and a
+  four-cycle readout.
+- Clock, mode, reset and port names, and the benches, which pass unchanged
+  at both periods (section 8).
+
+11. References
 ==============
 
 S. Kırbıyık, M. Czupryńko, F. Krieger, F. Hirner and S. Sinha Roy,

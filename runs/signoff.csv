@@ -14,31 +14,16 @@ mxu_tile,timed_endpoints,7874
 mxu_tile,wire_length_um,40675.8
 sabal_mxu,bench_macs_per_cycle,16
 sabal_mxu,bench_tile_read_cycles,4
-sabal_mxu,cell_area_um2,3354.04
+sabal_mxu,cell_area_um2,3401.76
 sabal_mxu,core_area_um2,72626.2
 sabal_mxu,die_area_um2,73796.7
-sabal_mxu,excepted_endpoints,2236
+sabal_mxu,excepted_endpoints,2278
 sabal_mxu,exceptions,12
-sabal_mxu,hold_slack_ns,0.005075
+sabal_mxu,hold_slack_ns,0.000983
 sabal_mxu,max_delays_ns,5.889
 sabal_mxu,period_ns,0.889
-sabal_mxu,power_mw,117.195
-sabal_mxu,setup_slack_ns,0.036933
-sabal_mxu,synth_cells,13258
-sabal_mxu,timed_endpoints,11362
-sabal_mxu,wire_length_um,321563
-sabal_mxu_depth_tile,bench_macs_per_cycle,16
-sabal_mxu_depth_tile,bench_tile_read_cycles,4
-sabal_mxu_depth_tile,cell_area_um2,3366.61
-sabal_mxu_depth_tile,core_area_um2,72626.2
-sabal_mxu_depth_tile,die_area_um2,73796.7
-sabal_mxu_depth_tile,excepted_endpoints,2262
-sabal_mxu_depth_tile,exceptions,12
-sabal_mxu_depth_tile,hold_slack_ns,0.003969
-sabal_mxu_depth_tile,max_delays_ns,5.889
-sabal_mxu_depth_tile,period_ns,0.889
-sabal_mxu_depth_tile,power_mw,117.153
-sabal_mxu_depth_tile,setup_slack_ns,0.03684
-sabal_mxu_depth_tile,synth_cells,13354
-sabal_mxu_depth_tile,timed_endpoints,11438
-sabal_mxu_depth_tile,wire_length_um,322264
+sabal_mxu,power_mw,117.168
+sabal_mxu,setup_slack_ns,0.012748
+sabal_mxu,synth_cells,13354
+sabal_mxu,timed_endpoints,11438
+sabal_mxu,wire_length_um,323549
