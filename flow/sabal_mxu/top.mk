@@ -97,7 +97,8 @@ TILE_FINAL_GDS    := build/mxu_tile/final/mxu_tile.gds
 TOP_SCANNED       := $(TOP_DIR)/scan/$(TOP).odb
 TOP_SCAN_CHAINS   := $(TOP_DIR)/scan_chains.txt
 TOP_TILE_CHAINS   := $(TOP_DIR)/scan/tile_chains.txt
-TOP_SCAN_SCRIPTS  := $(addprefix flow/scripts/, top_scan.tcl top_scan_trace.tcl top_tile_chains.tcl)
+TOP_SCAN_SCRIPTS  := $(addprefix flow/scripts/, top_scan.tcl top_scan_trace.tcl top_tile_chains.tcl) \
+                     flow/$(TOP)/strip_registers.tcl
 
 top-scan: $(TOP_SCANNED)
 

@@ -410,6 +410,11 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# The last legalization before the tree may leave a port register across
+# the west strip's edge
+source [file join [file dirname [info script]] .. sabal_mxu strip_registers.tcl]
+check_placement -verbose
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
