@@ -50,7 +50,7 @@ carries fast delays only and no driver on a clock port enters its arcs. The
 models were timed against the routed top at SS and FF on every judged port
 (operand, command and register inputs, result, command, register and scan
 outputs). They agree with the routed top, as the sign-off timer times it,
-within 1.2 ps, against a limit of 5 ps (run r19, ``model_check.txt``).
+within 1.4 ps, against a limit of 5 ps (run r19, ``model_check.txt``).
 
 The kit has one set of extraction rules, so the three SPEF files of the top
 hold the same extraction, and no separate maximum-RC or minimum-RC file
@@ -101,13 +101,13 @@ sign-off measured them (run r19).
 =====================================  ==========  ==========  ==========
 Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
-Mean ``clk`` arrival at registers      328 ps      251 ps      207 ps
+Mean ``clk`` arrival at registers      326 ps      251 ps      208 ps
 Mean ``reg_clk`` arrival at registers  336 ps      245 ps      192 ps
-Tile clock pin arrival                 192-198 ps              123-127 ps
+Tile clock pin arrival                 194-197 ps              123-124 ps
 Tile insertion delay                   131 ps                  74 ps
 =====================================  ==========  ==========  ==========
 
-The registers at the ports are clocked within 15.4 ps of that mean at every
+The registers at the ports are clocked within 10.3 ps of that mean at every
 corner. The port budgets, counted from the mean, are listed below.
 
 ==============================  ============  ============
@@ -136,13 +136,13 @@ static drop limit of 3% per rail is shared as 0.5% inside the tile and 2.5%
 at the top. The drops measured at the workloads' power are listed below (run
 r19). The tile's power is that of its own bench's workload, 6.725 mW, with an
 ACC in every cycle, and the top counts each of its 16 copies at that power,
-117.2 mW in all.
+117.4 mW in all.
 
 =====  ======  ======  ========
 Rail   Top     Tile    Together
 =====  ======  ======  ========
-VDD    1.28%   0.12%   1.40%
-VSS    0.75%   0.12%   0.87%
+VDD    1.25%   0.12%   1.37%
+VSS    0.70%   0.12%   0.82%
 =====  ======  ======  ========
 
 5. Resets
@@ -174,9 +174,9 @@ netlist.
 7. Cells
 ========
 
-The block holds 199,336 placed cells with its 16 tiles (run r19), against the
+The block holds 199,454 placed cells with its 16 tiles (run r19), against the
 statement of work's estimate of about 400,000: the tile synthesizes to about
-8,900 cells against a planned 24,000. SLVT cells are 16.0% of all cells,
+8,900 cells against a planned 24,000. SLVT cells are 16.3% of all cells,
 against a limit of 28% (run r19). There is no macro other than the tiles.
 
 8. Not included or not checked
@@ -189,7 +189,7 @@ against a limit of 28% (run r19). There is no macro other than the tiles.
   top were not checked by the deck. Its GDS checks (every wire, via, pin and
   cell of the database present in the GDS) cover the whole top.
 * Equivalence of the final netlists with the RTL is a full proof except for
-  348 of the tile's 5,852 compare points and 62 of the top's 7,987, which
+  348 of the tile's 5,852 compare points and 61 of the top's 7,987, which
   rest on 64 random runs of 20,000 cycles (run r19). They are registers of
   the tile's multiplier and of the top's Barrett reducers, which synthesis
   restructures. The final netlists are proved fully equal to their own
@@ -222,16 +222,16 @@ Item                 Change from release 1.1
 STATUS               none; DEPTH_TILE and DEPTH_MULTI as in release 1.1
 Abstract, pins       none; the LEF is byte-identical, so every pin keeps its
                      name, layer and place, and the outline is the same
-Netlist, layout      the top is placed and routed afresh: 26,600 placed cells
+Netlist, layout      the top is placed and routed afresh: 26,718 placed cells
                      of its own (26,452 before)
 Scan                 chain 0 has 4,142 flops and the others 4,143 (before six
                      of 4,141, one of 4,142 and chain 6 of 4,155)
-Timing               setup at SS +12.7 ps (was +36.8), hold at FF +1.0 ps (was
-                     +4.0) at sign-off; crossing skew at most 11.2 ps over
+Timing               setup at SS +36.7 ps (was +36.8), hold at FF +2.6 ps (was
+                     +4.0) at sign-off; crossing skew at most 12.3 ps over
                      every pair (was 10.4)
-Clock                mean ``clk`` arrival at SS 328 ps (section 3); port
-                     registers within 15.4 ps of it
-Power and drop       117.2 mW; drop 1.28% VDD and 0.75% VSS at the top
+Clock                mean ``clk`` arrival at SS 326 ps (section 3); port
+                     registers within 10.3 ps of it
+Power and drop       117.4 mW; drop 1.25% VDD and 0.70% VSS at the top
 ===================  ==========================================================
 
 The constraints, the port budgets, the supply pins and the tile and its views

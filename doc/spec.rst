@@ -499,13 +499,13 @@ across each bump's width.
 
 The measured drops are listed below (run r19). The tile's power comes from
 its own bench's workload, an ACC in every cycle (6.725 mW), and the top counts
-each tile copy at that power (117.2 mW for the block).
+each tile copy at that power (117.4 mW for the block).
 
 =====  =================  =================  ========
 Rail   Tile (limit 0.5%)  Top (limit 2.5%)   Sum
 =====  =================  =================  ========
-VDD    0.121%             1.278%             1.40%
-VSS    0.123%             0.745%             0.87%
+VDD    0.121%             1.251%             1.37%
+VSS    0.123%             0.698%             0.82%
 =====  =================  =================  ========
 
 6. Clocking
@@ -665,9 +665,9 @@ therefore set to 16, the accepted value nearest 400,000 placed cells, and the
 planned size is corrected to the measured one rather than met by padding or
 by cutting function. Placement added about 5% to the tile before the clock
 tree (run r02), and the routed tile holds 10,796 cells with its tree and hold
-buffers. With the routed top, the design holds 16 x 10,796 + 26,600 = 199,336
+buffers. With the routed top, the design holds 16 x 10,796 + 26,718 = 199,454
 placed cells (run r19). LVT is the main threshold flavour, and SLVT is held to
-28% of the cells: 16.0% of the whole design (run r19) and 16.6% of the routed
+28% of the cells: 16.3% of the whole design (run r19) and 16.6% of the routed
 tile (run r06).
 
 8. Verification and sign-off
@@ -883,13 +883,13 @@ S2, S5, S8             carry-save, four or five rows to two  580, 579,     none
 S3, S6, S9             carry-propagate add                   32.4, 25.5,   56.6, 63.5,
                                                              39.1 ps       49.9 ps
 S10                    entry mux, 44-bit add, write-back     73.2 ps       15.8 ps
-P0                     ``cmd_valid`` to the command and      28.8, 37.5    60.2, 51.5
+P0                     ``cmd_valid`` to the command and      49.8, 44.2    39.2, 44.8
                        operand registers' enables            ps            ps
-P1                     ``rst_n`` to the ``cmd_ready`` gate   82.5 ps       6.5 ps
-R1                     quotient estimate, from the modulus   5.4, 25.2     83.6, 63.8
+R0                     row select                            69.2 ps       19.8 ps
+R1                     quotient estimate, from the modulus   28.1, 50.7    60.9, 38.3
                        copy and from the row select          ps            ps
-R2                     multiply-subtract                     39.1 ps       49.9 ps
-R3                     remainder and correction              19.6 ps       69.4 ps
+R2                     multiply-subtract                     64.4 ps       24.6 ps
+R3                     remainder and correction              27.7 ps       61.3 ps
 =====================  ====================================  ============  ============
 
 Each multiply is rebalanced across its own three stages, because the
@@ -898,8 +898,8 @@ may be wider than today's, since the tile's area is held to its budget
 (section 10.3). The S10 loop stays in one cycle with no exception. The P0
 operand registers load in every cycle or on the registered ``cmd_ready``
 alone, and P1's registered valid qualifies them as it does now. The Barrett
-lane is rebalanced inside R1 to R3, whose worst path starts at the modulus
-copy.
+lane is rebalanced inside R1 to R3, whose worst paths are R3's correction
+and the modulus copy into R1.
 
 10.3 What stays the same
 ------------------------

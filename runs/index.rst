@@ -50,8 +50,9 @@ r18  Release 1.1, tile                 GDS        +22.6     0         +12.8     
 r18  Release 1.1, released top         GDS        +36.9     0         +5.1       0         0    3,354.0     `r18 <r18_release.rst>`_
 r18  Release 1.1, ECO top              GDS        +36.8     0         +4.0       0         0    3,366.6     `r18 <r18_release.rst>`_
 r19  1.2 top, first layout             GDS        +12.7     0         +1.0       0         0    3,401.8     `r19 <r19_full_layout.rst>`_
-r19  1.2 top, placement move           GDS        +22.2     0         +1.9       0         0                `r19 <r19_full_layout.rst>`_
+r19  1.2 top, move at placement        GDS        +22.2     0         +1.9       0         0                `r19 <r19_full_layout.rst>`_
 r19  1.2 top, move after routing       GDS        +12.7     0         +1.0       0         0    3,401.8     `r19 <r19_full_layout.rst>`_
+r19  1.2 top, move at scan and after   GDS        +36.7     0         +2.6       0         0    3,398.5     `r19 <r19_full_layout.rst>`_
 r20  Benches at 889 and 800 ps         RTL                                                                  `r20 <r20_bench_periods.rst>`_
 r21  Tile at 800 ps                    placement  +24.1     0         +7.1                      1,637.2     `r21 <r21_grade_placement.rst>`_
 r21  Top at 800 ps                     placement  -118.7    -118.7               0.097                      `r21 <r21_grade_placement.rst>`_

@@ -94,7 +94,7 @@ Modulus copy into R1 to R3           646.5       +34.9
 R2 multiply-subtract                 632.0       +36.9
 R3 remainder and correction          619.4       +36.5
 Register port                        506.7       +2,436.2
-Crossings, clk to reg_clk            23.5        +694.6
+Crossings, clk to reg_clk            24.8        +688.7
 Crossings, reg_clk to clk            142.8       +558.8
 Scan out of a tile to its port       456.1       −118.7
 ===================================  ==========  ===========
@@ -104,7 +104,7 @@ in the functional mode, against 40% of the period outside. The placed top of
 release 1.2 has it at −65.4 ps at 889 ps too, and the routed top meets it, so
 the later stages repair it. The placed figures are optimistic: the clocks are
 ideal and no hold buffer is in yet, and the ``cmd_valid`` enables that read
-+131.5 ps here read −51.5 ps on the routed layout (section 4). The top holds
++131.5 ps here read −44.8 ps on the routed layout (section 4). The top holds
 24,207 cells, 31.6% of them SLVT (18.4% at 889 ps), also over the limit of
 28%, and global placement ended at an overflow of 0.097.
 
@@ -120,50 +120,49 @@ flat list is below, worst first, with the worst slack before and after.
 ==================================  =======  ========  ========  =======
 Interface or stage                  Paths    889 ps    800 ps    Failing
 ==================================  =======  ========  ========  =======
-R1 to R3 from the modulus copy      73       +5.4      −83.6     73
 Tile S7, U byte products            1,056    +17.7     −71.3     1,056
-R3 remainder and correction         126      +19.6     −69.4     126
 Tile S4, m byte products            368      +23.0     −66.0     368
 Tile S1, T byte products            1,248    +23.2     −65.8     1,248
-Command in, ``cmd_valid`` to P0     13       +25.1     −63.9     13
-R1 quotient estimate                13       +25.2     −63.8     13
 Tile S6, m carry-propagate add      48       +25.5     −63.5     48
+R3 remainder and correction         117      +27.7     −61.3     117
+R1 to R3 from the modulus copy      54       +28.1     −60.9     54
 Tile S3, T carry-propagate add      176      +32.4     −56.6     176
-``cmd_valid`` to P0 operand         84       +33.8     −55.2     84
-enables
 Tile S9, U carry-propagate add      48       +39.1     −49.9     48
-R2 multiply-subtract                40       +39.1     −49.9     40
-Tile S10, accumulate loop           560      +74.4     −14.6     560
-``rst_n`` to ``cmd_ready``          1        +82.5     −6.5      1
-Operands in, to P0                  256      +38.9     +7.9      0
-Results out, from R4                55       +40.3     +9.3      0
+``cmd_valid`` to P0 operand         68       +39.2     −49.8     68
+enables
+Command in, ``cmd_valid`` to P0     5        +44.9     −44.1     5
+R1 quotient estimate                6        +50.7     −38.3     6
+R2 multiply-subtract                20       +64.4     −24.6     20
+R0 row select                       3        +69.2     −19.8     3
+Tile S10, accumulate loop           562      +74.4     −14.6     562
+Operands in, to P0                  251      +32.9     +1.9      0
+Results out, from R4                5        +78.5     +47.5     0
 ==================================  =======  ========  ========  =======
 
-In all, 4,165 paths are under +89 ps at 889 ps and 3,854 of them fail at
+In all, 4,035 paths are under +89 ps at 889 ps and 3,779 of them fail at
 800 ps. A few lines of the flat list::
 
    stage                                before    after     path   start -> end
-   modulus copy into R1 to R3              5.4    -83.6    738.6   u_readout.mu_held[3]$_DFFE_PP_/QN -> u_readout.u_barrett_0.qhat[14]$_DFF_P_/D
-   tile S7 U byte products                17.7    -71.3    742.5   u_tile_3_3/q[2]$_DFF_P_/QN -> u_tile_3_3/u_montmul.s7_u_part0[20]$_DFF_P_/D
-   command in, cmd_* to P0                25.1    -63.9    362.0   cmd_valid -> u_ingress.tag_p0[5]$_DFFE_PP_/D
-   cmd_valid to P0 operand enables        33.8    -55.2    360.5   cmd_valid -> u_ingress.opa_p0[16]$_DFFE_PP_/D
+   tile S7 U byte products                17.7    -71.3    742.5   u_tile_3_1/q[2]$_DFF_P_/QN -> u_tile_3_1/u_montmul.s7_u_part0[20]$_DFF_P_/D
+   R3 remainder and correction            27.7    -61.3    710.5   u_readout.u_barrett_0.partial_carry[11]$_DFF_P_/QN -> u_readout.u_barrett_0.result[31]$_DFF_P_/D
+   modulus copy into R1 to R3             28.1    -60.9    733.4   u_readout.mu_held[3]$_DFFE_PP_/QN -> u_readout.u_barrett_1.qhat[12]$_DFF_P_/D
+   cmd_valid to P0 operand enables        39.2    -49.8    355.3   cmd_valid -> u_ingress.opa_p0[65]$_DFFE_PP_/D
 
-The routed top with the tile's view gives the same top groups with 620
-paths, 343 of them failing at 800 ps, and reads 3 to 4 ps better than flat
+The routed top with the tile's view gives the same top groups with 488
+paths, 248 of them failing at 800 ps, and reads 5 ps better than flat
 timing on the command paths (``cmd_valid`` to the P0 operand enables
-+37.5 ps before, −51.5 ps after). Tile paths appear only in flat timing.
++44.2 ps before, −44.8 ps after). Tile paths appear only in flat timing.
 
 The two known misses of the design review (G2) are there. ``cmd_valid`` to
-the P0 operand enables had +36.8 ps in release 1.1 and has +37.5 ps in this
-layout (+33.8 ps flat); at 800 ps it fails by 51.5 ps (55.2 ps flat). The
-worst Barrett path is now the modulus copy ``mu_held`` into R1's quotient
-estimate, at +5.4 ps (release 1.1 had +37.4 ps on its worst Barrett path),
-and it fails by 83.6 ps; R3, R1 from the row select and R2 follow at
-−69.4, −63.8 and −49.9 ps. The command's other P0 registers fail too
-(−63.9 ps), since they share ``cmd_valid`` with the operand enables, and
-the reset's path to the ``cmd_ready`` gate falls to −6.5 ps. The operands
-and results pass at 800 ps, because their outside budget falls with the
-period.
+the P0 operand enables had +36.8 ps in release 1.1 and has +39.2 ps flat in
+this layout (+44.2 ps in the routed top); at 800 ps it fails by 49.8 ps. The
+worst Barrett paths are R3's remainder and correction (+27.7 ps) and the
+modulus copy ``mu_held`` into R1's quotient estimate (+28.1 ps), which fail
+by 61.3 ps and 60.9 ps; sign-off's own timer gives the modulus copy +36.7 ps
+at 889 ps. R1 from the row select and R2 follow at −38.3 and −24.6 ps. The
+command's other P0 registers fail too (−44.1 ps), since they share
+``cmd_valid`` with the operand enables. The operands and results pass at
+800 ps, because their outside budget falls with the period.
 
 5. Not run
 ==========

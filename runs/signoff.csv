@@ -14,16 +14,16 @@ mxu_tile,timed_endpoints,7874
 mxu_tile,wire_length_um,40675.8
 sabal_mxu,bench_macs_per_cycle,16
 sabal_mxu,bench_tile_read_cycles,4
-sabal_mxu,cell_area_um2,3401.76
+sabal_mxu,cell_area_um2,3398.45
 sabal_mxu,core_area_um2,72626.2
 sabal_mxu,die_area_um2,73796.7
 sabal_mxu,excepted_endpoints,2278
 sabal_mxu,exceptions,12
-sabal_mxu,hold_slack_ns,0.000983
+sabal_mxu,hold_slack_ns,0.002645
 sabal_mxu,max_delays_ns,5.889
 sabal_mxu,period_ns,0.889
-sabal_mxu,power_mw,117.168
-sabal_mxu,setup_slack_ns,0.012748
+sabal_mxu,power_mw,117.351
+sabal_mxu,setup_slack_ns,0.036662
 sabal_mxu,synth_cells,13354
 sabal_mxu,timed_endpoints,11438
-sabal_mxu,wire_length_um,323549
+sabal_mxu,wire_length_um,318175
