@@ -56,4 +56,6 @@ r19  1.2 top, move at scan and after   GDS        +36.7     0         +2.6      
 r20  Benches at 889 and 800 ps         RTL                                                                  `r20 <r20_bench_periods.rst>`_
 r21  Tile at 800 ps                    placement  +24.1     0         +7.1                      1,637.2     `r21 <r21_grade_placement.rst>`_
 r21  Top at 800 ps                     placement  -118.7    -118.7               0.097                      `r21 <r21_grade_placement.rst>`_
+r22  Release 1.2, tile                 GDS        +22.6     0         +12.8      0         0    1,735.8     `r22 <r22_release.rst>`_
+r22  Release 1.2, top                  GDS        +36.7     0         +2.6       0         0    3,398.5     `r22 <r22_release.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
