@@ -3,6 +3,8 @@
   "files": [
     "rtl/mxu_pkg.sv",
     "rtl/mxu_clock_gate.sv",
+    "rtl/mxu_compressor_tree.sv",
+    "rtl/mxu_booth_tree.sv",
     "rtl/mxu_montmul.sv",
     "rtl/mxu_accum.sv",
     "rtl/mxu_tile.sv"

@@ -5,6 +5,8 @@
     "rtl/mxu_clock_gate.sv",
     "rtl/mxu_sync.sv",
     "rtl/mxu_reset_sync.sv",
+    "rtl/mxu_compressor_tree.sv",
+    "rtl/mxu_booth_tree.sv",
     "rtl/mxu_montmul.sv",
     "rtl/mxu_accum.sv",
     "rtl/mxu_tile.sv",
