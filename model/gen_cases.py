@@ -881,6 +881,14 @@ def tile_directed_case(entries: int) -> TileCaseWriter:
 
     case.comment("remaining sums")
     case.read_all()
+
+    # T_lo != 0 rounds T_hi up. Each of its 32 bits is alone once, since a
+    # random T_lo almost never leaves one bit the only one set.
+    case.comment("T_lo with one bit set, at each position")
+    for bit in range(32):
+        case.acc(1, 1 << bit, 1)
+    case.settle()
+    case.read(1)
     case.finish()
     return case
 
