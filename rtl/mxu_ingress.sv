@@ -122,15 +122,16 @@ module mxu_ingress
     end
   end
 
+  // Loaded in every cycle to keep cmd_valid off their enables. P1 uses
+  // them only beside valid_p0, and tile_entry, tile_a, tile_b, read_row and
+  // read_tag, which copy them in every cycle, are read only with a command.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      op_p0   <= cmd_op;
-      tile_p0 <= cmd_tile;
-      row_p0  <= cmd_row;
-      tag_p0  <= cmd_tag;
-      opa_p0  <= opa_data;
-      opb_p0  <= opb_data;
-    end
+    op_p0   <= cmd_op;
+    tile_p0 <= cmd_tile;
+    row_p0  <= cmd_row;
+    tag_p0  <= cmd_tag;
+    opa_p0  <= opa_data;
+    opb_p0  <= opb_data;
   end
 
   // ==========================================================================

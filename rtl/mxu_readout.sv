@@ -34,13 +34,17 @@ module mxu_readout
   localparam int LANE_STAGES = 4;
 
   logic [TILE_STAGES-1:0]           valid_line;
-  logic [1:0]                       row_line [TILE_STAGES];
+  logic [1:0]                       row_line [TILE_STAGES-1];
   logic [5:0]                       tag_line [LANE_STAGES+TILE_STAGES];
   logic [LANE_STAGES-1:0]           lane_valid;
 
-  logic [31:0]                      q_held;
-  logic [32:0]                      q_negated;
-  logic [15:0]                      mu_held;
+  logic [3:0][31:0]                 q_held;
+  logic [3:0][32:0]                 q_negated;
+  logic [3:0][32:0]                 q_negated_triple;
+  logic [3:0][15:0]                 mu_held;
+  logic [3:0][17:0]                 mu_held_triple;
+  logic [3:0][3:0]                  row_select;
+  logic [3:0][ENTRY_WIDTH-1:0]      row_choice;
   logic [3:0][ENTRY_WIDTH-1:0]      selected;
   logic [3:0][31:0]                 lane_result;
 
@@ -48,11 +52,16 @@ module mxu_readout
   // Modulus copy
   // ==========================================================================
 
+  // One copy per lane, each driving its own lane only
   always_ff @(posedge clk) begin
     if (load) begin
-      q_held    <= load_q;
-      q_negated <= 33'd0 - 33'(load_q);
-      mu_held   <= load_mu;
+      for (int j = 0; j < 4; j++) begin
+        q_held[j]           <= load_q;
+        q_negated[j]        <= 33'd0 - 33'(load_q);
+        q_negated_triple[j] <= 33'd0 - 33'(load_q) * 33'd3;
+        mu_held[j]          <= load_mu;
+        mu_held_triple[j]   <= 18'(load_mu) * 18'd3;
+      end
     end
   end
 
@@ -73,7 +82,7 @@ module mxu_readout
   always_ff @(posedge clk) begin
     row_line[0] <= read_row;
     tag_line[0] <= read_tag;
-    for (int s = 1; s < TILE_STAGES; s++) begin
+    for (int s = 1; s < TILE_STAGES - 1; s++) begin
       row_line[s] <= row_line[s-1];
     end
     for (int s = 1; s < LANE_STAGES + TILE_STAGES; s++) begin
@@ -85,10 +94,25 @@ module mxu_readout
   // R0 row select
   // ==========================================================================
 
+  // The row is decoded a stage early into one select per row and lane, so
+  // that each select flop drives the 44 bits of one lane's mux
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      selected[j] <= tile_data[row_line[TILE_STAGES-1]][j];
+      row_select[j] <= 4'b0001 << row_line[TILE_STAGES-2];
     end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      row_choice[j] = '0;
+      for (int i = 0; i < 4; i++) begin
+        row_choice[j] = row_choice[j] | (tile_data[i][j] & {ENTRY_WIDTH{row_select[j][i]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    selected <= row_choice;
   end
 
   // ==========================================================================
@@ -96,39 +120,47 @@ module mxu_readout
   // ==========================================================================
 
   mxu_barrett u_barrett_0 (
-    .clk       (clk),
-    .x         (selected[0]),
-    .q         (q_held),
-    .q_negated (q_negated),
-    .mu        (mu_held),
-    .result    (lane_result[0])
+    .clk              (clk),
+    .x                (selected[0]),
+    .q                (q_held[0]),
+    .q_negated        (q_negated[0]),
+    .q_negated_triple (q_negated_triple[0]),
+    .mu               (mu_held[0]),
+    .mu_triple        (mu_held_triple[0]),
+    .result           (lane_result[0])
   );
 
   mxu_barrett u_barrett_1 (
-    .clk       (clk),
-    .x         (selected[1]),
-    .q         (q_held),
-    .q_negated (q_negated),
-    .mu        (mu_held),
-    .result    (lane_result[1])
+    .clk              (clk),
+    .x                (selected[1]),
+    .q                (q_held[1]),
+    .q_negated        (q_negated[1]),
+    .q_negated_triple (q_negated_triple[1]),
+    .mu               (mu_held[1]),
+    .mu_triple        (mu_held_triple[1]),
+    .result           (lane_result[1])
   );
 
   mxu_barrett u_barrett_2 (
-    .clk       (clk),
-    .x         (selected[2]),
-    .q         (q_held),
-    .q_negated (q_negated),
-    .mu        (mu_held),
-    .result    (lane_result[2])
+    .clk              (clk),
+    .x                (selected[2]),
+    .q                (q_held[2]),
+    .q_negated        (q_negated[2]),
+    .q_negated_triple (q_negated_triple[2]),
+    .mu               (mu_held[2]),
+    .mu_triple        (mu_held_triple[2]),
+    .result           (lane_result[2])
   );
 
   mxu_barrett u_barrett_3 (
-    .clk       (clk),
-    .x         (selected[3]),
-    .q         (q_held),
-    .q_negated (q_negated),
-    .mu        (mu_held),
-    .result    (lane_result[3])
+    .clk              (clk),
+    .x                (selected[3]),
+    .q                (q_held[3]),
+    .q_negated        (q_negated[3]),
+    .q_negated_triple (q_negated_triple[3]),
+    .mu               (mu_held[3]),
+    .mu_triple        (mu_held_triple[3]),
+    .result           (lane_result[3])
   );
 
   // ==========================================================================
