@@ -66,9 +66,11 @@ early-tile: tile-ci
 	mkdir -p build/mxu_tile/ci
 	DB_FILE=$(TILE_CI_DB) DEF_FILE=build/mxu_tile/ci/placed_gp.def $(PNR_BATCH) flow/scripts/write_def.tcl
 	signoff run signoff/mxu_tile.toml --early build/mxu_tile/ci/placed_gp.def -j $(SIGNOFF_CORES)
+	signoff run signoff/mxu_tile_1250.toml --early build/mxu_tile/ci/placed_gp.def -j $(SIGNOFF_CORES)
 
 early-top: top-synth
 	signoff run signoff/sabal_mxu.toml --early build/sabal_mxu/synth/sabal_mxu.v -j $(SIGNOFF_CORES)
+	signoff run signoff/sabal_mxu_1250.toml --early build/sabal_mxu/synth/sabal_mxu.v -j $(SIGNOFF_CORES)
 
 # ============================================================================
 # Own checks
@@ -83,7 +85,7 @@ TOP_CHECK_FLOORPLAN ?= build/sabal_mxu/floorplan/sabal_mxu.def
 TOP_CHECK_TILE_LEF  ?= build/mxu_tile/final/mxu_tile.lef
 TOP_CHECK_TILE_V    ?= build/mxu_tile/final/mxu_tile.v
 TOP_CHECK_CHAINS    ?= build/sabal_mxu/scan_chains.txt
-TOP_CHECK_LENGTHS   ?= 4142,4143
+TOP_CHECK_LENGTHS   ?= 3870,3871
 
 # The layouts' outputs are read but are no prerequisites, because make would
 # redo the layout for them
@@ -139,11 +141,15 @@ ci:
 # ============================================================================
 
 # The tile is signed off first, since the top's level check reads its report.
+# One layout per level is signed off in the configurations of both grades.
 # The project's own checks all run, each failure failing the target. A
 # release is signed off with SIGNOFF_FLAGS=--release, sign-off's release bars.
+SIGNOFF_CONFIGS := mxu_tile mxu_tile_1250 sabal_mxu sabal_mxu_1250
+
 signoff: tile-final top-final top-timing
-	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/sabal_mxu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || exit 1; \
+	done
 	status=0 ; \
 	$(MAKE) -k --no-print-directory reset-sim latency || status=1 ; \
 	$(MAKE) --no-print-directory vt-share VT_DESIGN=build/sabal_mxu/final/sabal_mxu.v \

@@ -5,35 +5,23 @@
 include tools/tools.mk
 
 # ============================================================================
-# Speed grade
+# Tile and its constraints
 # ============================================================================
 
-# The released grade has no name. Another grade (GRADE=1250) builds the same
-# RTL with the same settings and scripts in folders and constraints of its
-# own, which carry the grade as a suffix.
-GRADE        ?=
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-
+# One layout serves both grades. It is built to the 800 ps constraints of
+# the 1.25 GHz grade, and sign-off times the same layout at 889 ps too.
 TILE          := mxu_tile
-TILE_DIR      := build/$(TILE)$(GRADE_SUFFIX)
+TILE_DIR      := build/$(TILE)
 TILE_CONFIG   := flow/$(TILE)/config.mk
-TILE_FUNC_SDC := constraints/$(TILE)$(GRADE_SUFFIX).func.sdc
-TILE_SDCS     := $(TILE_FUNC_SDC) constraints/$(TILE).shift.sdc
+TILE_FUNC_SDC := constraints/$(TILE)_1250.func.sdc
+TILE_SDCS     := $(TILE_FUNC_SDC) constraints/$(TILE).func.sdc constraints/$(TILE).shift.sdc
 TILE_RTL      ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TILE).json'))['files']))")
 TILE_NETLIST  := $(TILE_DIR)/synth/$(TILE).v
 
 TILE_WORK     := $(abspath $(TILE_DIR)/orfs)
 TILE_RESULTS   = $(TILE_WORK)/results/asap7/$(TILE)/$(1)
 TILE_FLOW      = $(FLOW) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(TILE_WORK) \
-                 FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)"$(if $(GRADE), $(TILE_GRADE_SETTINGS))
-
-# A grade's constraints and netlist reach the flow's settings on its command
-# line, so the settings file and its content stamp stay those of the release.
-# The 800 ps netlist is larger, and 59% keeps the released outline of 183
-# rows (51.57 um die), which the top's tile grid is built on.
-TILE_UTILIZATION_1250 := 59
-TILE_GRADE_SETTINGS    = SDC_FILE=$(abspath $(TILE_FUNC_SDC)) SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
-                         TILE_FLOW_SDC=$(abspath $(TILE_FLOW_SDC)) TILE_UTILIZATION=$(TILE_UTILIZATION_$(GRADE))
+                 FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-cts tile-route tile-final \
         tile-final-views tile-timing tile-stages tile-picture tile-final-picture tile-signoff tile-ci FORCE
@@ -74,8 +62,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/, tile_outline.tcl tile_pins.tcl t
 tile-floorplan: $(TILE_FLOORPLAN)
 
 $(TILE_DIR)/stamps/floorplan.sum: $(TILE_NETLIST) FORCE
-	$(call refresh_sum,$@,$(TILE_NETLIST) $(TILE_FUNC_SDC) $(TILE_CONFIG) $(FLOORPLAN_SCRIPTS),$(PNR_SETTINGS)$(if $(GRADE), \
-	  utilization=$(TILE_UTILIZATION_$(GRADE))))
+	$(call refresh_sum,$@,$(TILE_NETLIST) $(TILE_FUNC_SDC) $(TILE_CONFIG) $(FLOORPLAN_SCRIPTS),$(PNR_SETTINGS))
 
 $(TILE_FLOORPLAN): $(TILE_DIR)/stamps/floorplan.sum
 	mkdir -p $(call TILE_RESULTS,base) $(@D)
@@ -258,7 +245,8 @@ tile-final-picture: $(TILE_FINAL_DIR)/$(TILE).png
 # ============================================================================
 
 tile-signoff: $(TILE_FINAL) $(TILE_FINAL_DIR)/$(TILE).def
-	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml -j $(NUM_CORES)
+	signoff run signoff/$(TILE).toml -j $(NUM_CORES)
+	signoff run signoff/$(TILE)_1250.toml -j $(NUM_CORES)
 
 # ============================================================================
 # Continuous integration: through global placement

@@ -9,7 +9,7 @@ endif
 HANDOFF_TIMING_TOP     := build/handoff/sabal_mxu
 HANDOFF_TIMING_TILE    := build/handoff/mxu_tile
 HANDOFF_TIMING_WORK    := build/handoff_timing
-HANDOFF_TIMING_MODES   := func shift
+HANDOFF_TIMING_MODES   := func func_1250 shift
 HANDOFF_TIMING_CORNERS := SS TT FF
 HANDOFF_MODEL_CORNERS  := SS FF
 HANDOFF_MODEL_LIMIT_PS ?= 5
@@ -73,11 +73,17 @@ $(HANDOFF_TIMING_TILE)/mxu_tile_%.lib: $(TILE_FINAL_RESULTS)/mxu_tile_%.lib
 # Each reference pin is chosen once with every corner loaded, so that it
 # suits all of them. The same constraints with the pins written out as
 # latency figures, one file a corner, serve the model check.
+# The 1.25 GHz grade's functional constraints are handed off as the mode
+# func_1250 of the same layout
+handoff_source = constraints/$(1)$(if $(filter func_1250,$(2)),_1250.func,.$(2)).sdc
+
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_TIMING_MODES),$(HANDOFF_TIMING_TOP)/sabal_mxu.$(mode).sdc \
                   $(HANDOFF_TIMING_TILE)/mxu_tile.$(mode).sdc)
 
+.SECONDEXPANSION:
+
 $(HANDOFF_TIMING_TOP)/sabal_mxu.%.sdc $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(TOP_TIMING_WORK)/sabal_mxu.%.$(corner).sdc): \
-  constraints/sabal_mxu.%.sdc $(TOP_HANDOFF_DB) $(TOP_HANDOFF_SPEF) $(TILE_HANDOFF_LIBS) flow/scripts/handoff_sdc.tcl
+  $$(call handoff_source,sabal_mxu,$$*) $(TOP_HANDOFF_DB) $(TOP_HANDOFF_SPEF) $(TILE_HANDOFF_LIBS) flow/scripts/handoff_sdc.tcl
 	mkdir -p $(@D) $(TOP_TIMING_WORK)
 	CORNERS="$(HANDOFF_TIMING_CORNERS)" \
 	  $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(corner)_LIB_FILES="$(call handoff_cell_libs,$(corner)) \
@@ -88,7 +94,7 @@ $(HANDOFF_TIMING_TOP)/sabal_mxu.%.sdc $(foreach corner,$(HANDOFF_TIMING_CORNERS)
 	@grep -h FLW-0975 $(TOP_TIMING_WORK)/sabal_mxu.$*.sdc.log
 
 $(HANDOFF_TIMING_TILE)/mxu_tile.%.sdc $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(TILE_TIMING_WORK)/mxu_tile.%.$(corner).sdc): \
-  constraints/mxu_tile.%.sdc $(TILE_HANDOFF_DB) $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(call tile_handoff_spef,$(corner))) \
+  $$(call handoff_source,mxu_tile,$$*) $(TILE_HANDOFF_DB) $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(call tile_handoff_spef,$(corner))) \
   flow/scripts/handoff_sdc.tcl
 	mkdir -p $(@D) $(TILE_TIMING_WORK)
 	CORNERS="$(HANDOFF_TIMING_CORNERS)" \

@@ -41,7 +41,7 @@ TILE_HALO_UM = 1.08
 
 TOP_CHAINS = 8
 TILE_CHAINS = 2
-CHAIN_LENGTHS = (4142, 4143)
+CHAIN_LENGTHS = (3870, 3871)
 
 P0_PINS = r"^(op[ab]_data|cmd_(valid|op|tile|row|tag))\b"
 P0_REGISTERS = r"^u_ingress\.(opa|opb|valid|op|tile|row|tag)_p0\b"

@@ -6,9 +6,9 @@ include = "signoff/mxu_tile_1250.limits.toml"
 design  = "designs/mxu_tile_1250.json"
 
 [files]
-synth = "build/mxu_tile_1250/synth/mxu_tile.v"
-def   = "build/mxu_tile_1250/final/mxu_tile.def"
-gds   = "build/mxu_tile_1250/final/mxu_tile.gds"
+synth = "build/mxu_tile/synth/mxu_tile.v"
+def   = "build/mxu_tile/final/mxu_tile.def"
+gds   = "build/mxu_tile/final/mxu_tile.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

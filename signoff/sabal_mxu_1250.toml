@@ -6,9 +6,9 @@ include = ["signoff/sabal_mxu_1250.limits.toml", "signoff/sabal_mxu.bumps.toml"]
 design  = "designs/sabal_mxu_1250.json"
 
 [files]
-synth = "build/sabal_mxu_1250/synth/sabal_mxu.v"
-def   = "build/sabal_mxu_1250/final/sabal_mxu.def"
-gds   = "build/sabal_mxu_1250/final/sabal_mxu.gds"
+synth = "build/sabal_mxu/synth/sabal_mxu.v"
+def   = "build/sabal_mxu/final/sabal_mxu.def"
+gds   = "build/sabal_mxu/final/sabal_mxu.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -38,9 +38,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [[macro]]
 name = "mxu_tile"
-lef  = "build/mxu_tile_1250/final/mxu_tile.lef"
-gds  = "build/mxu_tile_1250/final/mxu_tile.gds"
-lib  = { slow = "build/mxu_tile_1250/final/mxu_tile_SS.lib", fast = "build/mxu_tile_1250/final/mxu_tile_FF.lib", typical = "build/mxu_tile_1250/final/mxu_tile_TT.lib" }
+lef  = "build/mxu_tile/final/mxu_tile.lef"
+gds  = "build/mxu_tile/final/mxu_tile.gds"
+lib  = { slow = "build/mxu_tile/final/mxu_tile_SS.lib", fast = "build/mxu_tile/final/mxu_tile_FF.lib", typical = "build/mxu_tile/final/mxu_tile_TT.lib" }
 
 [power]
 workload = "test=workload,period_ns=0.8"

@@ -16,8 +16,11 @@ export PLATFORM        = asap7
 # The netlist comes from the project's own synthesis step
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/mxu_tile/synth/mxu_tile.v
 export VERILOG_FILES       = $(addprefix $(PROJECT_DIR)/rtl/, \
-                               mxu_pkg.sv mxu_clock_gate.sv mxu_montmul.sv mxu_accum.sv mxu_tile.sv)
-export SDC_FILE            = $(PROJECT_DIR)/constraints/mxu_tile.func.sdc
+                               mxu_pkg.sv mxu_clock_gate.sv mxu_compressor_tree.sv mxu_booth_tree.sv \
+                               mxu_montmul.sv mxu_accum.sv mxu_tile.sv)
+# The layout is built to the 1.25 GHz grade's constraints, which also
+# serve the 1.125 GHz grade
+export SDC_FILE            = $(PROJECT_DIR)/constraints/mxu_tile_1250.func.sdc
 
 # LVT first: it gives the taps, ties, fill and hold buffers
 export ASAP7_USE_VT = LVT SLVT

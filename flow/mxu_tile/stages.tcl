@@ -7,15 +7,15 @@ set stages {
   {"scan chains"                      *                      scan_out*}
   {"S0 ports to input registers"      {in_*}                 *}
   {"synchronous reset"                rst_n                  *}
-  {"S1 T byte products"               *                      u_montmul.s1_*}
-  {"S2 T carry-save"                  *                      u_montmul.s2_*}
-  {"S3 T carry-propagate add"         *                      u_montmul.s3_*}
-  {"S4 m byte products"               *                      u_montmul.s4_*}
-  {"S5 m carry-save"                  *                      u_montmul.s5_*}
-  {"S6 m carry-propagate add"         *                      u_montmul.s6_*}
-  {"S7 U byte products"               *                      u_montmul.s7_*}
-  {"S8 U carry-save"                  *                      u_montmul.s8_*}
-  {"S9 U carry-propagate add"         *                      {u_montmul.u\[*}}
+  {"S1 T Booth rows to two"          *                      u_montmul.s1_*}
+  {"S2 T low-half add"               *                      u_montmul.s2_*}
+  {"S3 T high-half add, rounding"    *                      u_montmul.s3_*}
+  {"S4 m Booth rows to two"          *                      u_montmul.s4_*}
+  {"S5 m low-half add"               *                      u_montmul.s5_*}
+  {"S6 m high-half add"              *                      u_montmul.s6_*}
+  {"S7 U Booth rows to two"          *                      u_montmul.s7_*}
+  {"S8 U low-half carry"             *                      u_montmul.s8_*}
+  {"S9 U high-half add"              *                      {u_montmul.u\[*}}
   {"S9 entry enables and controls"    *                      u_accum.s9_*}
   {"S10 entry clock gates"            *                      u_accum.g_entry*.u_gate*}
   {"S10 accumulate loop"              *                      u_accum.g_entry*}

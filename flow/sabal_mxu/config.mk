@@ -12,7 +12,7 @@ export PLATFORM              = asap7
 
 # Paths are taken from this file's own place, whichever config includes it
 export SYNTH_NETLIST_FILES  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/sabal_mxu/synth/sabal_mxu.v)
-export SDC_FILE             := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu.func.sdc)
+export SDC_FILE             := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu_1250.func.sdc)
 
 # The routed tile's abstract, layout and timing views
 export TILE_FINAL_DIR       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../build/mxu_tile/final)
@@ -75,7 +75,7 @@ export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -clk_n
 # From there on, repair also sees the shift mode.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/post_cts.tcl
-export TOP_FUNC_SDC         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu.func.sdc)
+export TOP_FUNC_SDC         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu_1250.func.sdc)
 export TOP_SHIFT_SDC        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu.shift.sdc)
 
 # Hold margin of every end; post_cts.tcl keeps 25 ps at the crossings

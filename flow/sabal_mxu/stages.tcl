@@ -15,7 +15,6 @@ set top_stages {
   {"asynchronous resets"              rst_n                  *}
   {"asynchronous resets"              reg_rst_n              *}
   {"operands in, opa/opb to P0"       {op[ab]_data*}         *}
-  {"cmd_valid to P0 operand enables"  cmd_valid              {u_ingress.op[ab]_p0*}}
   {"command in, cmd_* to P0"          {cmd_*}                *}
   {"cmd_ready and cmd_err out"        *                      cmd_ready}
   {"cmd_ready and cmd_err out"        *                      cmd_err}
@@ -42,6 +41,7 @@ lappend top_stages \
   {"P0 command registers"             *                      {u_ingress.*_p0*}} \
   {"transfer sequencing"              *                      u_ingress.*} \
   {"R0 row select"                    *                      u_readout.selected*} \
+  {"R0 row decode"                    *                      u_readout.row_select*} \
   {"modulus copy into R1 to R3"       u_readout.mu_held*     u_readout.u_barrett_*} \
   {"modulus copy into R1 to R3"       u_readout.q_*          u_readout.u_barrett_*} \
   {"R1 quotient estimate"             *                      u_readout.u_barrett_*.qhat*} \

@@ -3,9 +3,9 @@
 # ============================================================================
 
 TOP           := sabal_mxu
-TOP_DIR       := build/$(TOP)$(GRADE_SUFFIX)
+TOP_DIR       := build/$(TOP)
 TOP_CONFIG    ?= flow/$(TOP)/config.mk
-TOP_FUNC_SDC  := constraints/$(TOP)$(GRADE_SUFFIX).func.sdc
+TOP_FUNC_SDC  := constraints/$(TOP)_1250.func.sdc
 TOP_RTL       ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP).json'))['files']))")
 TOP_NETLIST   ?= $(TOP_DIR)/synth/$(TOP).v
 
@@ -13,12 +13,7 @@ TOP_WORK      := $(abspath $(TOP_DIR)/orfs)
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/$(TOP)/base
 TOP_REPORTS   := $(TOP_WORK)/reports/asap7/$(TOP)/base
 TOP_FLOW       = $(FLOW) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
-                 DONT_USE_CELLS="$(DONT_USE)"$(if $(GRADE), $(TOP_GRADE_SETTINGS))
-
-# Another grade's constraints and netlist, as for the tile. The top reads the
-# routed tile of the released grade in every grade.
-TOP_GRADE_SETTINGS = SDC_FILE=$(abspath $(TOP_FUNC_SDC)) TOP_FUNC_SDC=$(abspath $(TOP_FUNC_SDC)) \
-                     SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST))
+                 DONT_USE_CELLS="$(DONT_USE)"
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/$(TOP)/, plan.tcl floorplan.tcl tiles.tcl regions.tcl \
                          pins.tcl tapcell.tcl pdn.tcl) flow/scripts/top_bumps.tcl flow/scripts/tile_scan.tcl
@@ -278,21 +273,33 @@ $(TOP_DIR)/%/$(TOP).png: $(TOP_DIR)/%/$(TOP).def flow/scripts/top_image.tcl
 # ============================================================================
 
 # Both netlists linked flat, each tile copy with the routed tile's own
-# parasitics, so the crossings are timed without the tile's abstract views
+# parasitics, so the crossings are timed without the tile's abstract views.
+# The one layout is timed at the period of each grade.
 FLAT_SKEW_LIMIT_PS ?= 15
+FLAT_PERIODS       := 800 889
+flat_sdc            = $(if $(filter 889,$(1)),constraints/$(TOP).func.sdc,$(TOP_FUNC_SDC))
+FLAT_REPORTS       := $(foreach corner,$(TOP_TIMING_CORNERS),$(foreach period,$(FLAT_PERIODS), \
+                        $(TOP_FINAL_DIR)/flat_$(corner)_$(period).rpt))
 
-top-flat-timing: $(foreach corner,$(TOP_TIMING_CORNERS),$(TOP_FINAL_DIR)/flat_$(corner).rpt)
+top-flat-timing: $(FLAT_REPORTS)
 
-# A failing corner's report stays as flat_CORNER.fail.rpt, so that make
-# never takes it for a result
-$(TOP_FINAL_DIR)/flat_%.rpt: $(TOP_FINAL_DIR)/timing_%.rpt $(TOP_FUNC_SDC) flow/scripts/flat_timing.tcl \
+# A failing report stays as flat_CORNER_PERIOD.fail.rpt, so that make never
+# takes it for a result. The constraints go by a name of their own, since the
+# flow's settings export SDC_FILE over the environment.
+# $(call flat_rule,CORNER,PERIOD)
+define flat_rule
+$(TOP_FINAL_DIR)/flat_$(1)_$(2).rpt: $(TOP_FINAL_DIR)/timing_$(1).rpt $(call flat_sdc,$(2)) flow/scripts/flat_timing.tcl \
   flow/scripts/top_clock.tcl
-	rm -f $@ $(TOP_FINAL_DIR)/flat_$*.fail.rpt
-	TIMING_CORNER=$* REPORT_FILE=$(abspath $(TOP_FINAL_DIR)/flat_$*.fail.rpt) SDC_FILE=$(abspath $(TOP_FUNC_SDC)) \
-	  TOP_NETLIST=$(abspath $(TOP_FINAL_DIR)/$(TOP).v) TOP_SPEF=$(abspath $(TOP_FINAL_DIR)/timing_$*.spef) \
-	  TILE_FINAL_DIR=$(abspath build/mxu_tile/final) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
-	  $(TOP_FLOW) RUN_SCRIPT=$(abspath flow/scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=flat_$* run
-	mv $(TOP_FINAL_DIR)/flat_$*.fail.rpt $@
+	rm -f $$@ $(TOP_FINAL_DIR)/flat_$(1)_$(2).fail.rpt
+	TIMING_CORNER=$(1) REPORT_FILE=$$(abspath $(TOP_FINAL_DIR)/flat_$(1)_$(2).fail.rpt) \
+	  FLAT_SDC_FILE=$$(abspath $(call flat_sdc,$(2))) \
+	  TOP_NETLIST=$$(abspath $(TOP_FINAL_DIR)/$(TOP).v) TOP_SPEF=$$(abspath $(TOP_FINAL_DIR)/timing_$(1).spef) \
+	  TILE_FINAL_DIR=$$(abspath build/mxu_tile/final) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+	  $$(TOP_FLOW) RUN_SCRIPT=$$(abspath flow/scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=flat_$(1)_$(2) run
+	mv $(TOP_FINAL_DIR)/flat_$(1)_$(2).fail.rpt $$@
+endef
+
+$(foreach corner,$(TOP_TIMING_CORNERS),$(foreach period,$(FLAT_PERIODS),$(eval $(call flat_rule,$(corner),$(period)))))
 
 # ============================================================================
 # Paths short of the 1.25 GHz grade
@@ -302,11 +309,11 @@ $(TOP_FINAL_DIR)/flat_%.rpt: $(TOP_FINAL_DIR)/timing_%.rpt $(TOP_FUNC_SDC) flow/
 # setup slack at 889 ps, with its slack on the same layout under the 800 ps
 # constraints. The 800 ps runs list every path, so that each one is found.
 GRADE_MARGIN_PS := 89
-GRADE_FUNC_SDC  := constraints/$(TOP)_1250.func.sdc
-SLACK_INPUTS    := $(TOP_FINAL_DIR)/timing_slow.rpt $(TOP_FUNC_SDC) $(GRADE_FUNC_SDC) flow/scripts/stage_timing.tcl \
+RELEASED_SDC    := constraints/$(TOP).func.sdc
+SLACK_INPUTS    := $(TOP_FINAL_DIR)/timing_slow.rpt $(TOP_FUNC_SDC) $(RELEASED_SDC) flow/scripts/stage_timing.tcl \
                    flow/$(TOP)/stages.tcl flow/$(TILE)/stages.tcl
 
-slack_sdc   = $(if $(filter 800,$(1)),$(GRADE_FUNC_SDC),$(TOP_FUNC_SDC))
+slack_sdc   = $(if $(filter 800,$(1)),$(TOP_FUNC_SDC),$(RELEASED_SDC))
 slack_limit = $(if $(filter 800,$(1)),100000,$(GRADE_MARGIN_PS))
 
 .PHONY: top-slack-list

@@ -35,14 +35,14 @@ foreach tile [get_cells u_tile_*] {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(FLAT_SDC_FILE)
 
 # ============================================================================
 # Slack and crossing skew
 # ============================================================================
 
 set report [open $::env(REPORT_FILE) w]
-puts $report "Flat timing of sabal_mxu and its 16 tiles at the $corner corner, [file tail $::env(SDC_FILE)]\n"
+puts $report "Flat timing of sabal_mxu and its 16 tiles at the $corner corner, [file tail $::env(FLAT_SDC_FILE)]\n"
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 puts $report [format "%-30s %10.1f" setup_wns_ps $setup_wns]
