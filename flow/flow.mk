@@ -24,7 +24,7 @@ TILE_FLOW      = $(FLOW) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(TIL
                  FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-cts tile-route tile-final \
-        tile-final-views tile-timing tile-stages tile-picture tile-final-picture tile-signoff tile-ci FORCE
+        tile-final-views tile-timing tile-stages tile-final-stages tile-picture tile-final-picture tile-signoff tile-ci FORCE
 
 # ============================================================================
 # Content stamps
@@ -206,7 +206,8 @@ $(TILE_FINAL_DIR)/$(TILE).def $(TILE_FINAL_DIR)/$(TILE).gds: $(TILE_FINAL)
 TILE_CORNERS := SS TT FF
 corner_libs   = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
 
-tile-final-views: $(TILE_FINAL_DIR)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_FINAL_DIR)/$(TILE)_$(corner).lib)
+tile-final-views: $(TILE_FINAL_DIR)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_FINAL_DIR)/$(TILE)_$(corner).lib) \
+  $(foreach corner,$(TILE_CORNERS),$(TILE_FINAL_DIR)/$(TILE)_$(corner).clock.txt)
 
 $(TILE_FINAL_DIR)/$(TILE).lef: $(TILE_FINAL) flow/scripts/tile_views.tcl
 	DB_FILE=$< LEF_VIEW=$@ $(PNR_BATCH) flow/scripts/tile_views.tcl
@@ -214,6 +215,12 @@ $(TILE_FINAL_DIR)/$(TILE).lef: $(TILE_FINAL) flow/scripts/tile_views.tcl
 $(TILE_FINAL_DIR)/$(TILE)_%.lib: $(TILE_FINAL) $(TILE_VIEW_SDC) flow/scripts/tile_views.tcl
 	DB_FILE=$< SDC_FILE=$(TILE_VIEW_SDC) LIB_FILES="$(call corner_libs,$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PARASITICS=extraction VIEW_NAME=$(TILE)_$* LIB_VIEW=$@ $(PNR_BATCH) flow/scripts/tile_views.tcl
+
+# The boundary registers' clock arrival against the view's insertion delay,
+# for the top, which lines its crossing registers up with them
+$(TILE_FINAL_DIR)/$(TILE)_%.clock.txt: $(TILE_FINAL_DIR)/$(TILE)_%.lib $(TILE_VIEW_SDC) flow/scripts/tile_boundary_clock.tcl
+	DB_FILE=$(TILE_FINAL) SPEF_FILE=$(TILE_FINAL_DIR)/$(TILE)_$*.spef SDC_FILE=$(TILE_VIEW_SDC) \
+	  LIB_FILES="$(call corner_libs,$*)" REPORT_FILE=$@ $(PNR_BATCH) flow/scripts/tile_boundary_clock.tcl
 
 # ============================================================================
 # Placed timing and pictures
@@ -232,6 +239,18 @@ $(TILE_DIR)/place/stages.rpt: $(TILE_PLACED) $(TILE_FUNC_SDC) flow/scripts/stage
 	DB_FILE=$< SDC_FILE=$(TILE_FUNC_SDC) LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  RC_FILE=flow/scripts/tile_rc.tcl STAGES_FILE=flow/$(TILE)/stages.tcl REPORT_FILE=$@ \
 	  $(PNR_BATCH) flow/scripts/stage_timing.tcl
+
+# The same on the routed tile with its extracted wires, at the period of
+# each grade
+tile-final-stages: $(TILE_FINAL_DIR)/stages_800.rpt $(TILE_FINAL_DIR)/stages_889.rpt
+
+tile_grade_sdc = $(if $(filter 889,$(1)),constraints/$(TILE).func.sdc,$(TILE_FUNC_SDC))
+
+$(TILE_FINAL_DIR)/stages_%.rpt: $(TILE_FINAL) $(TILE_FINAL_DIR)/$(TILE)_SS.lib $(TILE_FUNC_SDC) constraints/$(TILE).func.sdc \
+  flow/scripts/stage_timing.tcl flow/$(TILE)/stages.tcl
+	DB_FILE=$(TILE_FINAL) SPEF_FILE=$(TILE_FINAL_DIR)/$(TILE)_SS.spef SDC_FILE=$(call tile_grade_sdc,$*) \
+	  LIB_FILES="$(SLOW_LIBS)" STAGES_FILE=flow/$(TILE)/stages.tcl REPORT_FILE=$@ \
+	  $(PNR_BATCH) flow/scripts/stage_timing.tcl > $(@:.rpt=.log) 2>&1 || { tail -n 20 $(@:.rpt=.log) ; exit 1 ; }
 
 tile-picture: $(TILE_DIR)/place/$(TILE).png
 

@@ -42,8 +42,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/tile_rc.tcl
 # Floorplan
 # ============================================================================
 
-# Square core at this starting utilization, sized from the netlist
+# Square core at this starting utilization. The row count is held at that
+# of the first synthesis (1,418.5 um2 at 58%, 183 rows, a 51.57 um die), on
+# which the top's tile grid and pins are built, and the netlist is held to
+# that area instead.
 export TILE_UTILIZATION = 58
+export TILE_CORE_ROWS   = 183
 export TILE_CORE_MARGIN = 1.08
 
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/tile_outline.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_eco.tcl : clock sizes and port hold buffers on the routed top
+# clock_eco.tcl : clock sizes, hold repair and port hold buffers on the routed top
 # ============================================================================
 
 # The clock tree stage balances the tiles and the crossing registers on
@@ -15,6 +15,8 @@ source [file join [file dirname [info script]] .. scripts top_clock.tcl]
 
 set ::tile_views [dict create slow $::env(TILE_FINAL_DIR)/mxu_tile_SS.lib \
                               fast $::env(TILE_FINAL_DIR)/mxu_tile_FF.lib]
+set ::tile_clock_files [dict create slow $::env(TILE_FINAL_DIR)/mxu_tile_SS.clock.txt \
+                                    fast $::env(TILE_FINAL_DIR)/mxu_tile_FF.clock.txt]
 set ::tile_pins [get_pins u_tile_?_?/clk]
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -173,6 +175,35 @@ foreach name $port_ends {
   }
 }
 utl::info FLW 963 "[llength $trimmed] hold buffers taken out of $trimmed_ends port input paths"
+
+# ============================================================================
+# Hold repair on the new clock arrivals
+# ============================================================================
+
+# The leaf sizes move clock arrivals by a few ps after the last hold repair,
+# and at 800 ps a few scan inputs beside a later leaf came out 2 to 3 ps
+# short at FF. Hold is repaired again on the extracted wires, and the new
+# buffers are placed and routed with the rest.
+# Repair also resizes cells, whose pins then differ from their wires, so
+# every cell that is new or of a new size is routed again.
+set before_hold [masters]
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set added_for_hold 0
+set resized_for_hold 0
+dict for {name master} [masters] {
+  if {![dict exists $before_hold $name]} {
+    incr added_for_hold
+  } elseif {[dict get $before_hold $name] eq $master} {
+    continue
+  } else {
+    incr resized_for_hold
+  }
+  if {$name ni $changed} {
+    lappend changed $name
+  }
+}
+utl::info FLW 964 "$added_for_hold hold buffers added and $resized_for_hold cells resized on the routed layout"
 
 # ============================================================================
 # Placement and routing of what changed

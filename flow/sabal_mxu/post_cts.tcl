@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] .. scripts top_clock.tcl]
 # below share are global
 set ::tile_views [dict create slow $::env(TILE_FINAL_DIR)/mxu_tile_SS.lib \
                               fast $::env(TILE_FINAL_DIR)/mxu_tile_FF.lib]
+set ::tile_clock_files [dict create slow $::env(TILE_FINAL_DIR)/mxu_tile_SS.clock.txt \
+                                    fast $::env(TILE_FINAL_DIR)/mxu_tile_FF.clock.txt]
 set ::tile_pins [get_pins u_tile_?_?/clk]
 set ::crossings [crossing_clock_pins]
 set ::clock_tree_built 1
@@ -30,10 +32,42 @@ find_partners
 partner_targets
 report_crossing_gaps "after the tree"
 
+# Flat timing judges each pair of registers, so the two sides are lined up
+# on the middle of the crossing registers' spread rather than on its mean
+proc spread_gaps {} {
+  set gaps [dict create]
+  foreach corner {slow fast} {
+    set values [lsort -real [lmap name [dict keys $::partners] {
+      expr {[dict get $::partner_target $name $corner] - [clock_arrival [get_pins $name] $corner]}
+    }]]
+    dict set gaps $corner [expr {([lindex $values 0] + [lindex $values end]) / 2}]
+  }
+  return $gaps
+}
+
 proc tap_gaps {} {
   estimate_parasitics -placement
-  crossing_gaps [lmap name [dict keys $::partners] { get_pins $name }]
+  spread_gaps
 }
+
+# Delay can only be added on the register side. Where the crossing
+# registers stand late on their tiles, the tiles' H-tree takes the delay
+# instead, first as the size of its centre buffer and then as delay cells,
+# and the targets follow the tiles.
+proc tile_side_gaps {args} {
+  estimate_parasitics -placement
+  partner_targets
+  dict map {corner gap} [spread_gaps] {
+    expr {-$gap}
+  }
+}
+
+size_clock_buffer clk_tiles_center [buffer_loads clk_tiles_center] 50 tile_side_gaps
+pad_clock clk_tiles_center tile_side_gaps
+estimate_parasitics -placement
+set ::tile_target [tile_means]
+partner_targets
+report_crossing_gaps "after the tiles' delay"
 
 pad_clock clk_registers tap_gaps
 size_crossing_leaves placement

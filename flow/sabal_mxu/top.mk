@@ -130,6 +130,7 @@ $(TOP_DIR)/scan/stages.rpt: $(TOP_SCANNED) $(TOP_FUNC_SDC) flow/scripts/stage_ti
 # ============================================================================
 
 TOP_CTS         := $(TOP_DIR)/cts/$(TOP).odb
+TILE_CLOCK_FILES := build/mxu_tile/final/mxu_tile_SS.clock.txt build/mxu_tile/final/mxu_tile_FF.clock.txt
 TOP_SHIFT_SDC   := constraints/$(TOP).shift.sdc
 TOP_CTS_SCRIPTS := $(addprefix flow/$(TOP)/, layer_rc.tcl clock_tree.tcl post_cts.tcl modes.tcl) \
                    flow/scripts/top_clock.tcl
@@ -138,7 +139,7 @@ top-cts: $(TOP_CTS)
 
 $(TOP_DIR)/stamps/cts.sum: $(TOP_SCANNED) FORCE
 	$(call refresh_sum,$@,$(TOP_SCANNED) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) flow/$(TOP)/config.mk \
-	  $(TOP_CTS_SCRIPTS),$(PNR_SETTINGS))
+	  $(TOP_CTS_SCRIPTS) $(TILE_CLOCK_FILES),$(PNR_SETTINGS))
 
 $(TOP_CTS): $(TOP_DIR)/stamps/cts.sum
 	mkdir -p $(@D)
@@ -199,7 +200,7 @@ top-eco: $(TOP_ECO)
 
 $(TOP_DIR)/stamps/eco.sum: $(TOP_ROUTED) FORCE
 	$(call refresh_sum,$@,$(TOP_ROUTED) $(TOP_CONFIG) flow/$(TOP)/config.mk flow/$(TOP)/clock_eco.tcl \
-	  flow/$(TOP)/strip_registers.tcl flow/scripts/top_clock.tcl,$(PNR_SETTINGS))
+	  flow/$(TOP)/strip_registers.tcl flow/scripts/top_clock.tcl $(TILE_CLOCK_FILES),$(PNR_SETTINGS))
 
 $(TOP_ECO): $(TOP_DIR)/stamps/eco.sum
 	mkdir -p $(@D)
@@ -316,7 +317,11 @@ SLACK_INPUTS    := $(TOP_FINAL_DIR)/timing_slow.rpt $(TOP_FUNC_SDC) $(RELEASED_S
 slack_sdc   = $(if $(filter 800,$(1)),$(TOP_FUNC_SDC),$(RELEASED_SDC))
 slack_limit = $(if $(filter 800,$(1)),100000,$(GRADE_MARGIN_PS))
 
-.PHONY: top-slack-list
+# Worst path of each interface and stage of the routed top with the tile's
+# view, at the period of each grade
+.PHONY: top-slack-list top-final-stages
+
+top-final-stages: $(TOP_FINAL_DIR)/stages_top_800.rpt $(TOP_FINAL_DIR)/stages_top_889.rpt
 
 top-slack-list: $(TOP_FINAL_DIR)/slack_top.txt $(TOP_FINAL_DIR)/slack_flat.txt
 

@@ -173,7 +173,8 @@ foreach launch [dict get $crossing_pins launch] {
         incr unread
         continue
       }
-      dict lappend pair_skews broadcast [expr {[midway $capture] - [midway $launch]}]
+      dict lappend pair_skews broadcast [list [expr {[midway $capture] - [midway $launch]}] \
+        [get_full_name $launch] [get_full_name $capture]]
     }
   }
 }
@@ -186,21 +187,22 @@ foreach capture [dict get $crossing_pins capture] {
         incr unread
         continue
       }
-      dict lappend pair_skews readout [expr {[midway $capture] - [midway $launch]}]
+      dict lappend pair_skews readout [list [expr {[midway $capture] - [midway $launch]}] \
+        [get_full_name $launch] [get_full_name $capture]]
     }
   }
 }
 
 puts $report ""
 foreach name {broadcast readout} {
-  set skews [lsort -real [dict get $pair_skews $name]]
+  set skews [lsort -real -index 0 [dict get $pair_skews $name]]
   if {![llength $skews]} {
     puts $report "${name}_pairs: no pair was found   FAIL"
     incr failures
     continue
   }
-  set low [lindex $skews 0]
-  set high [lindex $skews end]
+  lassign [lindex $skews 0] low low_launch low_capture
+  lassign [lindex $skews end] high high_launch high_capture
   set verdict ""
   if {max(abs($low), abs($high)) > $skew_limit} {
     incr failures
@@ -208,6 +210,8 @@ foreach name {broadcast readout} {
   }
   puts $report [format "%-30s %6d pairs, skew from %.1f to %.1f ps%s" "${name}_pairs" [llength $skews] \
     $low $high $verdict]
+  puts $report [format "  lowest   %6.1f ps  %s -> %s" $low $low_launch $low_capture]
+  puts $report [format "  highest  %6.1f ps  %s -> %s" $high $high_launch $high_capture]
 }
 if {$unread} {
   puts $report "$unread pairs without a readable clock arrival   FAIL"

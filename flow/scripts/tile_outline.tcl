@@ -25,9 +25,14 @@ if {abs($sites_per_row - round($sites_per_row)) > 1e-6} {
   utl::error FLW 901 "Row height $row_height is no whole number of sites of $site_width"
 }
 
-# Square core of whole rows, nearest the utilization
+# Square core of whole rows, nearest the utilization, unless the row count
+# is fixed
 set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
-set rows [expr {int(round(sqrt($cell_area / $utilization) / $row_height))}]
+if {[info exists ::env(TILE_CORE_ROWS)] && $::env(TILE_CORE_ROWS) ne ""} {
+  set rows $::env(TILE_CORE_ROWS)
+} else {
+  set rows [expr {int(round(sqrt($cell_area / $utilization) / $row_height))}]
+}
 set side [expr {$rows * $row_height}]
 set margin $::env(TILE_CORE_MARGIN)
 set die_side [expr {$side + 2 * $margin}]
@@ -35,5 +40,5 @@ set die_side [expr {$side + 2 * $margin}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
 set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 $die_side $die_side]
 
-utl::info FLW 902 [format "Cell area %.1f um2, core %.3f um square (%d rows), die %.3f um" \
-  $cell_area $side $rows $die_side]
+utl::info FLW 902 [format "Cell area %.1f um2, core %.3f um square (%d rows), die %.3f um, %.1f%% utilization" \
+  $cell_area $side $rows $die_side [expr {100.0 * $cell_area / ($side * $side)}]]

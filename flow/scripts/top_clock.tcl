@@ -254,30 +254,60 @@ proc size_tile_leaves {} {
 }
 
 # Each crossing register is held against the tiles that it drives (P1) or
-# that drive it (R0): ::partners maps its clock pin to theirs
+# that drive it (R0): ::partners maps its clock pin to theirs, and
+# ::partner_side tells whether the tile registers are its inputs' or outputs'
 proc find_partners {} {
   set ::partners [dict create]
+  set ::partner_side [dict create]
   foreach tile [get_cells u_tile_?_?] {
     set name [get_full_name $tile]
     set clock_pin [get_pins $name/clk]
     set inputs [get_pins $name/* \
       -filter "direction == input && name != clk && name != scan_en && name !~ scan_in*"]
-    foreach pin [concat \
-        [clock_pins [get_fanin -to $inputs -startpoints_only -only_cells]] \
-        [clock_pins [get_fanout -from [get_pins $name/out_data*] -endpoints_only -only_cells]]] {
-      dict lappend ::partners [get_full_name $pin] $clock_pin
+    foreach {side pins} [list \
+        input [clock_pins [get_fanin -to $inputs -startpoints_only -only_cells]] \
+        output [clock_pins [get_fanout -from [get_pins $name/out_data*] -endpoints_only -only_cells]]] {
+      foreach pin $pins {
+        dict lappend ::partners [get_full_name $pin] $clock_pin
+        dict set ::partner_side [get_full_name $pin] $side
+      }
     }
   }
 }
 
+# The tile's input and output registers stand a few ps from its insertion
+# delay, by the file that the tile writes beside each timing view. Needs
+# ::tile_clock_files, a dict of each corner's file.
+proc boundary_offset {side corner} {
+  if {![info exists ::boundary_offsets]} {
+    set ::boundary_offsets [dict create]
+    dict for {view_corner path} $::tile_clock_files {
+      set file [open $path]
+      foreach line [split [read $file] \n] {
+        if {[regexp {^(input|output)_offset\s+(-?[\d.]+)} $line -> file_side offset]} {
+          dict set ::boundary_offsets $view_corner $file_side $offset
+        }
+      }
+      close $file
+      foreach file_side {input output} {
+        if {![dict exists $::boundary_offsets $view_corner $file_side]} {
+          utl::error FLW 952 "No ${file_side}_offset in $path"
+        }
+      }
+    }
+  }
+  dict get $::boundary_offsets $corner $side
+}
+
 # Target of each crossing register at each corner, with the tiles as they
-# stand
+# stand: the arrival at the tile registers on the other end of its paths
 proc partner_targets {} {
   set ::partner_target [dict create]
   dict for {pin tiles} $::partners {
+    set side [dict get $::partner_side $pin]
     foreach corner {slow fast} {
-      dict set ::partner_target $pin $corner \
-        [average [lmap tile $tiles { tile_register_arrival $tile $corner }]]
+      dict set ::partner_target $pin $corner [expr {[boundary_offset $side $corner] \
+        + [average [lmap tile $tiles { tile_register_arrival $tile $corner }]]}]
     }
   }
 }

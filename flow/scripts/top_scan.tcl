@@ -403,11 +403,14 @@ global_connect
 # ============================================================================
 
 # The new chain nets run up to 300 um between the strips and the tiles, so
-# they get repeaters before the tree is built
+# they get repeaters before the tree is built. Repeaters placed for slew
+# alone leave the last tile of a chain about 130 ps short of its scan_out
+# budget in the functional mode at 800 ps, so a setup pass follows.
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 estimate_parasitics -placement
 repair_design
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 
