@@ -311,7 +311,32 @@ def directed_case(entries: int) -> CaseWriter:
 
     case.drain()
     case.note_status()
+
+    # Entries whose Barrett estimate sits where one bit of R1's compressor
+    # tree decides the result. Each entry is built from ACCs whose products
+    # have a zero low half, so that U is exactly hi * lo.
+    for q, entry in ((0x4DCE_B979, 0x0A4_2007_F978), (0x7203_47F1, 0x5BD_4018_8237)):
+        case.apply_modulus(q)
+        case.comment(f"entry {entry:011x} in lane 3 of tile 5, row 0")
+        for high, low in product_terms(entry):
+            case.acc(5, (high << 16, 0, 0, 0), (0, 0, 0, low << 16))
+        case.read(5, 0)
+        case.drain()
+        case.note_status()
     return case
+
+
+def product_terms(value: int) -> list[tuple[int, int]]:
+    """Pairs of 16-bit factors whose products add up to value."""
+    largest = 0xFFFF
+    terms = [(largest, largest)] * (value // (largest * largest))
+    value %= largest * largest
+    if value >= largest:
+        terms.append((value // largest, largest))
+        value %= largest
+    if value:
+        terms.append((value, 1))
+    return terms
 
 
 # ============================================================================
