@@ -154,6 +154,7 @@ signoff: tile-final top-final top-timing
 	$(MAKE) -k --no-print-directory reset-sim latency || status=1 ; \
 	$(MAKE) --no-print-directory vt-share VT_DESIGN=build/sabal_mxu/final/sabal_mxu.v \
 	  VT_BLOCKS=mxu_tile=build/mxu_tile/final/mxu_tile.v || status=1 ; \
-	$(MAKE) --no-print-directory tile-scan-sim SCAN_NETLIST=build/mxu_tile/final/mxu_tile.v || status=1 ; \
+	$(MAKE) --no-print-directory tile-scan-sim SCAN_NETLIST=build/mxu_tile/final/mxu_tile.v \
+	  SCAN_ARGS="$$(awk 'NR > 1 { printf " +chain%s_inversions=%s", $$1, $$3 }' $(TOP_TILE_CHAINS))" || status=1 ; \
 	$(MAKE) -k --no-print-directory top-scan-sim top-flat-timing floorplan-top || status=1 ; \
 	exit $$status

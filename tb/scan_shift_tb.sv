@@ -31,7 +31,7 @@ module scan_shift_check #(
 
   bit sent[CHAINS][$];
   int length[CHAINS];
-  bit inverted[CHAINS];
+  logic inverted[CHAINS];
   int checked[CHAINS];
   int mismatches[CHAINS];
   int flipped[CHAINS];
