@@ -41,6 +41,8 @@ name = "mxu_tile"
 lef  = "build/mxu_tile/final/mxu_tile.lef"
 gds  = "build/mxu_tile/final/mxu_tile.gds"
 lib  = { slow = "build/mxu_tile/final/mxu_tile_SS.lib", fast = "build/mxu_tile/final/mxu_tile_FF.lib", typical = "build/mxu_tile/final/mxu_tile_TT.lib" }
+# The tile's own run at the same core clock, whose power each copy counts
+report = "build/signoff/mxu_tile_1250/report.json"
 
 [power]
 workload = "test=workload,period_ns=0.8"
