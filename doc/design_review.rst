@@ -230,19 +230,19 @@ The grade's budgets (Sabal-MXU specification, section 10) were reviewed by a
 reviewer who had no part in them and who had the requirements, the plan and
 the released design's documents and run records. Four faults were shown. A
 fifth was found when the benches were run at an 800 ps period before being
-locked. Each is listed below with its cover. G1 to G3 are covered in full
-only by the runs of the next release, which changes the RTL for speed.
+locked. Each is listed below with its cover. G1 to G3 were covered by the
+runs of release 2.0, which changed the RTL for speed.
 
 ===  ========================================  ========  ========================================  ==============================
 Id   Failing case                              Severity  Fix or reason for none                    Covered by
 ===  ========================================  ========  ========================================  ==============================
-G1   The tile's 1,418.5 um² of synthesized     high      The synthesized tile area of 1,418.5 um²  Run r21 measures the area of
-     cells fill its 49.41 um core to 58.1%,              is a budget, checked at synthesis before  release 1.2's tile synthesized
-     and the 51.57 um die is 0.5 um² under               layout (specification, section 10.3). No  at 800 ps against the budget.
-     its 2,660 um² goal. Passing T's byte                cut is wider than today's (two rows       The first synthesis of the
-     products on in carry-save form widens               across T's 64 bits is 128 flops, under    retimed tile in the next
-     the S1 cut from 160 to 320 flops, about             160), and faster adders are paid for      release, and the die_area goal
-     +58 um² (60.5%), and about +146 um²                 inside the budget.                        of both tile configurations.
+G1   The tile's 1,418.5 um² of synthesized     high      The synthesized tile area of 1,418.5 um²  Run r21 measured release 1.2's
+     cells fill its 49.41 um core to 58.1%,              is a budget, checked at synthesis before  tile at 800 ps (1,441.9 um²).
+     and the 51.57 um die is 0.5 um² under               layout (specification, section 10.3). No  Run r23: the retimed tile
+     its 2,660 um² goal. Passing T's byte                cut is wider than today's (two rows       synthesizes to 1,403.4 um²,
+     products on in carry-save form widens               across T's 64 bits is 128 flops, under    S1 holds 127 flops. Run r24:
+     the S1 cut from 160 to 320 flops, about             160), and faster adders are paid for      die_area 2,659.5 um² in both
+     +58 um² (60.5%), and about +146 um²                 inside the budget.                        tile configurations.
      (64.1%) with m and U. Keeping 58% would
      need a die of about 2,770 um², which
      fails the tile's outline goal at both
@@ -251,26 +251,26 @@ G1   The tile's 1,418.5 um² of synthesized     high      The synthesized tile a
 G2   ``cmd_valid`` to the P0 operand enables   high      The P0 operand flops load in every cycle  Run r21: the placement at 800
      has +36.8 ps at 889 ps (release 1.1).               or on the registered ``cmd_ready``        ps of release 1.2's RTL and
      The command keeps 400 ps outside, so it             alone, qualified in P1 by the registered  the list of paths by interface
-     falls to about −52 ps at 800 ps. The                valid. The Barrett lane is rebalanced     and stage. The top's setup at
-     worst Barrett path (+37.4 ps) falls to              inside R1 to R3, where R2 holds only a    SS in ``sabal_mxu_1250`` in
-     about −52 ps too, and the locked bench              carry-save tree (specification, section   the next release.
-     keeps R1 to R4 where they are.                      10.2). Every top and flat path under +89
+     falls to about −52 ps at 800 ps. The                valid. The Barrett lane is rebalanced     and stage. Runs r23 and r24:
+     worst Barrett path (+37.4 ps) falls to              inside R1 to R3, where R2 holds only a    the new RTL's stage table and
+     about −52 ps too, and the locked bench              carry-save tree (specification, section   the top's setup at SS in
+     keeps R1 to R4 where they are.                      10.2). Every top and flat path under +89  ``sabal_mxu_1250``.
                                                          ps at 889 ps is listed with its 800 ps
                                                          figure before the RTL changes.
 
 G3   The plan's 623 ps stage budget takes OCV  medium    Each path needs 89 ps less its slack at   Run r21: the stage table at
      off a path delay that already carries               889 ps: 66 to 72 ps for S1, S4 and S7,    800 ps from the placed tile.
-     the derate: S7's 743 ps met 889 ps with             50 to 64 ps for S3, S6 and S9, and 16 ps  The placed and routed retimed
-     +17.6 ps, yet the formula says that it              for S10 (specification, section 10.2).    tile in the next release.
+     the derate: S7's 743 ps met 889 ps with             50 to 64 ps for S3, S6 and S9, and 16 ps  Runs r23 and r24: the placed
+     +17.6 ps, yet the formula says that it              for S10 (specification, section 10.2).    and routed retimed tile.
      fails by 31 ps. Designing to 623 ps
      spends area that G1 shows is not there.
 
 G4   Sign-off's record check holds the main    low       The rows of both grades are written from  Run r19 wrote the 1.125 GHz
      figures within 2% of runs/signoff.csv. A            the new layout's runs with ``--record``.  rows from release 1.2's
-     layout closed at 800 ps has at least +89                                                      layout. Whole sign-off runs of
-     ps at 889 ps, so the first runs of the                                                        all four configurations with
-     1.125 GHz configurations fail against                                                         ``--record`` in the next
-     release 1.1's rows.                                                                           release.
+     layout closed at 800 ps has at least +89                                                      layout. Run r24: whole
+     ps at 889 ps, so the first runs of the                                                        sign-off runs of all four
+     1.125 GHz configurations fail against                                                         configurations with
+     release 1.1's rows.                                                                           ``--record``.
 
 G5   At 800 ps, 5 ns / 0.8 ns = 6.25, so       high      Before the lock, the benches reach every  Run r20: every run of both
      ``reg_clk`` edges fall at only four                 phase that they sweep at any ratio of     benches passes at 889 ps and
@@ -288,3 +288,38 @@ the crossing bound of 889 ps against 800 ps, and hold independent of the
 period), the depth-log crossing with an 800 ps bound, the P1-to-S0 broadcast
 (about 490 ps of 800), the operand and result ports (at least +5.8 ps left),
 the top's drop (about 2.07% against 2.5%) and the SLVT share.
+
+5. Review of the grade's RTL
+============================
+
+The RTL of release 2.0 changes how the tile's multiplies and the top's
+Barrett lanes are built, though not the pipeline. It was reviewed by a
+reviewer who had no part in it, with the requirements, the plan and the two
+commits of the change. No functional, latency or reset fault was shown. Two
+findings of low severity are listed below.
+
+===  ========================================  ========  ========================================  ==============================
+Id   Failing case                              Severity  Fix or reason for none                    Covered by
+===  ========================================  ========  ========================================  ==============================
+V1   Sign-off's mutants left bit 8 of R1's     low       No RTL change. Two entries on which that  The top's directed case
+     first compressor row in lane 3 stuck at             bit decides the result (x of              (appended vectors). The blind
+     0 alive. The estimate moves by 2^8, and             0x0a42007f978 with q of 0x4dceb979, and   spot of the other bits and
+     the correction absorbs it unless qhat               x of 0x5bd40188237 with q of              lanes stays, and is listed in
+     overshoots with x mod q close to q,                 0x720347f1) are appended to the top's     the README's open points.
+     about once in ten million entries.                  directed case by the vector generator.
+
+D1   The integration notes still gave chains   low       The lengths are restated from the new     Run r24, the top's chain list.
+     of 4,142 and 4,143 flops; the new RTL               chain list (integration notes, sections
+     gives 3,870 and 3,871.                              6 and 9).
+===  ========================================  ========  ========================================  ==============================
+
+The reviewer found sound the Booth rows at 32, 64 and 65 bits (58.7 million
+vectors, negative zero digits, the last digit and the sign constant among
+them), the split adds, the whole multiply against the model's formula with
+constants changing every cycle (5 million cycles, latency unchanged), R1
+exhaustively over all 2^31 pairs of ``x[43:29]`` and MU, R2 over every qhat
+with 4,096 values of q, R3 by a satisfiability proof against two sequential
+33-bit subtractions for every input, the readout against release 1.2's over
+2 million cycles of READs, LOADs and resets, the modulus drain, P0 loading
+in every cycle with ``cmd_ready`` still gated in reset, and the cut widths.
+R2 and the Booth trees have no formal proof; the R2 proof timed out at 500 s.

@@ -10,9 +10,11 @@ Sabal-MXU is delivered as one hard block, ``sabal_mxu``, which contains 16
 placements of the hardened tile ``mxu_tile``. The core sees only the ports of
 ``sabal_mxu``, which the Sabal-MXU interface specification describes. These
 notes give what the chip needs to place, time, clock, power and test the
-block. Figures name the run that gave them. The views of release 1.2 come
-from run r19 and were written again from a clean checkout in run r22, and
-section 9 lists what changed from release 1.1.
+block. Figures name the run that gave them. The views of release 2.0 come
+from run r24 and were written again from a clean checkout in run r25, and
+section 9 lists what changed from release 1.2. One layout serves both core
+clocks, 1.125 GHz (889 ps) and 1.25 GHz (800 ps); only the functional
+constraints differ between them.
 
 1. Views
 ========
@@ -35,8 +37,9 @@ File                         Contents
                              connections, physical-only cells included
 ``sabal_mxu_SS.spef``,       parasitics of the final layout, one file a corner
 ``_TT.spef``, ``_FF.spef``
-``sabal_mxu.func.sdc``,      constraints of the two modes, self-contained
-``sabal_mxu.shift.sdc``
+``sabal_mxu.func.sdc``       functional constraints at 889 ps, self-contained
+``sabal_mxu.func_1250.sdc``  functional constraints at 800 ps, self-contained
+``sabal_mxu.shift.sdc``      scan shift constraints, self-contained
 ``sabal_mxu_SS.lib``,        timing models of the routed top, one corner each
 ``_TT.lib``, ``_FF.lib``
 ``model_check.txt``          the models' port timing against the routed top's
@@ -50,7 +53,8 @@ carries fast delays only and no driver on a clock port enters its arcs. The
 models were timed against the routed top at SS and FF on every judged port
 (operand, command and register inputs, result, command, register and scan
 outputs). They agree with the routed top, as the sign-off timer times it,
-within 1.4 ps, against a limit of 5 ps (run r19, ``model_check.txt``).
+within 1.2 ps, against a limit of 5 ps (run r24, ``model_check.txt``),
+with the 889 ps constraints; the models' arcs do not depend on the period.
 
 The kit has one set of extraction rules, so the three SPEF files of the top
 hold the same extraction, and no separate maximum-RC or minimum-RC file
@@ -58,15 +62,15 @@ exists. The corners differ in the cell libraries only.
 
 The constraint files name no file of the flow or of the sign-off tool. Each
 was read into a plain OpenROAD session with the hand-off netlist, Liberty and
-SPEF, and matched every object with no unconstrained endpoint (run r19).
+SPEF, and matched every object with no unconstrained endpoint (run r24).
 
 2. Pins and layers
 ==================
 
 The core-facing interfaces are on the west edge and the register port and
 scan on the south edge, at a pitch of 0.384 um within each group. The groups
-are listed below (run r12). The abstract of release 1.2 is byte-identical to
-that of releases 1.0.1 and 1.1 (run r19).
+are listed below (run r12). The abstract of release 2.0 is byte-identical to
+that of releases 1.0.1 to 1.2 (run r24).
 
 ==================  =====  =====  =====  ==============================================
 Interface           Pins   Edge   Layer  Place along the edge
@@ -96,28 +100,32 @@ as one register's clock pin, whose arrival lies within 0.4 ps of the mean at
 SS, TT and FF. The chip's tree must therefore deliver ``clk`` to the block's
 pin early by the mean arrival below, so that the block's registers are
 clocked with the chip's own. The figures are those of the routed block as its
-sign-off measured them (run r19).
+sign-off measured them (run r24), and they are the same at both core clocks.
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
-Mean ``clk`` arrival at registers      326 ps      251 ps      208 ps
-Mean ``reg_clk`` arrival at registers  336 ps      245 ps      192 ps
-Tile clock pin arrival                 194-197 ps              123-124 ps
-Tile insertion delay                   131 ps                  74 ps
+Mean ``clk`` arrival at registers      320 ps      245 ps      203 ps
+Mean ``reg_clk`` arrival at registers  328 ps      240 ps      188 ps
+Tile clock pin arrival                 195-200 ps              123-127 ps
+Tile insertion delay                   123 ps                  73 ps
 =====================================  ==========  ==========  ==========
 
-The registers at the ports are clocked within 10.3 ps of that mean at every
-corner. The port budgets, counted from the mean, are listed below.
+The registers at the ports are clocked within 8.5 ps of that mean at every
+corner. The port budgets, counted from the mean, are listed below for each
+core clock.
 
-==============================  ============  ============
-Interface                       Input delay   Output delay
-==============================  ============  ============
-Operands, result (``clk``)      578 ps        578 ps
-Command (``clk``)               400 ps        400 ps
-Register port (``reg_clk``)     2 ns          2 ns
-Scan, shift (both at 10 ns)     4 ns          4 ns
-==============================  ============  ============
+==============================  ==================  ==================
+Interface                       1.125 GHz, in/out   1.25 GHz, in/out
+==============================  ==================  ==================
+Operands, result (``clk``)      578 ps              520 ps
+Command (``clk``)               400 ps              400 ps
+Register port (``reg_clk``)     2 ns                2 ns
+Scan, shift (both at 10 ns)     4 ns                4 ns
+==============================  ==================  ==================
+
+The chip applies ``sabal_mxu.func.sdc`` with a 1.125 GHz core clock and
+``sabal_mxu.func_1250.sdc`` with a 1.25 GHz one.
 
 The two clocks are asynchronous in the functional mode. In the shift mode
 both run at 10 ns from the tester at one phase and are timed as one clock.
@@ -133,17 +141,18 @@ and M9 mesh, and its supply pins are the M9 straps under the bumps: VDD on a
 50 um grid and VSS on the same grid offset by 25 um in x, each a 16 um pad
 fed across its width. ``sabal_mxu.power.txt`` lists the bump centres. The
 static drop limit of 3% per rail is shared as 0.5% inside the tile and 2.5%
-at the top. The drops measured at the workloads' power are listed below (run
-r19). The tile's power is that of its own bench's workload, 6.725 mW, with an
-ACC in every cycle, and the top counts each of its 16 copies at that power,
-117.4 mW in all.
+at the top. Power comes from the sustained ACC workload at each core clock,
+an ACC in every cycle, and the drops measured at that power are listed below
+(run r24). The tile's figure is that of its own bench's workload.
 
-=====  ======  ======  ========
-Rail   Top     Tile    Together
-=====  ======  ======  ========
-VDD    1.25%   0.12%   1.37%
-VSS    0.70%   0.12%   0.82%
-=====  ======  ======  ========
+======================  ============  ============
+Figure                  1.125 GHz     1.25 GHz
+======================  ============  ============
+Block power             107.3 mW      119.1 mW
+Tile power              6.10 mW       6.77 mW
+Top drop, worse rail    1.42%         1.58%
+Tile drop, worse rail   0.14%         0.15%
+======================  ============  ============
 
 5. Resets
 =========
@@ -159,8 +168,8 @@ section 4.2, gives what each reset clears and keeps.
 =======
 
 The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-south edge, one of 4,142 flops (chain 0) and seven of 4,143: a segment of
-the top's own flops and then both chains of two tiles in one
+south edge, four of 3,870 flops and four of 3,871 (run r24): a segment of
+328 or 329 of the top's own flops and then both chains of two tiles in one
 column. Chains 5 to 7 include
 registers of the register port, so ``clk`` and ``reg_clk`` must shift
 together. Shift runs at 100 MHz (10 ns) on both clocks, with ``scan_en`` and
@@ -174,10 +183,10 @@ netlist.
 7. Cells
 ========
 
-The block holds 199,454 placed cells with its 16 tiles (run r19), against the
+The block holds 196,004 placed cells with its 16 tiles (run r24), against the
 statement of work's estimate of about 400,000: the tile synthesizes to about
-8,900 cells against a planned 24,000. SLVT cells are 16.3% of all cells,
-against a limit of 28% (run r19). There is no macro other than the tiles.
+8,900 cells against a planned 24,000. SLVT cells are 17.9% of all cells,
+against a limit of 28% (run r24). There is no macro other than the tiles.
 
 8. Not included or not checked
 ==============================
@@ -185,14 +194,13 @@ against a limit of 28% (run r19). There is no macro other than the tiles.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, and the tiles were traced to their pins, not inside.
 * Sign-off's design-rule deck runs on the whole tile but on a sample of the
-  top's windows, 151 of the die's 754 in run r19. The other windows of the
+  top's windows, 151 of the die's 754 in run r24. The other windows of the
   top were not checked by the deck. Its GDS checks (every wire, via, pin and
   cell of the database present in the GDS) cover the whole top.
 * Equivalence of the final netlists with the RTL is a full proof except for
-  348 of the tile's 5,852 compare points and 61 of the top's 7,987, which
-  rest on 64 random runs of 20,000 cycles (run r19). They are registers of
-  the tile's multiplier and of the top's Barrett reducers, which synthesis
-  restructures. The final netlists are proved fully equal to their own
+  one of the tile's 5,357 compare points (``u_montmul.s4_m_sum[31]``), which
+  rests on 20,000 random cycles (run r24). The top's 2,656 registers and 170
+  outputs are proved in full. The final netlists are proved fully equal to their own
   synthesis netlists. The project's own equivalence run (``make tile-equiv``
   in CI) proves the tile's netlist after global placement and scan stitching
   equal to its RTL with no random points, with ``scan_en`` held at 0. It does
@@ -209,31 +217,34 @@ against a limit of 28% (run r19). There is no macro other than the tiles.
 * The merged GDS holds each tile cell's shapes twice, from the merge, which
   does not change the layout.
 
-9. Changes in release 1.2
+9. Changes in release 2.0
 =========================
 
-Release 1.2 takes the depth error log of release 1.1 into the sources and
-lays the top out again from them with the flow. The tile is unchanged. The
-changes that the chip sees are listed below, with the figures of run r19.
+Release 2.0 is the same design cycle for cycle and pin for pin, with its RTL
+rebalanced for 800 ps and laid out once for both core clocks. The changes
+that the chip sees are listed below, with the figures of run r24.
 
 ===================  ==========================================================
-Item                 Change from release 1.1
+Item                 Change from release 1.2
 ===================  ==========================================================
-STATUS               none; DEPTH_TILE and DEPTH_MULTI as in release 1.1
-Abstract, pins       none; the LEF is byte-identical, so every pin keeps its
-                     name, layer and place, and the outline is the same
-Netlist, layout      the top is placed and routed afresh: 26,718 placed cells
-                     of its own (26,452 before)
-Scan                 chain 0 has 4,142 flops and the others 4,143 (before six
-                     of 4,141, one of 4,142 and chain 6 of 4,155)
-Timing               setup at SS +36.7 ps (was +36.8), hold at FF +2.6 ps (was
-                     +4.0) at sign-off; crossing skew at most 12.3 ps over
-                     every pair (was 10.4)
-Clock                mean ``clk`` arrival at SS 326 ps (section 3); port
-                     registers within 10.3 ps of it
-Power and drop       117.4 mW; drop 1.25% VDD and 0.70% VSS at the top
+Core clock           1.25 GHz as well as 1.125 GHz, with
+                     ``sabal_mxu.func_1250.sdc`` for the faster one
+Abstract, pins       none; the LEF is byte-identical
+Netlist, layout      both levels synthesized and laid out afresh: 10,642
+                     placed cells a tile (10,796 before) and 25,732 of the
+                     top's own (26,718)
+Scan                 four chains of 3,870 flops and four of 3,871 (one of
+                     4,142 and seven of 4,143 before); tile chains of 886 and
+                     885 flops, the second of which inverts
+Timing at 1.125 GHz  setup at SS +44.3 ps (was +36.7), hold at FF +8.4 ps (was
+                     +2.6); crossing skew at most 12.8 ps over every pair (was
+                     12.3)
+Clock                mean ``clk`` arrival at SS 320 ps (was 326); port
+                     registers within 8.5 ps of it (was 10.3)
+Power and drop       107.3 mW at 1.125 GHz (was 117.4 mW); top drop 1.42%
+                     VDD and 1.08% VSS (was 1.25% and 0.70%)
 ===================  ==========================================================
 
-The constraints, the port budgets, the supply pins and the tile and its views
-are those of release 1.1. Every view of the top is written again from the
-new layout.
+The power-up, reset, register and command behaviour is unchanged. The
+P0 registers now load in every cycle, so operands driven without a command
+cost power inside the block, though no port sees them.

@@ -100,8 +100,8 @@ half is therefore ``(T_lo ≠ 0)``, and the tile computes::
 
     U = T_hi + (m·q)_hi + (T_lo ≠ 0)
 
-The high half ``T_hi`` is merged into the partial-product array of m·q, and
-the carry enters as that array's carry-in. This removes a 32-bit
+The high half ``T_hi`` is rounded up in S3 when ``T_lo ≠ 0`` and enters the
+partial-product array of m·q as one more row. This removes a 32-bit
 carry-propagate add from stages S7 to S9.
 
 U is held at 33 bits. For any 32-bit inputs ``T_hi ≤ 2^32 - 2`` and
@@ -230,8 +230,8 @@ the edge that samples the command.
 =====  =====  ===============  ==================================================
 Edge   Stage  Place            Work
 =====  =====  ===============  ==================================================
-0      P0     top, west pins   command and operand input registers, loaded on
-                               every accepted command
+0      P0     top, west pins   command and operand input registers, loaded in
+                               every cycle and valid with an accepted command
 
 1      P1     top, west strip  decode, depth guard, error, per-tile control,
                                broadcast drivers and the ``cmd_err`` register
@@ -497,16 +497,19 @@ about 118 mW. At that density a tile drops about 0.2%, while a top fed at one
 point per bump drops about 2.7%, so the top takes the larger share and is fed
 across each bump's width.
 
-The measured drops are listed below (run r19). The tile's power comes from
-its own bench's workload, an ACC in every cycle (6.725 mW), and the top counts
-each tile copy at that power (117.4 mW for the block).
+The measured drops are listed below (run r24). Power comes from the
+sustained ACC workload at each core period, an ACC in every cycle. The
+tile's figure is that of its own bench's workload (6.10 mW at 889 ps, 6.77 mW
+at 800 ps), and the top counts each tile copy at that power.
 
-=====  =================  =================  ========
-Rail   Tile (limit 0.5%)  Top (limit 2.5%)   Sum
-=====  =================  =================  ========
-VDD    0.121%             1.251%             1.37%
-VSS    0.123%             0.698%             0.82%
-=====  =================  =================  ========
+==============  =================  =================  ========
+Rail, period    Tile (limit 0.5%)  Top (limit 2.5%)   Sum
+==============  =================  =================  ========
+VDD, 889 ps     0.129%             1.425%             1.55%
+VSS, 889 ps     0.136%             1.082%             1.22%
+VDD, 800 ps     0.143%             1.582%             1.73%
+VSS, 800 ps     0.151%             1.202%             1.35%
+==============  =================  =================  ========
 
 6. Clocking
 ===========
@@ -577,29 +580,35 @@ about 40 ps::
     889 - 27 (uncertainty) - 40 (OCV) - 80 (clock to output) - 30 (setup)
         = 712 ps
 
-Each of the three dependent multiplies splits its second operand into bytes
-and takes three stages. The first forms the four 32 x 8 byte products, each an
-eight-row array with its own 40-bit add. The second sums the four rows to two
-in carry-save (five rows for U, whose high half of T joins the array). The
-third is the carry-propagate add, 64 bits wide for T, 32 for m and 54 for U,
-from the first column where a carry can form. The byte products and the adds
-bind, and the carry-save stage is short. The S10 loop, a mux of up to 16
-entries, a 44-bit add and the write-back, fits in one stage.
+Each of the three dependent multiplies takes three stages. The first recodes
+its second operand into 17 radix-4 Booth digits in -2..2 and forms one row
+per digit, either the first operand, its double or nothing, inverted for a
+negative digit with the +1 in the next row's free low bits. A constant row
+extends the rows' signs, and for U the rounded ``T_hi`` is one more row. Six
+levels of 3:2 compressors reduce the 18 or 19 rows to a sum and a carry row.
+The second stage adds the low half of the two rows (32 bits for T and U, 16
+for m) and registers its carry beside the high halves, and the third adds the
+high half. For U the second stage keeps only the carry, since U is the high
+half. No cut is wider than the four byte products of the first design (160
+flops at S1): S1 holds 127 flops, S4 95 and S7 129. The S10 loop, a mux of up
+to 16 entries, a 44-bit add and the write-back, fits in one stage.
 
-The table gives the worst path of each stage in the routed tile of run r06,
-at SS with the flow's extraction, from the launching register's output to the
-capturing register's input.
+Synthesis trades spare time for area, so every stage of the tile ends within
+about 60 ps of the period at either grade. The table gives the worst path of
+each stage in the routed tile of run r24 at SS with extracted wires, from the
+launching register's output to the capturing register's input, at 889 ps.
+Section 10.2 gives the same paths at 800 ps.
 
 =============  ====================================  ===========  =========
 Stage          Work                                  Path delay   Slack
 =============  ====================================  ===========  =========
-S1, S4, S7     byte products of T, m and U           734, 724,    23.2, 23.0,
-                                                     743 ps       17.6 ps
-S2, S5, S8     carry-save, four or five rows to two  162, 146,    580, 579,
-                                                     246 ps       482 ps
-S3, S6, S9     carry-propagate add                   722, 718,    32.4, 25.5,
-                                                     709 ps       39.1 ps
-S10            entry mux, 44-bit add, write-back     682 ps       73.2 ps
+S1, S4, S7     Booth rows of T, m and U to two rows  639, 630,    105.6, 120.7,
+                                                     639 ps       114.5 ps
+S2, S5, S8     low half of the add, carry kept       617, 607,    129.1, 144.9,
+                                                     625 ps       125.7 ps
+S3, S6, S9     high half of the add                  608, 575,    134.8, 171.9,
+                                                     639 ps       120.0 ps
+S10            entry mux, 44-bit add, write-back     630 ps       125.8 ps
 =============  ====================================  ===========  =========
 
 Placed timing at SS with scan, clock gates, OCV and uncertainty must be within
@@ -632,7 +641,8 @@ The input budget leaves no room for the fan-out of an operand to its four
 tiles, so P0 sits in the west strip and the fan-out takes the whole P1-to-S0
 stage. The plan had P0 within about 20 um of its pins. The 256 operand pins
 spread over the whole west edge while P0 is placed beside the P1 logic of its
-row or column, so the routed top has P0 23 to 77 um from its pin (run r19).
+row or column, so the routed top has P0 1.5 to 83.3 um from its pin (run
+r24).
 
 Hold repair pads the operand and command inputs on estimated wires before
 routing and again after the global route, and on extracted wires those paths
@@ -663,12 +673,12 @@ planned size, because the three multiplies map onto the kit's full-adder
 and complex cells more densely than the estimate assumed. ``ENTRIES`` is
 therefore set to 16, the accepted value nearest 400,000 placed cells, and the
 planned size is corrected to the measured one rather than met by padding or
-by cutting function. Placement added about 5% to the tile before the clock
-tree (run r02), and the routed tile holds 10,796 cells with its tree and hold
-buffers. With the routed top, the design holds 16 x 10,796 + 26,718 = 199,454
-placed cells (run r19). LVT is the main threshold flavour, and SLVT is held to
-28% of the cells: 16.3% of the whole design (run r19) and 16.6% of the routed
-tile (run r06).
+by cutting function. Placement added about 6% to the tile before the clock
+tree (run r23), and the routed tile of release 2.0 holds 10,642 cells with
+its tree and hold buffers. With the routed top, the design holds 16 x 10,642
++ 25,732 = 196,004 placed cells (run r24). LVT is the main threshold flavour,
+and SLVT is held to 28% of the cells: 17.9% of the whole design and 19.4% of
+the routed tile (run r24).
 
 8. Verification and sign-off
 ============================
@@ -768,7 +778,9 @@ the tests that cover them are listed in the Sabal-MXU design review, section 1.
 9.1 Flow
 --------
 
-Each level is built by make from its committed sources, in the stages below.
+Each level is built by make from its committed sources, in the stages below,
+once, to the 800 ps constraints of section 10; both grades are signed off on
+that one layout.
 A stage is redone only when the content of its inputs changes, and each
 stage keeps its database, so a change restarts the flow at the first stage
 that it touches.
@@ -778,21 +790,27 @@ Stage           Tile and top
 ==============  ===========================================================
 synthesis       RTL to gates at SS, LVT first with SLVT allowed; the tile is a
                 black box at the top
-floorplan       outline, pins, tiles, strips and keep-outs, taps, power grid
+floorplan       outline (the tile held at 183 rows), pins, tiles, strips and
+                keep-outs, taps, power grid
 placement       scan flops swapped in at the floorplan, global placement,
                 repair, detailed placement
-scan            chains stitched by location
+scan            chains stitched by location, repeaters on the new chain nets
+                and a setup pass on them
 clock tree      the tile's tree, or the top's H-tree and register tree,
-                balanced for the crossings, with repair and hold repair
+                balanced for the crossings on the tile's boundary registers
+                (whose offsets the tile writes beside its views), with
+                repair and hold repair
 global route    routing guides and repair on their parasitics
 detailed route  routing and fill
-post-route      at the top, clock sizes and hold buffers on extracted wires,
-                and any P0 or R4 register that legalization left across the
-                west strip's edge moved back (``make top-eco``)
+post-route      at the top, clock sizes, hold repair and hold buffers on
+                extracted wires, and any P0 or R4 register that legalization
+                left across the west strip's edge moved back (``make
+                top-eco``)
 final           GDS merged with the tile's, netlist, DEF, timing at SS and FF
 ==============  ===========================================================
 
-``make signoff`` runs every stage of both levels and the whole sign-off,
+``make signoff`` runs every stage of both levels and the four whole sign-off
+runs,
 ``make handoff`` writes the views for chip integration (Sabal-MXU integration
 notes, section 1), and ``make ci`` runs the checks of every landing.
 
@@ -867,23 +885,21 @@ which leaves the top about 490 ps for the broadcast wire.
 
 Delays, derates and uncertainty do not change with the period, so a path that
 has a slack s at 889 ps has s - 89 ps at 800 ps and needs 89 ps - s from the
-logic. The table gives that need for the worst path of each tile stage in the
-routed tile (section 7.1, run r06, which the tile of release 1.2 repeats) and
-of each top stage that fails at 800 ps in the routed top of release 1.2 (run
-r19). Run r21 lists every path with less than 89 ps of slack at 889 ps.
+logic. Run r21 timed release 1.2 at 800 ps and listed every path with less
+than 89 ps of slack at 889 ps. The need of the worst path of each stage that
+fails is given below, from the routed tile of run r06 and the routed top of
+run r19 (P0: flat timing and the routed top with the tile's view).
 
 =====================  ====================================  ============  ============
-Stage                  Work                                  Slack,        Needed at
+Stage                  Work in release 1.2                   Slack,        Needed at
                                                              889 ps        800 ps
 =====================  ====================================  ============  ============
 S1, S4, S7             byte products of T, m and U           23.2, 23.0,   65.8, 66.0,
                                                              17.6 ps       71.4 ps
-S2, S5, S8             carry-save, four or five rows to two  580, 579,     none
-                                                             482 ps
 S3, S6, S9             carry-propagate add                   32.4, 25.5,   56.6, 63.5,
                                                              39.1 ps       49.9 ps
 S10                    entry mux, 44-bit add, write-back     73.2 ps       15.8 ps
-P0                     ``cmd_valid`` to the command and      49.8, 44.2    39.2, 44.8
+P0                     ``cmd_valid`` to the command and      39.2, 44.2    49.8, 44.8
                        operand registers' enables            ps            ps
 R0                     row select                            69.2 ps       19.8 ps
 R1                     quotient estimate, from the modulus   28.1, 50.7    60.9, 38.3
@@ -892,14 +908,80 @@ R2                     multiply-subtract                     64.4 ps       24.6 
 R3                     remainder and correction              27.7 ps       61.3 ps
 =====================  ====================================  ============  ============
 
-Each multiply is rebalanced across its own three stages, because the
-carry-save stage has time to spare and the pipeline keeps its depth. No cut
-may be wider than today's, since the tile's area is held to its budget
-(section 10.3). The S10 loop stays in one cycle with no exception. The P0
-operand registers load in every cycle or on the registered ``cmd_ready``
-alone, and P1's registered valid qualifies them as it does now. The Barrett
-lane is rebalanced inside R1 to R3, whose worst paths are R3's correction
-and the modulus copy into R1.
+The carry-save stages S2, S5 and S8 had 380 to 580 ps to spare, and
+synthesis at 800 ps paid for the rest in area (1,441.9 um² against the
+budget of 1,418.5 um²) and SLVT. The RTL of the grade therefore moves work
+into those stages, keeps every register position and adds no stage. Each
+change is listed below with the figure that called for it.
+
+=======================  ==========================================================
+Stage                    Change
+=======================  ==========================================================
+S1 to S9                 each multiply forms 17 radix-4 Booth rows and reduces them
+                         to two in its first stage, and splits the carry-propagate
+                         add over the next two (section 7.1). The byte products
+                         and their adds needed 50 to 71 ps.
+
+P0                       the command and operand registers load in every cycle,
+                         and ``valid_p0`` (``cmd_valid`` and ``cmd_ready``)
+                         qualifies them in P1 as before, so ``cmd_valid`` reaches
+                         no enable
+
+R0                       the row select is decoded one stage early into a one-hot
+                         register for each lane, so that no select flop drives
+                         more than one lane's 44 bits
+
+R1, R2                   both multiplies take their variable operand two bits at a
+                         time and pick 0, 1, 2 or 3 times the constant: 8 and 9
+                         rows and four levels of 3:2 compressors, against 16 rows
+                         and six levels. 3·MU and -3q are formed at LOAD.
+
+Modulus copy             each lane has its own copy of q, -q, -3q, MU and 3·MU, so
+                         no copy drives more than one lane
+
+R3                       r, r - q and r - 2q are formed side by side from the
+                         carry-save pair, each difference through one 3:2
+                         compressor, and r ≥ k is taken exactly for any
+                         constants (section 2.4) from the carries out of s + c
+                         and of s + c - k
+=======================  ==========================================================
+
+The worst setup path of each stage of the new RTL at 800 ps is given below,
+placed (scan flops in, chains stitched, clock gates, OCV and uncertainty,
+ideal clocks) and routed (built tree, extracted wires), from runs r23 and
+r24. Path delay runs from the launching register's output to the capturing
+pin. The tile's figures are those of the tile alone and the top's those of
+the top with the tile's view.
+
+=======================  =========================  =====================  =====================
+Stage                    Work                       Placed: path, slack    Routed: path, slack
+=======================  =========================  =====================  =====================
+S1                       T, Booth rows to two       652.8, +14.8 ps        638.8, +16.6 ps
+S2                       T, low half of the add     656.1, +28.1 ps        617.2, +40.1 ps
+S3                       T, high half and rounding  634.1, +32.9 ps        608.4, +45.8 ps
+S4                       m, Booth rows to two       625.8, +21.1 ps        629.5, +31.7 ps
+S5                       m, low half of the add     616.0, +52.8 ps        606.8, +55.9 ps
+S6                       m, high half of the add    627.1, +48.2 ps        575.4, +82.9 ps
+S7                       U, Booth rows to two       660.8, +5.6 ps         639.2, +25.5 ps
+S8                       U, carry of the low half   637.3, +36.2 ps        624.5, +36.7 ps
+S9                       U, high half of the add    642.8, +31.1 ps        639.0, +31.0 ps
+S10                      accumulate loop            600.0, +86.0 ps        629.7, +36.8 ps
+S11                      output register to pins    52.4, +92.9 ps         48.8, +100.9 ps
+P0                       operands in                88.8, +119.3 ps        163.3, +15.9 ps
+P0                       command in                 127.9, +204.3 ps       162.7, +131.2 ps
+R0                       row select                 588.5, +95.1 ps        597.1, +66.6 ps
+R1                       quotient estimate          628.4, +63.8 ps        658.5, +9.4 ps
+R1                       from the modulus copy      626.3, +56.5 ps        638.7, +19.7 ps
+R2                       multiply-subtract          606.7, +75.8 ps        612.8, +41.6 ps
+R3                       remainder and correction   619.9, +61.3 ps        658.7, +20.0 ps
+R4                       results out                100.3, +76.3 ps        118.9, +50.0 ps
+=======================  =========================  =====================  =====================
+
+Synthesis at 800 ps gives the tile 1,403.4 um² of cells, within its budget,
+with 14.2% SLVT, and the top 13,334 cells with 7.3% SLVT (run r23). Every
+stage of both levels meets 800 ps once routed, and the routed paths have at
+least 89 ps more at 889 ps. The S10 loop stays in one cycle with no
+exception.
 
 10.3 What stays the same
 ------------------------
@@ -912,7 +994,9 @@ holds its outline and pins, so the grade keeps them all.
 - The outlines: the tile 51.57 um square (at most 2,660 um²) and the top
   286.2 x 257.85 um (at most 73,800 um²), with the same pins.
 - The tile's synthesized cell area of 1,418.5 um², which fills its core to
-  58%, as a budget that synthesis must meet before layout.
+  58%, as a budget that synthesis must meet before layout. The tile's outline
+  is held at the 183 rows that this area gave, and the grade's netlist
+  (1,403.4 um²) fills it to 57.5%.
 - Every other target: SLVT at most 28% of cells, static drop of 0.5% in the
   tile and 2.5% at the top, routing layers, channels, crossing skew of 15 ps
   at SS and FF, hold at FF with 8 ps of uncertainty, 16 MACs per cycle and a

@@ -6,8 +6,9 @@
 Runs
 ====
 
-The RTL is frozen at commit d3cefd2, after the tile's whole sign-off and the
-top's checks of run r06 called for no further RTL change.
+The RTL of release 2.0 is frozen at commit 0195adb, after the 1.25 GHz
+grade's changes (run r23) and their review. Releases 1.0 to 1.2 used the RTL
+frozen at commit d3cefd2 and release 1.1's ECO on it.
 
 Every run that decided something is listed in the table below, failed runs
 included, with a record of its own. Slack is at SS with 5% OCV and the
@@ -58,4 +59,14 @@ r21  Tile at 800 ps                    placement  +24.1     0         +7.1      
 r21  Top at 800 ps                     placement  -118.7    -118.7               0.097                      `r21 <r21_grade_placement.rst>`_
 r22  Release 1.2, tile                 GDS        +22.6     0         +12.8      0         0    1,735.8     `r22 <r22_release.rst>`_
 r22  Release 1.2, top                  GDS        +36.7     0         +2.6       0         0    3,398.5     `r22 <r22_release.rst>`_
+r23  Tile, compressors, estimate       synthesis  -38.8     -1,939                              1,484.7     `r23 <r23_grade_rtl.rst>`_
+r23  Tile, Booth rows, estimate        synthesis  -31.5     -1,840                              1,403.4     `r23 <r23_grade_rtl.rst>`_
+r23  Tile, 183 rows, 800 ps            placement  +5.6      0                                               `r23 <r23_grade_rtl.rst>`_
+r23  Top, 800 ps, chains as stitched   placement  -129.8    -169.3                                          `r23 <r23_grade_rtl.rst>`_
+r23  Top, setup pass after stitching   placement  +56.5     0                                               `r23 <r23_grade_rtl.rst>`_
+r24  Tile of 182 rows, top drop        GDS        +43.0     0         +0.0       0         0                `r24 <r24_grade_layout.rst>`_
+r24  Top, before the ECO hold repair   GDS        +1.4      0         -2.7       0         0                `r24 <r24_grade_layout.rst>`_
+r24  Top, readout pairs 16.2 ps        GDS        +10.8     0         +9.6       0         0                `r24 <r24_grade_layout.rst>`_
+r24  Tile, both grades, PASS           GDS        +21.7     0         +13.8      0         0    1,691.4     `r24 <r24_grade_layout.rst>`_
+r24  Top, both grades, PASS            GDS        +13.3     0         +8.4       0         0    3,274.2     `r24 <r24_grade_layout.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
