@@ -7,9 +7,11 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include flow/sabal_mxu/top.mk
 -include tools/checks.mk
+-include tools/power.mk
 -include flow/handoff.mk
 
 SIGNOFF_CORES ?= 6
+POWER_JOBS    ?= 6
 SIGNOFF_FLAGS ?=
 PYTHON        ?= python3
 
@@ -157,4 +159,5 @@ signoff: tile-final top-final top-timing
 	$(MAKE) --no-print-directory tile-scan-sim SCAN_NETLIST=build/mxu_tile/final/mxu_tile.v \
 	  SCAN_ARGS="$$(awk 'NR > 1 { printf " +chain%s_inversions=%s", $$1, $$3 }' $(TOP_TILE_CHAINS))" || status=1 ; \
 	$(MAKE) -k --no-print-directory top-scan-sim top-flat-timing floorplan-top || status=1 ; \
+	$(MAKE) --no-print-directory -j $(POWER_JOBS) power || status=1 ; \
 	exit $$status

@@ -212,6 +212,64 @@ def workload_case(entries: int) -> CaseWriter:
 
 
 # ============================================================================
+# Cases: quarter load and idle
+# ============================================================================
+
+# ACCs of the quarter-load case and idle cycles of the idle case
+QUARTER_ACCS = 1024
+IDLE_CYCLES  = 2000
+IDLE_TILES   = 4
+
+
+def quiet_cycles(case: CaseWriter, count: int) -> None:
+    """Cycles with cmd_valid low and new random fields in each of them."""
+    for _ in range(count):
+        case.idle(1)
+
+
+def quarter_load_case(entries: int) -> CaseWriter:
+    case = CaseWriter("quarter_load", entries, 0x5AB1_0006,
+                      "one ACC in every four cycles to random tiles, then every row read back")
+    q = Q_BABY_BEAR
+    case.apply_modulus(q)
+
+    for _ in range(QUARTER_ACCS):
+        case.acc(case.random.randrange(entries), case.residues(q), case.residues(q))
+        quiet_cycles(case, 3)
+
+    case.comment("readout, four rows of each tile back to back")
+    case.read_all()
+
+    case.drain()
+    case.note_status()
+    return case
+
+
+def idle_case(entries: int) -> CaseWriter:
+    case = CaseWriter("idle", entries, 0x5AB1_0007,
+                      "a LOAD, one ACC to each of four tiles, 2,000 idle cycles, "
+                      "then those tiles read back")
+    q = Q_BABY_BEAR
+    case.apply_modulus(q)
+
+    # The idle stretch lies between the first and the last accepted command,
+    # so ACCs come before it and the READs after it
+    tiles = case.random.sample(range(entries), min(IDLE_TILES, entries))
+    for tile in tiles:
+        case.acc(tile, case.residues(q), case.residues(q))
+
+    case.comment(f"{IDLE_CYCLES} cycles with cmd_valid low")
+    quiet_cycles(case, IDLE_CYCLES)
+
+    for tile in tiles:
+        case.read_tile(tile)
+
+    case.drain()
+    case.note_status()
+    return case
+
+
+# ============================================================================
 # Case: directed
 # ============================================================================
 
@@ -986,6 +1044,8 @@ CASES = {
     "depth": depth_case,
     "apply": apply_case,
     "random": random_case,
+    "quarter_load": quarter_load_case,
+    "idle": idle_case,
 }
 
 TILE_CASES = {
