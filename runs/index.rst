@@ -71,4 +71,5 @@ r24  Tile, both grades, PASS           GDS        +21.7     0         +13.8     
 r24  Top, both grades, PASS            GDS        +13.3     0         +8.4       0         0    3,274.2     `r24 <r24_grade_layout.rst>`_
 r25  Release 2.0, tile, both grades    GDS        +21.7     0         +13.8      0         0    1,691.4     `r25 <r25_release.rst>`_
 r25  Release 2.0, top, both grades     GDS        +13.3     0         +8.4       0         0    3,274.2     `r25 <r25_release.rst>`_
+r26  Release 2.0 power, three cases    GDS                                                      3,274.2     `r26 <r26_power_baseline.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
