@@ -4,6 +4,8 @@
 
 module mxu_barrett (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic [3:1]  stage_enable,
   input  logic [43:0] x,
   input  logic [31:0] q,
   input  logic [32:0] q_negated,
@@ -54,6 +56,20 @@ module mxu_barrett (
   logic [34:0] minus_2q;
   logic        at_least_q;
   logic        at_least_2q;
+  logic [3:1]  stage_clk;
+
+  // ==========================================================================
+  // Stage clock gates
+  // ==========================================================================
+
+  for (genvar s = 1; s <= 3; s++) begin : g_stage_gate
+    mxu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_enable[s]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[s])
+    );
+  end
 
   // ==========================================================================
   // R1 quotient estimate
@@ -103,7 +119,7 @@ module mxu_barrett (
 
   assign estimate = estimate_tree[ESTIMATE_LEVELS][0] + estimate_tree[ESTIMATE_LEVELS][1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     qhat  <= estimate[30:16];
     x_low <= x[32:0];
   end
@@ -156,7 +172,7 @@ module mxu_barrett (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     partial_sum   <= product_tree[PRODUCT_LEVELS][0];
     partial_carry <= product_tree[PRODUCT_LEVELS][1];
   end
@@ -186,7 +202,7 @@ module mxu_barrett (
   assign at_least_q  = minus_q[33] ^ remainder[33];
   assign at_least_2q = minus_2q[33] ^ remainder[33];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     if (at_least_2q) begin
       result <= minus_2q[31:0];
     end else if (at_least_q) begin

@@ -7,6 +7,7 @@ module mxu_ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Command port
   input  logic                  cmd_valid,
@@ -72,6 +73,9 @@ module mxu_ingress
   logic [5:0]      tag_p0;
   logic [3:0][31:0] opa_p0;
   logic [3:0][31:0] opb_p0;
+  logic            command_clk;
+  logic [3:0]      opa_clk;
+  logic [3:0]      opb_clk;
 
   logic            op_reserved;
   logic            tile_outside;
@@ -83,6 +87,10 @@ module mxu_ingress
   logic            accept_acc;
   logic            accept_read;
   logic            accept_zero;
+  logic            broadcast_enable;
+  logic            broadcast_clk;
+  logic [3:0]      tile_a_clk;
+  logic [3:0]      tile_b_clk;
 
   sequence_t       state;
   logic [4:0]      drain_count;
@@ -122,16 +130,46 @@ module mxu_ingress
     end
   end
 
-  // Loaded in every cycle to keep cmd_valid off their enables. P1 uses
-  // them only beside valid_p0, and tile_entry, tile_a, tile_b, read_row and
-  // read_tag, which copy them in every cycle, are read only with a command.
-  always_ff @(posedge clk) begin
+  // Gated by cmd_valid from the port, without cmd_ready. An offer that is
+  // not accepted loads them to no effect, because P1 reads them only beside
+  // valid_p0.
+  mxu_clock_gate u_command_gate (
+    .clk     (clk),
+    .en      (cmd_valid),
+    .test_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     op_p0   <= cmd_op;
     tile_p0 <= cmd_tile;
     row_p0  <= cmd_row;
     tag_p0  <= cmd_tag;
-    opa_p0  <= opa_data;
-    opb_p0  <= opb_data;
+  end
+
+  // One gate per operand word, so that each bank can sit by its own pins
+  for (genvar i = 0; i < 4; i++) begin : g_operand
+    mxu_clock_gate u_opa_gate (
+      .clk     (clk),
+      .en      (cmd_valid),
+      .test_en (scan_en),
+      .gclk    (opa_clk[i])
+    );
+
+    mxu_clock_gate u_opb_gate (
+      .clk     (clk),
+      .en      (cmd_valid),
+      .test_en (scan_en),
+      .gclk    (opb_clk[i])
+    );
+
+    always_ff @(posedge opa_clk[i]) begin
+      opa_p0[i] <= opa_data[32*i +: 32];
+    end
+
+    always_ff @(posedge opb_clk[i]) begin
+      opb_p0[i] <= opb_data[32*i +: 32];
+    end
   end
 
   // ==========================================================================
@@ -184,16 +222,44 @@ module mxu_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loaded with each accepted command and with the LOAD. The tiles and the
+  // readout read them only beside the control bits loaded at the same edge.
+  assign broadcast_enable = valid_p0 | issue_load;
+
+  mxu_clock_gate u_broadcast_gate (
+    .clk     (clk),
+    .en      (broadcast_enable),
+    .test_en (scan_en),
+    .gclk    (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
     tile_entry <= tile_p0[ENTRY_BITS-1:0];
     read_row   <= row_p0;
     read_tag   <= tag_p0;
   end
 
   // A LOAD puts q on every row lane and q' on every column lane
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    mxu_clock_gate u_tile_a_gate (
+      .clk     (clk),
+      .en      (broadcast_enable),
+      .test_en (scan_en),
+      .gclk    (tile_a_clk[i])
+    );
+
+    mxu_clock_gate u_tile_b_gate (
+      .clk     (clk),
+      .en      (broadcast_enable),
+      .test_en (scan_en),
+      .gclk    (tile_b_clk[i])
+    );
+
+    always_ff @(posedge tile_a_clk[i]) begin
       tile_a[i] <= issue_load ? q_copy : opa_p0[i];
+    end
+
+    always_ff @(posedge tile_b_clk[i]) begin
       tile_b[i] <= issue_load ? qinv_copy : opb_p0[i];
     end
   end

@@ -6,6 +6,8 @@ module mxu_montmul
   import mxu_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     scan_en,
+  input  logic [9:1]               stage_enable,
   input  logic [RESIDUE_WIDTH-1:0] a,
   input  logic [RESIDUE_WIDTH-1:0] b,
   input  logic [RESIDUE_WIDTH-1:0] q,
@@ -20,6 +22,21 @@ module mxu_montmul
   localparam int H  = W / 2;
   localparam int TW = 2 * W;
   localparam int UW = 2 * W + 1;
+
+  // ==========================================================================
+  // Stage clock gates
+  // ==========================================================================
+
+  logic [9:1] stage_clk;
+
+  for (genvar s = 1; s <= 9; s++) begin : g_stage_gate
+    mxu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_enable[s]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[s])
+    );
+  end
 
   // ==========================================================================
   // T = a * b
@@ -43,7 +60,7 @@ module mxu_montmul
   logic [TW-1:0] s1_t_sum;
   logic [TW-1:1] s1_t_carry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     s1_t_sum   <= t_sum;
     s1_t_carry <= t_carry[TW-1:1];
   end
@@ -57,7 +74,7 @@ module mxu_montmul
 
   assign t_low_total = s1_t_sum[W-1:0] + {s1_t_carry[W-1:1], 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     s2_t_low        <= t_low_total[W-1:0];
     s2_t_low_carry  <= t_low_total[W];
     s2_t_sum_high   <= s1_t_sum[TW-1:W];
@@ -69,7 +86,7 @@ module mxu_montmul
   logic [W-1:0] s3_t_low;
   logic [W-1:0] s3_t_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     s3_t_low  <= s2_t_low;
     s3_t_high <= s2_t_sum_high + s2_t_carry_high + W'(s2_t_low_carry) + W'(s2_t_low != '0);
   end
@@ -97,7 +114,7 @@ module mxu_montmul
   logic [W-1:1] s4_m_carry;
   logic [W-1:0] s4_t_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     s4_m_sum   <= m_sum;
     s4_m_carry <= m_carry[W-1:1];
     s4_t_high  <= s3_t_high;
@@ -113,7 +130,7 @@ module mxu_montmul
 
   assign m_low_total = s4_m_sum[H-1:0] + {s4_m_carry[H-1:1], 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     s5_m_low        <= m_low_total[H-1:0];
     s5_m_low_carry  <= m_low_total[H];
     s5_m_sum_high   <= s4_m_sum[W-1:H];
@@ -125,7 +142,7 @@ module mxu_montmul
   logic [W-1:0] s6_m;
   logic [W-1:0] s6_t_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     s6_m      <= {s5_m_sum_high + s5_m_carry_high + H'(s5_m_low_carry), s5_m_low};
     s6_t_high <= s5_t_high;
   end
@@ -152,7 +169,7 @@ module mxu_montmul
   logic [UW-1:0] s7_u_sum;
   logic [UW-1:1] s7_u_carry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     s7_u_sum   <= u_sum;
     s7_u_carry <= u_carry[UW-1:1];
   end
@@ -165,14 +182,14 @@ module mxu_montmul
 
   assign u_low_total = s7_u_sum[W-1:0] + {s7_u_carry[W-1:1], 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     s8_u_low_carry  <= u_low_total[W];
     s8_u_sum_high   <= s7_u_sum[UW-1:W];
     s8_u_carry_high <= s7_u_carry[UW-1:W];
   end
 
   // S9 high half
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[9]) begin
     u <= s8_u_sum_high + s8_u_carry_high + SUM_WIDTH'(s8_u_low_carry);
   end
 

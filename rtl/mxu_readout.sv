@@ -7,6 +7,7 @@ module mxu_readout
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // READ from P1
   input  logic                         read_valid,
@@ -47,21 +48,30 @@ module mxu_readout
   logic [3:0][ENTRY_WIDTH-1:0]      row_choice;
   logic [3:0][ENTRY_WIDTH-1:0]      selected;
   logic [3:0][31:0]                 lane_result;
+  logic                             result_enable;
+  logic                             result_clk;
 
   // ==========================================================================
   // Modulus copy
   // ==========================================================================
 
-  // One copy per lane, each driving its own lane only
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int j = 0; j < 4; j++) begin
-        q_held[j]           <= load_q;
-        q_negated[j]        <= 33'd0 - 33'(load_q);
-        q_negated_triple[j] <= 33'd0 - 33'(load_q) * 33'd3;
-        mu_held[j]          <= load_mu;
-        mu_held_triple[j]   <= 18'(load_mu) * 18'd3;
-      end
+  // One copy and one gate per lane, each driving its own lane only
+  for (genvar j = 0; j < 4; j++) begin : g_modulus
+    logic modulus_clk;
+
+    mxu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (modulus_clk)
+    );
+
+    always_ff @(posedge modulus_clk) begin
+      q_held[j]           <= load_q;
+      q_negated[j]        <= 33'd0 - 33'(load_q);
+      q_negated_triple[j] <= 33'd0 - 33'(load_q) * 33'd3;
+      mu_held[j]          <= load_mu;
+      mu_held_triple[j]   <= 18'(load_mu) * 18'd3;
     end
   end
 
@@ -119,8 +129,12 @@ module mxu_readout
   // R1 to R3 Barrett lanes
   // ==========================================================================
 
+  // lane_valid[k] marks a result in Rk, so it opens the gate of the stage
+  // after
   mxu_barrett u_barrett_0 (
     .clk              (clk),
+    .scan_en          (scan_en),
+    .stage_enable     (lane_valid[2:0]),
     .x                (selected[0]),
     .q                (q_held[0]),
     .q_negated        (q_negated[0]),
@@ -132,6 +146,8 @@ module mxu_readout
 
   mxu_barrett u_barrett_1 (
     .clk              (clk),
+    .scan_en          (scan_en),
+    .stage_enable     (lane_valid[2:0]),
     .x                (selected[1]),
     .q                (q_held[1]),
     .q_negated        (q_negated[1]),
@@ -143,6 +159,8 @@ module mxu_readout
 
   mxu_barrett u_barrett_2 (
     .clk              (clk),
+    .scan_en          (scan_en),
+    .stage_enable     (lane_valid[2:0]),
     .x                (selected[2]),
     .q                (q_held[2]),
     .q_negated        (q_negated[2]),
@@ -154,6 +172,8 @@ module mxu_readout
 
   mxu_barrett u_barrett_3 (
     .clk              (clk),
+    .scan_en          (scan_en),
+    .stage_enable     (lane_valid[2:0]),
     .x                (selected[3]),
     .q                (q_held[3]),
     .q_negated        (q_negated[3]),
@@ -177,11 +197,18 @@ module mxu_readout
 
   // Data and tag hold the last result between results, and a result cut
   // off by the core reset is not loaded either
-  always_ff @(posedge clk) begin
-    if (rst_n && lane_valid[LANE_STAGES-1]) begin
-      res_data <= lane_result;
-      res_tag  <= tag_line[LANE_STAGES+TILE_STAGES-1];
-    end
+  assign result_enable = rst_n & lane_valid[LANE_STAGES-1];
+
+  mxu_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (result_enable),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_data <= lane_result;
+    res_tag  <= tag_line[LANE_STAGES+TILE_STAGES-1];
   end
 
 endmodule

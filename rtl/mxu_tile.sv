@@ -114,13 +114,17 @@ module mxu_tile
 
   logic [SUM_WIDTH-1:0] u;
 
+  // Each multiply stage loads only behind an ACC, since the entries take U
+  // for no other command
   mxu_montmul u_montmul (
-    .clk  (clk),
-    .a    (s0_a),
-    .b    (s0_b),
-    .q    (q),
-    .qinv (qinv),
-    .u    (u)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .stage_enable ({acc_pipe, s0_acc}),
+    .a            (s0_a),
+    .b            (s0_b),
+    .q            (q),
+    .qinv         (qinv),
+    .u            (u)
   );
 
   mxu_accum u_accum (

@@ -141,6 +141,7 @@ module sabal_mxu
   mxu_ingress u_ingress (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_op             (cmd_op),
@@ -444,6 +445,7 @@ module sabal_mxu
   mxu_readout u_readout (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .read_valid (read_valid),
     .read_row   (read_row),
     .read_tag   (read_tag),
