@@ -73,9 +73,6 @@ module mxu_ingress
   logic [5:0]      tag_p0;
   logic [3:0][31:0] opa_p0;
   logic [3:0][31:0] opb_p0;
-  logic            command_clk;
-  logic [3:0]      opa_clk;
-  logic [3:0]      opb_clk;
 
   logic            op_reserved;
   logic            tile_outside;
@@ -130,46 +127,17 @@ module mxu_ingress
     end
   end
 
-  // Gated by cmd_valid from the port, without cmd_ready. An offer that is
-  // not accepted loads them to no effect, because P1 reads them only beside
-  // valid_p0.
-  mxu_clock_gate u_command_gate (
-    .clk     (clk),
-    .en      (cmd_valid),
-    .test_en (scan_en),
-    .gclk    (command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
+  // Loaded in every cycle to keep cmd_valid off their enables. P1 uses
+  // them only beside valid_p0, and its broadcast registers load them only
+  // with a command or the LOAD. A gate on cmd_valid would move these port
+  // registers a gate's lead off the other port registers.
+  always_ff @(posedge clk) begin
     op_p0   <= cmd_op;
     tile_p0 <= cmd_tile;
     row_p0  <= cmd_row;
     tag_p0  <= cmd_tag;
-  end
-
-  // One gate per operand word, so that each bank can sit by its own pins
-  for (genvar i = 0; i < 4; i++) begin : g_operand
-    mxu_clock_gate u_opa_gate (
-      .clk     (clk),
-      .en      (cmd_valid),
-      .test_en (scan_en),
-      .gclk    (opa_clk[i])
-    );
-
-    mxu_clock_gate u_opb_gate (
-      .clk     (clk),
-      .en      (cmd_valid),
-      .test_en (scan_en),
-      .gclk    (opb_clk[i])
-    );
-
-    always_ff @(posedge opa_clk[i]) begin
-      opa_p0[i] <= opa_data[32*i +: 32];
-    end
-
-    always_ff @(posedge opb_clk[i]) begin
-      opb_p0[i] <= opb_data[32*i +: 32];
-    end
+    opa_p0  <= opa_data;
+    opb_p0  <= opb_data;
   end
 
   // ==========================================================================

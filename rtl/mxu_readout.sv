@@ -48,30 +48,24 @@ module mxu_readout
   logic [3:0][ENTRY_WIDTH-1:0]      row_choice;
   logic [3:0][ENTRY_WIDTH-1:0]      selected;
   logic [3:0][31:0]                 lane_result;
-  logic                             result_enable;
-  logic                             result_clk;
 
   // ==========================================================================
   // Modulus copy
   // ==========================================================================
 
-  // One copy and one gate per lane, each driving its own lane only
-  for (genvar j = 0; j < 4; j++) begin : g_modulus
-    logic modulus_clk;
-
-    mxu_clock_gate u_gate (
-      .clk     (clk),
-      .en      (load),
-      .test_en (scan_en),
-      .gclk    (modulus_clk)
-    );
-
-    always_ff @(posedge modulus_clk) begin
-      q_held[j]           <= load_q;
-      q_negated[j]        <= 33'd0 - 33'(load_q);
-      q_negated_triple[j] <= 33'd0 - 33'(load_q) * 33'd3;
-      mu_held[j]          <= load_mu;
-      mu_held_triple[j]   <= 18'(load_mu) * 18'd3;
+  // One copy per lane, each driving its own lane only. The copies stay on
+  // load enables: behind a gate of their own, a lane's 132 registers stood
+  // far behind its Barrett stages' gated registers, and their inputs only
+  // move at a LOAD.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int j = 0; j < 4; j++) begin
+        q_held[j]           <= load_q;
+        q_negated[j]        <= 33'd0 - 33'(load_q);
+        q_negated_triple[j] <= 33'd0 - 33'(load_q) * 33'd3;
+        mu_held[j]          <= load_mu;
+        mu_held_triple[j]   <= 18'(load_mu) * 18'd3;
+      end
     end
   end
 
@@ -196,19 +190,13 @@ module mxu_readout
   end
 
   // Data and tag hold the last result between results, and a result cut
-  // off by the core reset is not loaded either
-  assign result_enable = rst_n & lane_valid[LANE_STAGES-1];
-
-  mxu_clock_gate u_result_gate (
-    .clk     (clk),
-    .en      (result_enable),
-    .test_en (scan_en),
-    .gclk    (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    res_data <= lane_result;
-    res_tag  <= tag_line[LANE_STAGES+TILE_STAGES-1];
+  // off by the core reset is not loaded either. They are port registers, so
+  // they stay on an enable rather than a gate's lead behind the others.
+  always_ff @(posedge clk) begin
+    if (rst_n && lane_valid[LANE_STAGES-1]) begin
+      res_data <= lane_result;
+      res_tag  <= tag_line[LANE_STAGES+TILE_STAGES-1];
+    end
   end
 
 endmodule
