@@ -24,7 +24,7 @@ TILE_FLOW      = $(FLOW) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(TIL
                  FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-cts tile-route tile-final \
-        tile-final-views tile-timing tile-stages tile-final-stages tile-picture tile-final-picture tile-signoff tile-ci FORCE
+        tile-final-views tile-timing tile-stages tile-cts-stages tile-final-stages tile-picture tile-final-picture tile-signoff tile-ci FORCE
 
 # ============================================================================
 # Content stamps
@@ -239,6 +239,14 @@ $(TILE_DIR)/place/stages.rpt: $(TILE_PLACED) $(TILE_FUNC_SDC) flow/scripts/stage
 	DB_FILE=$< SDC_FILE=$(TILE_FUNC_SDC) LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  RC_FILE=flow/scripts/tile_rc.tcl STAGES_FILE=flow/$(TILE)/stages.tcl REPORT_FILE=$@ \
 	  $(PNR_BATCH) flow/scripts/stage_timing.tcl
+
+# The same after the clock tree, with the tree's own clock arrivals
+tile-cts-stages: $(TILE_DIR)/cts/stages.rpt
+
+$(TILE_DIR)/cts/stages.rpt: $(TILE_CTS) $(TILE_FUNC_SDC) flow/scripts/stage_timing.tcl flow/$(TILE)/stages.tcl
+	DB_FILE=$< SDC_FILE=$(TILE_FUNC_SDC) LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TREE_BUILT=1 \
+	  RC_FILE=flow/scripts/tile_rc.tcl STAGES_FILE=flow/$(TILE)/stages.tcl REPORT_FILE=$@ \
+	  $(PNR_BATCH) flow/scripts/stage_timing.tcl > $(@:.rpt=.log) 2>&1 || { tail -n 20 $(@:.rpt=.log) ; exit 1 ; }
 
 # The same on the routed tile with its extracted wires, at the period of
 # each grade

@@ -7,6 +7,7 @@ set stages {
   {"scan chains"                      *                      scan_out*}
   {"S0 ports to input registers"      {in_*}                 *}
   {"synchronous reset"                rst_n                  *}
+  {"S1 to S9 stage gate enables"      *                      u_montmul.g_stage_gate*}
   {"S1 T Booth rows to two"          *                      u_montmul.s1_*}
   {"S2 T low-half add"               *                      u_montmul.s2_*}
   {"S3 T high-half add, rounding"    *                      u_montmul.s3_*}

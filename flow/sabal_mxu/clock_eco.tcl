@@ -52,6 +52,7 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 set before [masters]
+set ::clock_sizes_in_place 1
 size_tile_leaves
 find_partners
 partner_targets
@@ -67,6 +68,21 @@ dict for {name master} $after {
   }
 }
 utl::info FLW 960 "[llength $changed] clock buffers new or of a new size"
+
+# These are legalized first, with every other cell held, while the space
+# beside their targets is still free
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # ============================================================================
 # Hold buffers on the port inputs
@@ -105,7 +121,7 @@ proc hold_chain {points} {
     lassign [lindex $points $index+1] next next_arrival
     set name [file dirname $output]
     set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL" || ![string match hold* $name]
+    if {$inst eq "NULL" || ![string match hold* $name] || [$inst isDoNotTouch]
         || ![string match BUF* [[$inst getMaster] getName]]
         || [llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
       break
@@ -217,10 +233,31 @@ proc locations {} {
   return $places
 }
 
+# The clock tree's cells and the registers stay where they are routed, and
+# the new cells are legalized around them. In a full strip a resized leaf
+# was otherwise moved 60 um from its registers.
 remove_fillers
 set placed [locations]
 source [file join [file dirname [info script]] strip_registers.tcl]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  set clock_cell [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+  if {$clock_cell || [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 set moved $changed
 dict for {name location} [locations] {

@@ -59,8 +59,16 @@ set port_box [[$block findBTerm clk] getBBox]
 set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set core_x0  [[$block getCoreArea] xMin]
 
+# The clock gates come from synthesis as dont_touch, and are unlocked while
+# their clock pins move
 set loads [$clock getITerms]
+set locked_loads {}
 foreach load $loads {
+  set inst [$load getInst]
+  if {[$inst isDoNotTouch]} {
+    lappend locked_loads $inst
+    $inst setDoNotTouch 0
+  }
   $load disconnect
 }
 set root [place_buffer BUFx12f_ASAP7_75t_L clk_root [list $core_x0 $port_y] $clock]
@@ -110,9 +118,94 @@ foreach load $loads {
   }
 }
 
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# The tree builder balances neither a gate's registers against the rest
+# nor one gate against another, and a gate's registers come about a gate
+# and a buffer after its clock pin. The gates therefore hang on taps of
+# their own that leave the root, ahead of the feed and the register tap, and
+# post_cts.tcl delays each tap and gate to the registers that they meet.
+# The P1 gates' registers launch into the tiles and are lined up with them,
+# and the Barrett lanes' gates with each other and the register tree. No
+# port register may sit behind a gate, since the port registers must stand
+# within 30 ps of their mean arrival.
+set port_registers [concat \
+  [get_cells -quiet [get_fanout -from [get_ports {cmd_* opa_* opb_*}] -endpoints_only -only_cells]] \
+  [get_cells -quiet [get_fanin -to [get_ports {cmd_* res_*}] -startpoints_only -only_cells]]]
+set tile_inputs [get_pins -of_objects [get_cells u_tile_?_?] \
+  -filter "direction == input && name != clk && name != scan_en && name !~ scan_in*"]
+set launch_registers [get_cells -quiet [get_fanin -to $tile_inputs -startpoints_only -only_cells]]
+
+# Database names of the instances among the timer's cells; a port among
+# the start points (rst_n into cmd_ready) has none
+proc instance_names {cells} {
+  set names {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+set port_register_names [instance_names $port_registers]
+set launch_register_names [instance_names $launch_registers]
+
+proc drives_any {gate names} {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [[$load getInst] getName] in $names} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gates {}
+set broadcast_gates {}
+set lane_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend gates $inst
+  if {[drives_any $inst $port_register_names]} {
+    utl::error FLW 945 "Port registers behind the clock gate [$inst getName]"
+  } elseif {[drives_any $inst $launch_register_names]} {
+    lappend broadcast_gates $inst
+  } else {
+    lappend lane_gates $inst
+  }
+}
+
+proc hang_gates {name gates location root} {
+  set tap [place_buffer BUFx12f_ASAP7_75t_L $name $location $root]
+  foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    $pin connect $tap
+  }
+  return $tap
+}
+set broadcast_tap [hang_gates clk_broadcast_gates $broadcast_gates [list $core_x0 $middle_y] $root]
+set gate_tap [hang_gates clk_gates $lane_gates [list $core_x0 $middle_y] $root]
+utl::info FLW 949 [format "Clock: %d gates, %d on the broadcast and %d in the readout lanes" \
+  [llength $gates] [llength $broadcast_gates] [llength $lane_gates]]
+
+foreach inst $locked_loads {
+  $inst setDoNotTouch 1
+}
+
+# The tree builder is given every gated net as a root, since it builds no
+# tree behind a gate that is not listed
+set gated_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -clk_nets [list [$registers getName] [$broadcast_tap getName] [$gate_tap getName] reg_clk {*}$gated_nets]]
+
 # The tap's own net is left free for the tree builder
 foreach net $::clock_tree_nets {
-  if {$net ne $registers} {
+  if {$net ni [list $registers $broadcast_tap $gate_tap]} {
     $net setDoNotTouch 1
   }
 }
@@ -126,7 +219,7 @@ foreach net $::clock_tree_nets {
 # nets on M4 and above.
 create_ndr -name clock_tree -width *2 -spacing *2
 foreach net $::clock_tree_nets {
-  if {$net ne $registers} {
+  if {$net ni [list $registers $broadcast_tap $gate_tap]} {
     assign_ndr -ndr clock_tree -net [$net getName]
   }
 }

@@ -66,7 +66,8 @@ export POST_DETAIL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/p
 # ============================================================================
 
 # The tile clocks get their own H-tree by hand, and the tree builder works
-# on the register tap and reg_clk alone
+# on the register tap, the port gates' tap, reg_clk and the nets behind the
+# clock gates. clock_tree.tcl finds the gated nets and sets the list.
 export PRE_CTS_TCL          := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/clock_tree.tcl
 export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_registers_net reg_clk}
 

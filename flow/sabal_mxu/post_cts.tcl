@@ -28,38 +28,59 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 size_tile_leaves
 
+# Routing made the gated banks up to 15 ps later than their estimate at
+# this stage, and clock_eco.tcl can only add delay, so the crossing
+# registers are aimed 8 ps early here
+set ::crossing_margin 8.0
 find_partners
 partner_targets
 report_crossing_gaps "after the tree"
 
-# Flat timing judges each pair of registers, so the two sides are lined up
-# on the middle of the crossing registers' spread rather than on its mean
-proc spread_gaps {} {
+# The P1 registers behind the broadcast gates hang on a tap of their own
+# (clock_tree.tcl), which is delayed apart from the register tap
+set ::broadcast_pins {}
+foreach name [clock_sinks clk_broadcast_gates_net] {
+  if {[dict exists $::partners $name]} {
+    lappend ::broadcast_pins $name
+  }
+}
+set ::register_tap_pins [lmap name [dict keys $::partners] {
+  expr {$name in $::broadcast_pins ? [continue] : $name}
+}]
+utl::info FLW 948 [format "Crossing registers: %d on the broadcast gates' tap, %d on the register tap" \
+  [llength $::broadcast_pins] [llength $::register_tap_pins]]
+
+# Delay can only be added on the register side. Where the latest crossing
+# register stands late on its tiles, the tiles' H-tree takes the delay
+# instead, first as the size of its centre buffer and then as delay cells,
+# and the targets follow the tiles. The other registers are then padded up
+# to their tiles, tap by tap and leaf by leaf.
+proc latest_gaps {names} {
   set gaps [dict create]
   foreach corner {slow fast} {
-    set values [lsort -real [lmap name [dict keys $::partners] {
+    dict set gaps $corner [tcl::mathfunc::min {*}[lmap name $names {
       expr {[dict get $::partner_target $name $corner] - [clock_arrival [get_pins $name] $corner]}
     }]]
-    dict set gaps $corner [expr {([lindex $values 0] + [lindex $values end]) / 2}]
   }
   return $gaps
 }
 
-proc tap_gaps {} {
-  estimate_parasitics -placement
-  spread_gaps
-}
-
-# Delay can only be added on the register side. Where the crossing
-# registers stand late on their tiles, the tiles' H-tree takes the delay
-# instead, first as the size of its centre buffer and then as delay cells,
-# and the targets follow the tiles.
 proc tile_side_gaps {args} {
   estimate_parasitics -placement
   partner_targets
-  dict map {corner gap} [spread_gaps] {
+  dict map {corner gap} [latest_gaps [dict keys $::partners]] {
     expr {-$gap}
   }
+}
+
+proc tap_gaps {} {
+  estimate_parasitics -placement
+  latest_gaps $::register_tap_pins
+}
+
+proc broadcast_gaps {} {
+  estimate_parasitics -placement
+  latest_gaps $::broadcast_pins
 }
 
 size_clock_buffer clk_tiles_center [buffer_loads clk_tiles_center] 50 tile_side_gaps
@@ -70,9 +91,60 @@ partner_targets
 report_crossing_gaps "after the tiles' delay"
 
 pad_clock clk_registers tap_gaps
+pad_clock clk_broadcast_gates broadcast_gaps
 size_crossing_leaves placement
 estimate_parasitics -placement
 report_crossing_gaps "after balancing"
+
+# ============================================================================
+# Other gated banks
+# ============================================================================
+
+# The Barrett lanes' gates hang on a tap of their own,
+# delayed until their registers meet the register tree on average
+proc gated_bank_gaps {} {
+  estimate_parasitics -placement
+  set gaps [dict create]
+  foreach corner {slow fast} {
+    set tree [average [lmap pin $::register_tree_pins { clock_arrival [get_pins $pin] $corner }]]
+    set banks [average [lmap pin $::gated_bank_pins { clock_arrival [get_pins $pin] $corner }]]
+    dict set gaps $corner [expr {$tree - $banks}]
+  }
+  return $gaps
+}
+
+# The tree builder balances no bank against another, and a gate of 132
+# registers stood up to 170 ps behind one of 48. Each gate is first padded
+# up to the latest bank, then the tap as a whole.
+proc bank_arrival {gate corner} {
+  average [lmap pin [dict get $::bank_pins $gate] { clock_arrival [get_pins $pin] $corner }]
+}
+
+proc bank_gaps {gate} {
+  estimate_parasitics -placement
+  dict map {corner latest} $::latest_bank {
+    expr {$latest - [bank_arrival $gate $corner]}
+  }
+}
+
+set ::bank_pins [dict create]
+foreach gate [tree_gates clk_gates_net] {
+  dict set ::bank_pins $gate [net_sinks [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]]
+}
+estimate_parasitics -placement
+set ::latest_bank [dict create]
+foreach corner {slow fast} {
+  dict set ::latest_bank $corner [tcl::mathfunc::max {*}[lmap gate [dict keys $::bank_pins] { bank_arrival $gate $corner }]]
+}
+dict for {gate pins} $::bank_pins {
+  if {[tcl::mathfunc::max {*}[dict values [bank_gaps $gate]]] > 4.0} {
+    pad_clock $gate [list bank_gaps $gate]
+  }
+}
+
+set ::register_tree_pins [clock_sinks clk_registers_net 0]
+set ::gated_bank_pins [clock_sinks clk_gates_net]
+pad_clock clk_gates gated_bank_gaps
 
 # ============================================================================
 # reg_clk against clk

@@ -14,6 +14,8 @@ set top_stages {
   {"register port"                    *                      *                           {reg_clk reg_clk}}
   {"asynchronous resets"              rst_n                  *}
   {"asynchronous resets"              reg_rst_n              *}
+  {"P0 gate enables, cmd_valid"       cmd_valid              u_ingress.u_command_gate*}
+  {"P0 gate enables, cmd_valid"       cmd_valid              u_ingress.g_operand*}
   {"operands in, opa/opb to P0"       {op[ab]_data*}         *}
   {"command in, cmd_* to P0"          {cmd_*}                *}
   {"cmd_ready and cmd_err out"        *                      cmd_ready}
@@ -32,6 +34,8 @@ set top_stages {
 # ============================================================================
 
 lappend top_stages \
+  {"P1 broadcast gate enables"        *                      u_ingress.u_broadcast_gate*} \
+  {"P1 broadcast gate enables"        *                      u_ingress.g_lane*} \
   {"P1 decode and broadcast"          *                      u_ingress.tile_*} \
   {"P1 decode and broadcast"          *                      u_ingress.read_*} \
   {"P1 decode and broadcast"          *                      u_ingress.cmd_err*} \
@@ -40,6 +44,9 @@ lappend top_stages \
   {"P1 errors and depth log"          *                      u_ingress.depth_*} \
   {"P0 command registers"             *                      {u_ingress.*_p0*}} \
   {"transfer sequencing"              *                      u_ingress.*} \
+  {"R1 to R3 lane gate enables"       *                      u_readout.u_barrett_*.g_stage_gate*} \
+  {"R4 and modulus gate enables"      *                      u_readout.u_result_gate*} \
+  {"R4 and modulus gate enables"      *                      u_readout.g_modulus*} \
   {"R0 row select"                    *                      u_readout.selected*} \
   {"R0 row decode"                    *                      u_readout.row_select*} \
   {"modulus copy into R1 to R3"       u_readout.mu_held*     u_readout.u_barrett_*} \

@@ -22,7 +22,7 @@ TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl place_repai
 # The tile's views and the cell libraries, as the flow's settings name them
 TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //; s|$(CURDIR)/||g')
 
-.PHONY: top-synth top-floorplan top-place top-scan top-stages top-cts top-grt top-route top-eco top-final top-timing \
+.PHONY: top-synth top-floorplan top-place top-scan top-stages top-cts top-cts-stages top-grt top-route top-eco top-final top-timing \
         top-picture top-final-picture
 
 # ============================================================================
@@ -148,6 +148,15 @@ $(TOP_CTS): $(TOP_DIR)/stamps/cts.sum
 	$(TOP_FLOW) do-cts
 	cp $(TOP_RESULTS)/4_cts.sdc $(@D)/$(TOP).sdc
 	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# The same after the clock tree, with the tree's own clock arrivals
+top-cts-stages: $(TOP_DIR)/cts/stages.rpt
+
+$(TOP_DIR)/cts/stages.rpt: $(TOP_CTS) $(TOP_FUNC_SDC) flow/scripts/stage_timing.tcl flow/$(TOP)/stages.tcl \
+  flow/$(TILE)/stages.tcl
+	DB_FILE=$< SDC_FILE=$(TOP_FUNC_SDC) LIB_FILES="$(SLOW_LIBS) $(TILE_SLOW_VIEW)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLOCK_TREE_BUILT=1 RC_FILE=flow/$(TOP)/layer_rc.tcl STAGES_FILE=flow/$(TOP)/stages.tcl REPORT_FILE=$@ \
+	  $(PNR_BATCH) flow/scripts/stage_timing.tcl > $(@:.rpt=.log) 2>&1 || { tail -n 20 $(@:.rpt=.log) ; exit 1 ; }
 
 # ============================================================================
 # Global route with repair

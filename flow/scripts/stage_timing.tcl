@@ -37,6 +37,10 @@ if {[info exists ::env(FLAT_TILE_DIR)]} {
   source $::env(RC_FILE)
   estimate_parasitics -placement
   set parasitics "placement estimate"
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+    set parasitics "placement estimate, clock tree built"
+  }
 }
 read_sdc $::env(SDC_FILE)
 

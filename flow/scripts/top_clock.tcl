@@ -78,6 +78,71 @@ proc crossing_clock_pins {} {
     capture [clock_pins [get_fanout -from [get_pins u_tile_?_?/out_data*] -endpoints_only -only_cells]]
 }
 
+# Register clock pins below a clock net, through the buffers of its tree and
+# its gates unless told otherwise, by their timer names
+proc clock_sinks {net_name {through_gates 1}} {
+  net_sinks [[ord::get_db_block] findNet $net_name] $through_gates
+}
+
+proc net_sinks {top_net {through_gates 1}} {
+  set nets [list $top_net]
+  set sinks {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        if {$through_gates} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } else {
+        lappend sinks [get_full_name [get_pins [$inst getName]/[[$load getMTerm] getName]]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Clock gates below a clock net, through the buffers of its tree
+proc tree_gates {net_name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $net_name] eq "NULL"} {
+    utl::error FLW 946 "No clock net $net_name"
+  }
+  set nets [list [$block findNet $net_name]]
+  set gates {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend gates [$inst getName]
+      }
+    }
+  }
+  return $gates
+}
+
 # ============================================================================
 # Slew and tile arrivals
 # ============================================================================
@@ -106,6 +171,15 @@ proc worst_gap {gaps} {
   tcl::mathfunc::max {*}[lmap gap [dict values $gaps] { expr {abs($gap)} }]
 }
 
+# Clock input of a cell in a clock tree: a buffer's A or a clock gate's CLK
+proc clock_input {inst} {
+  set pin [$inst findITerm A]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm CLK]
+  }
+  return $pin
+}
+
 # Inserts a delay cell ahead of a clock cell and returns its name. Cells and
 # nets of the clock trees may be dont_touch, so the cell and its net are
 # unlocked meanwhile.
@@ -113,17 +187,19 @@ proc add_delay {target name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst $target]
-  set input [[$inst findITerm A] getNet]
+  set input_pin [clock_input $inst]
+  set input [$input_pin getNet]
   set locked [list [$inst isDoNotTouch] [$input isDoNotTouch]]
   lassign [$inst getLocation] x y
   $inst setDoNotTouch 0
   $input setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $target/A] \
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+    -load_pins [get_pins $target/[[$input_pin getMTerm] getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name ${name}_net]
   $inst setDoNotTouch [lindex $locked 0]
   $input setDoNotTouch [lindex $locked 1]
-  set output [[$inst findITerm A] getNet]
+  set output [[clock_input $inst] getNet]
   $output setSigType CLOCK
   $output setDoNotTouch 1
   set_dont_touch $buffer
@@ -142,7 +218,7 @@ proc remove_delay {target name} {
   foreach object [list $inst $input $output $buffer] {
     $object setDoNotTouch 0
   }
-  set pin [$inst findITerm A]
+  set pin [clock_input $inst]
   $pin disconnect
   $pin connect $input
   odb::dbInst_destroy $buffer
@@ -154,12 +230,13 @@ proc remove_delay {target name} {
 # Delay cells go ahead of the target, one at a time, each staying only if
 # the measure command then gives a smaller gap at the worse corner; a gap
 # is positive while the target's side is early. Returns the number of
-# cells.
+# cells. Their names take the target's with plain characters only, since
+# an escaped name breaks the parasitics files.
 proc pad_clock {target measure} {
   set gaps [{*}$measure]
   set count 0
   while {$count < 40 && [tcl::mathfunc::max {*}[dict values $gaps]] > 0} {
-    set name [add_delay $target ${target}_delay_$count]
+    set name [add_delay $target [regsub -all {[^A-Za-z0-9_]+} $target _]_delay_$count]
     set next [{*}$measure]
     if {[worst_gap $next] >= [worst_gap $gaps]} {
       remove_delay $target $name
@@ -184,16 +261,24 @@ set ::clock_buffer_sizes {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16
 # the buffer's name, gives the smallest gap at the worse corner, among the
 # sizes whose slew at the given pins stays within the limit at the slow
 # corner. Returns the gaps at the size kept.
+# On a routed layout (::clock_sizes_in_place set), only sizes that fit the
+# cell's own site are tried, so that legalizing never moves it off its
+# wires.
 proc size_clock_buffer {name pins slew_limit measure} {
+  set db [ord::get_db]
   set inst [[ord::get_db_block] findInst $name]
   set locked [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set original [[$inst getMaster] getName]
+  set width [[$inst getMaster] getWidth]
   set best $original
   set best_gaps [{*}$measure $name]
   foreach size $::clock_buffer_sizes {
     set master ${size}_ASAP7_75t_L
     if {$master eq $original} {
+      continue
+    }
+    if {[info exists ::clock_sizes_in_place] && [[$db findMaster $master] getWidth] > $width} {
       continue
     }
     replace_cell $name $master
@@ -301,12 +386,15 @@ proc boundary_offset {side corner} {
 
 # Target of each crossing register at each corner, with the tiles as they
 # stand: the arrival at the tile registers on the other end of its paths
+# With ::crossing_margin set, the targets stand that much earlier, for a
+# tree balanced on estimated wires that routing makes later
 proc partner_targets {} {
+  set margin [expr {[info exists ::crossing_margin] ? $::crossing_margin : 0.0}]
   set ::partner_target [dict create]
   dict for {pin tiles} $::partners {
     set side [dict get $::partner_side $pin]
     foreach corner {slow fast} {
-      dict set ::partner_target $pin $corner [expr {[boundary_offset $side $corner] \
+      dict set ::partner_target $pin $corner [expr {[boundary_offset $side $corner] - $margin \
         + [average [lmap tile $tiles { tile_register_arrival $tile $corner }]]}]
     }
   }
@@ -354,7 +442,10 @@ proc size_crossing_leaves {parasitics} {
     if {[tcl::mathfunc::max {*}[dict values [leaf_gaps $leaf]]] > 4.0} {
       pad_clock $leaf [list $measure $leaf]
     }
-    size_clock_buffer $leaf [buffer_loads $leaf] 50 leaf_gaps
+    # A clock gate that drives its registers without a buffer keeps its cell
+    if {[string match BUF* [get_property [get_cells $leaf] ref_name]]} {
+      size_clock_buffer $leaf [buffer_loads $leaf] 50 leaf_gaps
+    }
   }
 }
 
