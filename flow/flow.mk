@@ -24,7 +24,7 @@ TILE_FLOW      = $(FLOW) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(TIL
                  FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-cts tile-route tile-final \
-        tile-final-views tile-timing tile-stages tile-cts-stages tile-final-stages tile-picture tile-final-picture tile-signoff tile-ci FORCE
+        tile-final-views tile-timing tile-stages tile-cts-stages tile-gate-leads tile-final-stages tile-picture tile-final-picture tile-signoff tile-ci FORCE
 
 # ============================================================================
 # Content stamps
@@ -247,6 +247,15 @@ $(TILE_DIR)/cts/stages.rpt: $(TILE_CTS) $(TILE_FUNC_SDC) flow/scripts/stage_timi
 	DB_FILE=$< SDC_FILE=$(TILE_FUNC_SDC) LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TREE_BUILT=1 \
 	  RC_FILE=flow/scripts/tile_rc.tcl STAGES_FILE=flow/$(TILE)/stages.tcl REPORT_FILE=$@ \
 	  $(PNR_BATCH) flow/scripts/stage_timing.tcl > $(@:.rpt=.log) 2>&1 || { tail -n 20 $(@:.rpt=.log) ; exit 1 ; }
+
+# Lead of each clock gate over its registers, on the routed tile
+tile-gate-leads: $(TILE_FINAL_DIR)/gate_leads.rpt
+
+$(TILE_FINAL_DIR)/gate_leads.rpt: $(TILE_FINAL) flow/scripts/gate_leads.tcl flow/scripts/top_clock.tcl
+	cp $(TILE_FINAL) $(call TILE_RESULTS,base)/gate_leads.odb
+	cp $(TILE_FINAL:.odb=.sdc) $(call TILE_RESULTS,base)/gate_leads.sdc
+	LEAD_DB=gate_leads.odb LEAD_SDC=gate_leads.sdc REPORT_FILE=$(abspath $@) \
+	  $(call TILE_FLOW,base) RUN_SCRIPT=$(abspath flow/scripts/gate_leads.tcl) RUN_LOG_NAME_STEM=gate_leads run
 
 # The same on the routed tile with its extracted wires, at the period of
 # each grade

@@ -22,7 +22,7 @@ TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl place_repai
 # The tile's views and the cell libraries, as the flow's settings name them
 TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //; s|$(CURDIR)/||g')
 
-.PHONY: top-synth top-floorplan top-place top-scan top-stages top-cts top-cts-stages top-grt top-route top-eco top-final top-timing \
+.PHONY: top-synth top-floorplan top-place top-scan top-stages top-cts top-cts-stages top-gate-leads top-grt top-route top-eco top-final top-timing \
         top-picture top-final-picture
 
 # ============================================================================
@@ -292,6 +292,15 @@ FLAT_REPORTS       := $(foreach corner,$(TOP_TIMING_CORNERS),$(foreach period,$(
                         $(TOP_FINAL_DIR)/flat_$(corner)_$(period).rpt))
 
 top-flat-timing: $(FLAT_REPORTS)
+
+# Lead of each clock gate over its registers, on the routed top
+top-gate-leads: $(TOP_FINAL_DIR)/gate_leads.rpt
+
+$(TOP_FINAL_DIR)/gate_leads.rpt: $(TOP_FINAL) flow/scripts/gate_leads.tcl flow/scripts/top_clock.tcl
+	cp $(TOP_FINAL) $(TOP_RESULTS)/gate_leads.odb
+	cp $(TOP_FINAL_DIR)/$(TOP).sdc $(TOP_RESULTS)/gate_leads.sdc
+	LEAD_DB=gate_leads.odb LEAD_SDC=gate_leads.sdc REPORT_FILE=$(abspath $@) \
+	  $(TOP_FLOW) RUN_SCRIPT=$(abspath flow/scripts/gate_leads.tcl) RUN_LOG_NAME_STEM=gate_leads run
 
 # A failing report stays as flat_CORNER_PERIOD.fail.rpt, so that make never
 # takes it for a result. The constraints go by a name of their own, since the
