@@ -132,9 +132,13 @@ def main() -> None:
     report = "\n".join(lines)
     print(report)
     (args.dir / "summary.txt").write_text(report + "\n")
+    opens = [line.split()[0] for line in lines if "  open " in line]
     if failures:
         print(f"power-ratios: FAIL ({', '.join(failures)})")
         sys.exit(1)
+    if opens:
+        print(f"power-ratios: OPEN, listed in the pending list ({', '.join(opens)})")
+        return
     print("power-ratios: pass")
 
 
