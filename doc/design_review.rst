@@ -323,3 +323,65 @@ with 4,096 values of q, R3 by a satisfiability proof against two sequential
 2 million cycles of READs, LOADs and resets, the modulus drain, P0 loading
 in every cycle with ``cmd_ready`` still gated in reset, and the cut widths.
 R2 and the Booth trees have no formal proof; the R2 proof timed out at 500 s.
+
+6. Review of idle and part-load power
+=====================================
+
+The clock gating of release 2.1 (specification, section 11) was reviewed
+before its RTL by a reviewer with the requirements, the plan and the
+released design's documents, RTL and run records. Four faults were shown,
+and a fifth was found while the first was checked. The table gives each
+with its fix and what covers it.
+
+===  ========================================  ========  ========================================  ==============================
+Id   Failing case                              Severity  Fix or reason for none                    Covered by
+===  ========================================  ========  ========================================  ==============================
+P1   R0 (``u_readout.selected``, 176 flops)    high      R0 stays ungated. Its inputs stand still  Flat timing at SS and FF at
+     captures all 704 readout pairs, already             between READs because the tiles' output   both periods, every readout
+     from -2.5 to +12.8 ps at FF with R0                 registers are gated. The readout balance  pair (run r27).
+     late. A gate and its buffer add about               is checked again.
+     30 ps at FF and 85 ps at SS to R0's
+     clock, so the worst pair moves to about
+     +43 ps against 15 ps.
+
+P2   The ICGx2 is the only gate cell allowed.  medium    Each gate drives a buffer or a small      Sign-off's clock slew check at
+     Its output slew is 45.6 ps at 11.5 fF               subtree built by the tree builder, and    both levels; the stage tables
+     and 88.4 ps at 23 fF (TT), so a bank of             every budget carries the lead.            after the clock tree (run
+     32 flops exceeds 60 ps before any wire.                                                       r27).
+
+P3   The P0 gate enable is judged at           medium    The path needs 125 ps of placed slack     Run r27: with P0 gated, sign-
+     placement, where ideal clocks hide the              and is kept only with 40 ps after the     off's port skew reached 86 ps
+     lead: a path placed at +40 ps ends near             tree, with P0's gates tapped one lead     (268 of 415 port registers
+     -45 ps after the tree. 270 gated P0                 earlier.                                  over 40 ps). An early tap and
+     flops 85 ps behind the ungated port                                                           padding of each bank held
+     registers stand about 56 ps from their                                                        them within 25 ps, but the
+     mean against 30 ps.                                                                           routed hold repair then
+                                                                                                   missed setup on the operand
+                                                                                                   inputs by 38.8 ps. P0 loads
+                                                                                                   in every cycle, as in release
+                                                                                                   2.0.
+
+P4   Sign-off's power plays the whole          medium    Each ratio averages its figures over the  The power check's tables for
+     workload, about 13% of it reset,                    window from the first to the last         release 2.0 (run r26) and
+     register writes and the APPLY, so a                 accepted command. The estimate is         for the gated layout (run
+     full-rate reference is diluted. With an             restated at 11 to 12 mW. The modulus      r27), each with its window.
+     idle floor of 13.5% of busy power,                  copies and R4 were to move behind gates;
+     quarter load reads 40.2% and fails. The             they stay on enables (run r27).
+     plan counted 2,400 clocked flops at
+     idle; the RTL keeps about 3,760.
+
+P5   Consecutive stages behind different       medium    The stage tables after the clock tree     Stage tables of the tile and
+     gates lose the common clock path below              give each stage with the gates in, and    top after the clock tree and
+     the gates: 5% OCV on two leads of 85 ps             the cost is bought back inside the        after routing at 800 ps;
+     costs about 8 ps at SS on every S1 to S9            tile's area budget and the SLVT cap.      sign-off setup at SS in both
+     and R1 to R3 path, against the tile's                                                         800 ps configurations (run
+     routed +21.7 ps at 800 ps.                                                                    r27).
+===  ========================================  ========  ========================================  ==============================
+
+The reviewer found sound that each enable is exactly one stage ahead of its
+bank, that no stale value in a gated bank reaches an entry or an output,
+that refused commands and offers held with ``cmd_ready`` low load P0 or P1
+to no effect, that every enable comes from a reset flop or the port, that
+scan shift opens every gate, the tile's area within 1,418.5 um² and the
+full-rate cap. The last did not hold: sign-off counts each tile at its own
+full-rate run, in which every gate is open in every cycle (run r27).

@@ -248,3 +248,31 @@ Power and drop       107.3 mW at 1.125 GHz (was 117.4 mW); top drop 1.42%
 The power-up, reset, register and command behaviour is unchanged. The
 P0 registers now load in every cycle, so operands driven without a command
 cost power inside the block, though no port sees them.
+
+10. Power by workload
+=====================
+
+The sources after release 2.0 gate the tiles' multiply stages, P1's
+broadcast registers and the Barrett lanes by their valids (Sabal-MXU
+specification, section 11). They are not a release: release 2.0 stays the
+signed-off design, and these figures are those of run r27. Power was taken
+from the whole block, the top's routed netlist with the 16 tiles', at TT
+with sign-off's extracted parasitics, each over the window from the first to
+the last accepted command of its case.
+
+=====================================  =====================  =====================
+Case and window                        1.125 GHz (889 ps)     1.25 GHz (800 ps)
+=====================================  =====================  =====================
+Full rate, 4,096 ACCs and the readout  111.4 mW, 3,697 ns     122.3 mW, 3,327 ns
+Quarter load, an ACC every 4 cycles    42.3 mW, 3,697 ns      45.6 mW, 3,327 ns
+Idle, 2,000 cycles between commands    15.8 mW, 1,795 ns      16.0 mW, 1,615 ns
+=====================================  =====================  =====================
+
+While the block is idle, the operand buses may move in every cycle without
+a command. P0 loads them in every cycle, and the idle figures above were
+taken with new random values on every command and operand pin in each
+cycle, which is the worst such case. P1's gates keep those changes from the
+tiles, so an idle block draws about 16 mW whatever the buses do, against
+about 120 mW in release 2.0 with the same traffic (run r26). Sign-off's own
+full-rate figure, in which each tile counts at its own bench's workload, is
+111.1 mW at 1.125 GHz and 123.3 mW at 1.25 GHz, 3.5% over release 2.0.

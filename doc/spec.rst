@@ -1004,7 +1004,132 @@ holds its outline and pins, so the grade keeps them all.
 - Clock, mode, reset and port names, and the benches, which pass unchanged
   at both periods (section 8).
 
-11. References
+11. Clock gating and power
+==========================
+
+11.1 Gated banks
+----------------
+
+Each pipeline bank that only carries a command's data is clocked through a
+gate that opens one cycle ahead of the data, on the valid that travels with
+it. Every gate is the clock-gate wrapper (``mxu_clock_gate``, ICGx2) with
+its test enable on ``scan_en``, so every gate is open in shift and follows
+its enable in capture. A gated bank holds its last value, which is read only
+beside the valid of the same stage. The gated banks are listed below.
+
+=========================  ======================================  ==========  ==========================
+Bank                       Enable                                  Registers   Gates
+=========================  ======================================  ==========  ==========================
+Tile S1 to S9              ACC valid of the stage before           33 to 129   9 per tile, one a stage
+                           (``s0_acc``, then ``acc_pipe``)         a stage
+P1 ``tile_a``, ``tile_b``  ``valid_p0`` or the LOAD issue          32 a word   8, one a word
+P1 entry, row and tag      ``valid_p0`` or the LOAD issue          12          1
+R1, R2, R3 of each lane    ``lane_valid[0]``, ``[1]``, ``[2]``     48, 66, 32  12, one a stage and lane
+=========================  ======================================  ==========  ==========================
+
+The tile keeps its 19 gates of release 2.0 (16 entries, the read and output
+registers and the modulus registers), so it has 28 gates in all, and the top
+21. The registers listed below stay clocked in every cycle.
+
+=======================  ==========  ==============================================================
+Registers                Count       Reason
+=======================  ==========  ==============================================================
+Tile S0                  72 a tile   Their enable would ride the broadcast, and their inputs stand
+                                     still while P1 holds.
+P0                       270         Port registers. Behind gates on ``cmd_valid`` they stood a
+                                     gate's lead from the other port registers (section 11.2).
+R0                       176         It captures the readout crossing, already late at FF, and its
+                                     inputs stand still between READs.
+R4 result                134         Port registers, on their load enable as in release 2.0.
+Modulus copies           528         On the LOAD's enable. One gate a lane left them up to 185 ps
+                                     behind the lane's Barrett registers.
+Control, valids, tags    696, and    One bit each, or needed in every cycle.
+                         87 a tile
+=======================  ==========  ==============================================================
+
+11.2 Clock structure
+--------------------
+
+The tree builder builds a subtree behind each gate but balances neither one
+gate against another nor a gated bank against the ungated registers. A
+gate's registers therefore come one gate and one subtree after its clock
+pin. This lead was measured on the routed layouts of run r27
+(``make tile-gate-leads``, ``make top-gate-leads``):
+
+=============================  ==================  ==================
+Gates                          Lead at SS          Lead at FF
+=============================  ==================  ==================
+Tile, 28 gates                 55 to 97 ps         31 to 54 ps
+Top, P1's 9 gates              142 to 187 ps       79 to 104 ps
+Top, Barrett lanes' 11 gates   82 to 181 ps        45 to 112 ps
+=============================  ==================  ==================
+
+The twelfth Barrett gate drives a cell that the report does not walk
+through, so its bank was not measured. In the tile the stock tree puts the
+gates in the register tree, and a path between two gated stages loses only
+the common path below the gates: the stage table after the tree lists the
+gate-enable paths with more than 500 ps of slack and every stage S1 to S9
+with at least +17.0 ps at 800 ps. At the top the gates hang on two taps off
+the clock root, ahead of the feed and the register tap. P1's tap is delayed
+until its latest register meets its tiles, and each P1 leaf that is early
+is padded up to them, as the crossing registers of release 2.0 are. Each
+Barrett gate is padded up to the latest lane bank, and the lanes' tap then
+up to the register tree. A path between the taps loses the common clock
+path below the root, so hold repair adds buffers on the short paths from P0
+into P1 and from R3 into R4.
+
+P0 was gated first, with its gates on a tap of their own. Sign-off's clock
+check then found 268 of 415 port registers up to 86 ps from their mean
+against 40 ps at 800 ps. Padding each bank brought them within 25 ps, but
+the routed hold repair put up to six buffers on the operand inputs and their
+setup missed by 38.8 ps, so P0 loads in every cycle as before.
+
+11.3 Workloads and power
+------------------------
+
+Power is taken from the whole block, the top's routed netlist with the 16
+tiles' routed netlists, at TT with the parasitics that sign-off extracts,
+from a gate-level run of the top testbench (``make power``). Each figure
+is the average over the window from the first to the last accepted command
+of its case, since the full-rate workload spends about 13% of its run in
+reset, register writes and the APPLY. The three cases are listed below.
+
+================  ===================================================================
+Case              Commands
+================  ===================================================================
+``workload``      sign-off's full-rate case: 4,096 ACCs, then the readout
+``quarter_load``  1,024 ACCs to random tiles, one in every four cycles, with
+                  ``cmd_valid`` low and new random fields in the three between
+``idle``          a LOAD, one ACC to each of four tiles, 2,000 cycles with
+                  ``cmd_valid`` low and new random fields, then those tiles' READs
+================  ===================================================================
+
+The targets at each grade are idle power at most 15% and quarter-load power
+at most 40% of full-rate power, and sign-off's own full-rate figure at most
+2% above release 2.0's (107.3 mW at 889 ps, 119.1 mW at 800 ps). The figures
+of run r27 are given below.
+
+=================================  ================  ================
+Figure                             889 ps            800 ps
+=================================  ================  ================
+Full rate, window                  111.4 mW          122.3 mW
+Quarter load, window               42.3 mW           45.6 mW
+Idle, window                       15.8 mW           16.0 mW
+Quarter load / full rate           38.0%             37.3%
+Idle / full rate                   14.2%             13.1%
+Sign-off's full rate, whole run    111.1 mW          123.3 mW
+Release 2.0, sign-off's full rate  107.3 mW          119.1 mW
+=================================  ================  ================
+
+Both ratios meet their targets. Sign-off's own full-rate figure does not:
+it counts each tile at its own bench's workload, an ACC in every cycle, in
+which every gate is open, so the tiles' nine new gates and their subtrees
+add 2.65 mW at 800 ps, and the top's hold buffers, which grew from 1,958
+to 6,871 with the gates' taps, add about 1.9 mW of their own (run r27).
+While the block is idle, P0 still loads the operand buses in every cycle,
+but P1's gates keep the change from the tiles.
+
+12. References
 ==============
 
 S. Kırbıyık, M. Czupryńko, F. Krieger, F. Hirner and S. Sinha Roy,
