@@ -72,4 +72,10 @@ r24  Top, both grades, PASS            GDS        +13.3     0         +8.4      
 r25  Release 2.0, tile, both grades    GDS        +21.7     0         +13.8      0         0    1,691.4     `r25 <r25_release.rst>`_
 r25  Release 2.0, top, both grades     GDS        +13.3     0         +8.4       0         0    3,274.2     `r25 <r25_release.rst>`_
 r26  Release 2.0 power, three cases    GDS                                                      3,274.2     `r26 <r26_power_baseline.rst>`_
+r27  Top, all gates in register tree   GDS        -43.8     -170.5                                          `r27 <r27_gated_layout.rst>`_
+r27  Top, P0 and R4 gated, early taps  GDS        -38.8     -4,109.5                                        `r27 <r27_gated_layout.rst>`_
+r27  Top, modulus copies gated         GDS        -109.9    -1,959.8                                        `r27 <r27_gated_layout.rst>`_
+r27  Tile, gated, both grades, PASS    GDS        +20.1     0         +12.6      0         0    1,716.5     `r27 <r27_gated_layout.rst>`_
+r27  Top, gated, both grades, PASS     GDS        +5.3      0         +4.1       0         0    3,952.1     `r27 <r27_gated_layout.rst>`_
+r27  Top, Barrett gates in the tree    GDS        -17.0     n/a       -60.0                                 `r27 <r27_gated_layout.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================

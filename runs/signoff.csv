@@ -1,57 +1,57 @@
 name,figure,value
 mxu_tile,bench_acc_per_cycle,1
-mxu_tile,cell_area_um2,1691.38
+mxu_tile,cell_area_um2,1716.5
 mxu_tile,core_area_um2,2441.35
 mxu_tile,die_area_um2,2659.46
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.013785
+mxu_tile,hold_slack_ns,0.012579
 mxu_tile,period_ns,0.889
-mxu_tile,power_mw,6.09561
-mxu_tile,setup_slack_ns,0.110699
-mxu_tile,synth_cells,8874
-mxu_tile,timed_endpoints,7178
-mxu_tile,wire_length_um,37346
+mxu_tile,power_mw,6.24469
+mxu_tile,setup_slack_ns,0.109109
+mxu_tile,synth_cells,8834
+mxu_tile,timed_endpoints,7196
+mxu_tile,wire_length_um,38527.6
 mxu_tile_1250,bench_acc_per_cycle,1
-mxu_tile_1250,cell_area_um2,1691.38
+mxu_tile_1250,cell_area_um2,1716.5
 mxu_tile_1250,core_area_um2,2441.35
 mxu_tile_1250,die_area_um2,2659.46
 mxu_tile_1250,excepted_endpoints,0
 mxu_tile_1250,exceptions,2
-mxu_tile_1250,hold_slack_ns,0.013785
+mxu_tile_1250,hold_slack_ns,0.012579
 mxu_tile_1250,period_ns,0.8
-mxu_tile_1250,power_mw,6.76988
-mxu_tile_1250,setup_slack_ns,0.021699
-mxu_tile_1250,synth_cells,8874
-mxu_tile_1250,timed_endpoints,7178
-mxu_tile_1250,wire_length_um,37346
+mxu_tile_1250,power_mw,6.9353
+mxu_tile_1250,setup_slack_ns,0.020109
+mxu_tile_1250,synth_cells,8834
+mxu_tile_1250,timed_endpoints,7196
+mxu_tile_1250,wire_length_um,38527.6
 sabal_mxu,bench_macs_per_cycle,16
 sabal_mxu,bench_tile_read_cycles,4
-sabal_mxu,cell_area_um2,3274.25
+sabal_mxu,cell_area_um2,3952.07
 sabal_mxu,core_area_um2,72626.2
 sabal_mxu,die_area_um2,73796.7
-sabal_mxu,excepted_endpoints,1678
+sabal_mxu,excepted_endpoints,1686
 sabal_mxu,exceptions,12
-sabal_mxu,hold_slack_ns,0.008366
+sabal_mxu,hold_slack_ns,0.004126
 sabal_mxu,max_delays_ns,5.889
 sabal_mxu,period_ns,0.889
-sabal_mxu,power_mw,107.256
-sabal_mxu,setup_slack_ns,0.044334
-sabal_mxu,synth_cells,13318
-sabal_mxu,timed_endpoints,13314
-sabal_mxu,wire_length_um,319291
+sabal_mxu,power_mw,111.078
+sabal_mxu,setup_slack_ns,0.036347
+sabal_mxu,synth_cells,13346
+sabal_mxu,timed_endpoints,13356
+sabal_mxu,wire_length_um,346797
 sabal_mxu_1250,bench_macs_per_cycle,16
 sabal_mxu_1250,bench_tile_read_cycles,4
-sabal_mxu_1250,cell_area_um2,3274.25
+sabal_mxu_1250,cell_area_um2,3952.07
 sabal_mxu_1250,core_area_um2,72626.2
 sabal_mxu_1250,die_area_um2,73796.7
-sabal_mxu_1250,excepted_endpoints,1678
+sabal_mxu_1250,excepted_endpoints,1686
 sabal_mxu_1250,exceptions,12
-sabal_mxu_1250,hold_slack_ns,0.008366
+sabal_mxu_1250,hold_slack_ns,0.004126
 sabal_mxu_1250,max_delays_ns,5.8
 sabal_mxu_1250,period_ns,0.8
-sabal_mxu_1250,power_mw,119.075
-sabal_mxu_1250,setup_slack_ns,0.013334
-sabal_mxu_1250,synth_cells,13318
-sabal_mxu_1250,timed_endpoints,13314
-sabal_mxu_1250,wire_length_um,319291
+sabal_mxu_1250,power_mw,123.291
+sabal_mxu_1250,setup_slack_ns,0.005347
+sabal_mxu_1250,synth_cells,13346
+sabal_mxu_1250,timed_endpoints,13356
+sabal_mxu_1250,wire_length_um,346797
