@@ -144,8 +144,10 @@ Setup at SS, 889 ps            tile +110.7, top    tile +109.1, top
                                +44.3 ps            +36.3 ps
 Setup at SS, 800 ps            tile +21.7, top     tile +20.1, top
                                +13.3 ps            +5.3 ps
-Hold at FF                     tile +13.8, top     tile +12.6, top
-                               +8.4 ps             +4.1 ps
+Hold at FF                     tile +13.8, top     tile +12.6 (a scan
+                               +8.4 ps (a modulus  input in S1), top
+                               copy's scan input)  +4.1 ps (operand
+                                                   input into P0)
 Crossing skew, every pair      at most 12.8 ps     broadcast -25.9 to
                                                    +15.7, readout -10.8
                                                    to +16.3 ps
