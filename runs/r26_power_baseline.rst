@@ -25,7 +25,11 @@ first to the last accepted command of each case:
   ``cmd_valid`` low and new random fields in each, then those tiles' READs.
 
 Every leaf pin took its activity from the simulation, or from the clock
-ahead of the gates. The check's summary::
+ahead of the gates. The window script (``scripts/activity_window.py``) was
+seen to fail on a bad input while it was written: given the whole
+simulation's files, whose bench variables differ between the two stop
+runs, it stopped with "T0 falls from 326000 to 0"; it now keeps only the
+device's subtree. The check's summary::
 
    run                     window_ns   power_mw   tiles_mw     top_mw  annotated
    workload_889               3697.4    109.708     98.816     10.892     1.0000
