@@ -1123,9 +1123,11 @@ Release 2.0, sign-off's full rate  107.3 mW          119.1 mW
 
 Both ratios meet their targets. Sign-off's own full-rate figure does not:
 it counts each tile at its own bench's workload, an ACC in every cycle, in
-which every gate is open, so the tiles' nine new gates and their subtrees
-add 2.65 mW at 800 ps, and the top's hold buffers, which grew from 1,958
-to 6,871 with the gates' taps, add about 1.9 mW of their own (run r27).
+which every gate is open, so each tile's gates, clock buffers and the hold
+buffers between differently gated stages add 0.165 mW at 800 ps, 2.65 mW
+over the 16 tiles. At the top the gated registers save 0.92 mW, but the
+clock buffers of the taps and the hold buffers on paths between the taps
+(1,958 grew to 6,871) add more (run r27).
 While the block is idle, P0 still loads the operand buses in every cycle,
 but P1's gates keep the change from the tiles.
 

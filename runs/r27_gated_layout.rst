@@ -183,15 +183,31 @@ alone hold the tiles' inputs still, so P0 loading in every cycle costs only
 its own 270 registers.
 
 Full-rate power rose instead of falling. Sign-off counts each tile at its
-own bench's workload, an ACC in every cycle, in which every gate is open:
-the nine new gates and their subtrees add 0.165 mW a tile at 800 ps, 2.65
-mW over the 16 tiles, against the 2.38 mW that 2% of 119.1 mW allows. The
-top's own figure rose from 10.76 to 12.33 mW, of which 1.87 mW is
-combinational: the hold buffers, which grew from 1,958 to 6,871. P1 and the
+own bench's workload, an ACC in every cycle, in which every gate is open.
+Its instance power at 800 ps, against release 2.0's, is given below in mW,
+with the instance counts.
+
+====================  ================  ================  ==========
+Tile                  Release 2.0       This run          Change
+====================  ================  ================  ==========
+Clock gates           0.016 (19)        0.056 (28)        +0.040
+Clock buffers         0.686 (103)       0.716 (100)       +0.030
+Hold buffers          0.185 (1,189)     0.280 (1,447)     +0.095
+Registers             2.606 (1,771)     2.597 (1,771)     -0.009
+Other cells           3.276             3.286             +0.010
+====================  ================  ================  ==========
+
+The 0.165 mW a tile come to 2.65 mW over the 16 tiles, against the 2.38 mW
+that 2% of 119.1 mW allows. Most of it is hold buffers between stages
+behind different gates, which lose the common clock path below the gates
+(review P5). The top's own figure rose from 10.76 to 12.33 mW: its
+registers draw 0.92 mW less, but its clock buffers 0.58 mW more (185 to
+475, with the taps and their padding), its gates 0.04 mW, its hold buffers
+0.84 mW more (1,958 to 6,871) and its other cells 1.03 mW more. P1 and the
 Barrett lanes hang on taps off the clock root, so a path from P0 into P1 or
 from R3 into R4 shares only the root with its capture clock and pays OCV on
-the rest of both trees in hold. Hold repair pads those paths, and the P0 to
-P1 buffers switch with the operands in every cycle.
+the rest of both trees in hold, and the P0 to P1 buffers switch with the
+operands in every cycle.
 
 The crossing skew misses 15 ps on both crossings. The routed top's own view
 of the crossing registers against their tiles spans -17.9 to +14.8 ps,
