@@ -82,5 +82,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/tile_post_cts.tcl
 export TILE_FLOW_SDC          = $(PROJECT_DIR)/build/mxu_tile/sdc/mxu_tile.flow.sdc
 
-# Hold is repaired at the fast corner with room for flat timing at the top
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired at the fast corner, with 15 ps kept behind the input
+# ports for flat timing at the top (tile_post_cts.tcl)
+export HOLD_SLACK_MARGIN = 10
