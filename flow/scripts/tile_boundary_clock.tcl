@@ -39,6 +39,7 @@ set midpoint [expr {([lindex $all 0] + [lindex $all end]) / 2}]
 
 set inputs [get_ports -filter "direction == input" {in_*}]
 set capture [get_fanout -from $inputs -endpoints_only -only_cells]
+set reset [get_fanout -from [get_ports rst_n] -endpoints_only -only_cells]
 set launch [get_fanin -to [get_ports out_data*] -startpoints_only -only_cells]
 
 set report [open $::env(REPORT_FILE) w]
@@ -46,5 +47,6 @@ puts $report "# Clock arrival of the tile's boundary registers against the midpo
 puts $report "# registers, which the timing view takes as its insertion delay, in ps"
 puts $report [format "%-16s %8.1f" registers_midpoint $midpoint]
 puts $report [format "%-16s %8.1f" input_offset [expr {[average [lmap pin [register_clocks $capture] { arrival $pin }]] - $midpoint}]]
+puts $report [format "%-16s %8.1f" reset_offset [expr {[average [lmap pin [register_clocks $reset] { arrival $pin }]] - $midpoint}]]
 puts $report [format "%-16s %8.1f" output_offset [expr {[average [lmap pin [register_clocks $launch] { arrival $pin }]] - $midpoint}]]
 close $report

@@ -78,6 +78,13 @@ proc crossing_clock_pins {} {
     capture [clock_pins [get_fanout -from [get_pins u_tile_?_?/out_data*] -endpoints_only -only_cells]]
 }
 
+# Buffers and inverters of a clock tree. The tree builder drives some gated
+# nets through pairs of inverters, so a walk that follows buffers alone
+# stops at the first inverter and takes it for a register.
+proc tree_repeater {master} {
+  expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]}
+}
+
 # Register clock pins below a clock net, through the buffers of its tree and
 # its gates unless told otherwise, by their timer names
 proc clock_sinks {net_name {through_gates 1}} {
@@ -99,7 +106,7 @@ proc net_sinks {top_net {through_gates 1}} {
       }
       set inst [$load getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
+      if {[tree_repeater $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master]} {
         if {$through_gates} {
@@ -113,7 +120,8 @@ proc net_sinks {top_net {through_gates 1}} {
   return $sinks
 }
 
-# Clock gates below a clock net, through the buffers of its tree
+# Clock gates below a clock net, through the buffers and inverters of its
+# tree
 proc tree_gates {net_name} {
   set block [ord::get_db_block]
   if {[$block findNet $net_name] eq "NULL"} {
@@ -133,7 +141,7 @@ proc tree_gates {net_name} {
       }
       set inst [$load getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
+      if {[tree_repeater $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master]} {
         lappend gates [$inst getName]
@@ -182,7 +190,9 @@ proc clock_input {inst} {
 
 # Inserts a delay cell ahead of a clock cell and returns its name. Cells and
 # nets of the clock trees may be dont_touch, so the cell and its net are
-# unlocked meanwhile.
+# unlocked meanwhile. The delay cell is the smallest buffer, which gives
+# about twice the delay per unit of switching energy of BUFx4f and half its
+# input capacitance; each drives one clock cell beside it.
 proc add_delay {target name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -193,7 +203,7 @@ proc add_delay {target name} {
   lassign [$inst getLocation] x y
   $inst setDoNotTouch 0
   $input setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
     -load_pins [get_pins $target/[[$input_pin getMTerm] getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name ${name}_net]
@@ -340,17 +350,18 @@ proc size_tile_leaves {} {
 
 # Each crossing register is held against the tiles that it drives (P1) or
 # that drive it (R0): ::partners maps its clock pin to theirs, and
-# ::partner_side tells whether the tile registers are its inputs' or outputs'
+# ::partner_side tells whether the tile registers are its inputs', its
+# reset's or its outputs'
 proc find_partners {} {
   set ::partners [dict create]
   set ::partner_side [dict create]
   foreach tile [get_cells u_tile_?_?] {
     set name [get_full_name $tile]
     set clock_pin [get_pins $name/clk]
-    set inputs [get_pins $name/* \
-      -filter "direction == input && name != clk && name != scan_en && name !~ scan_in*"]
+    set inputs [get_pins $name/in_*]
     foreach {side pins} [list \
         input [clock_pins [get_fanin -to $inputs -startpoints_only -only_cells]] \
+        reset [clock_pins [get_fanin -to [get_pins $name/rst_n] -startpoints_only -only_cells]] \
         output [clock_pins [get_fanout -from [get_pins $name/out_data*] -endpoints_only -only_cells]]] {
       foreach pin $pins {
         dict lappend ::partners [get_full_name $pin] $clock_pin
@@ -369,12 +380,12 @@ proc boundary_offset {side corner} {
     dict for {view_corner path} $::tile_clock_files {
       set file [open $path]
       foreach line [split [read $file] \n] {
-        if {[regexp {^(input|output)_offset\s+(-?[\d.]+)} $line -> file_side offset]} {
+        if {[regexp {^(input|reset|output)_offset\s+(-?[\d.]+)} $line -> file_side offset]} {
           dict set ::boundary_offsets $view_corner $file_side $offset
         }
       }
       close $file
-      foreach file_side {input output} {
+      foreach file_side {input reset output} {
         if {![dict exists $::boundary_offsets $view_corner $file_side]} {
           utl::error FLW 952 "No ${file_side}_offset in $path"
         }
@@ -430,13 +441,68 @@ proc padded_leaf_gaps {leaf} {
   leaf_gaps $leaf
 }
 
+# The tree builder clusters registers by place, so a leaf in the west strip
+# can clock crossing registers (R0) beside operand port registers (P0). Delay
+# for the crossing registers then also moved the port registers off the
+# clock's mean arrival, from which the port budgets count, and each operand
+# input took 4 to 8 hold buffers that cost its setup. Such a leaf first
+# gets a buffer of its own for its crossing registers, next to them.
+proc split_crossing_leaf {leaf pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver [sta::sta_to_db_inst [get_cells $leaf]]
+  set output [[$driver findITerm Y] getNet]
+  set others 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr others
+    }
+  }
+  if {$others == [llength $pins]} {
+    return $leaf
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+    set x [expr {$x + double($px) / $dbu}]
+    set y [expr {$y + double($py) / $dbu}]
+  }
+  set count [llength $pins]
+  set name [regsub -all {[^A-Za-z0-9_]+} $leaf _]_crossing
+  set locked [$output isDoNotTouch]
+  $output setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+    -buffer_name $name -net_name ${name}_net]
+  $output setDoNotTouch $locked
+  set name [get_full_name $buffer]
+  set net [[[$block findInst $name] findITerm Y] getNet]
+  $net setSigType CLOCK
+  $net setDoNotTouch 1
+  return $name
+}
+
 # Sizes each register tree leaf that clocks crossing registers for their
 # tiles, after delay cells ahead of it where it is early at a corner. With
 # placement parasitics, each cell's new net is estimated before it is
 # judged; on extracted parasitics, the cell stands beside the leaf and its
-# short net is taken as it is.
+# short net is taken as it is. On placement, a leaf that also clocks other
+# registers is split first.
 proc size_crossing_leaves {parasitics} {
   set ::crossing_leaf_pins [crossing_leaves]
+  if {$parasitics eq "placement"} {
+    set split [dict create]
+    dict for {leaf pins} $::crossing_leaf_pins {
+      if {[string match BUF* [get_property [get_cells $leaf] ref_name]]} {
+        dict set split [split_crossing_leaf $leaf $pins] $pins
+      } else {
+        dict set split $leaf $pins
+      }
+    }
+    set ::crossing_leaf_pins $split
+    estimate_parasitics -placement
+  }
   set measure [dict get {placement padded_leaf_gaps extracted leaf_gaps} $parasitics]
   dict for {leaf pins} $::crossing_leaf_pins {
     if {[tcl::mathfunc::max {*}[dict values [leaf_gaps $leaf]]] > 4.0} {
