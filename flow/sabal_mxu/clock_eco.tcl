@@ -1,13 +1,13 @@
 # ============================================================================
-# clock_eco.tcl : clock sizes, hold repair and port hold buffers on the routed top
+# clock_eco.tcl : clock sizes and hold repair on the routed top
 # ============================================================================
 
 # The clock tree stage balances the tiles and the crossing registers on
 # placement parasitics. Routing then moves the arrivals by a few ps, more
 # on some branches than on others. This stage reads the routed layout's
 # extracted wires at both corners, sizes the H-tree's leaf buffers and the
-# register tree's crossing leaves again, takes out the port inputs' hold
-# buffers that hold does not need, and routes the nets that changed.
+# register tree's crossing leaves again, repairs hold in both modes, and
+# routes the nets that changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -21,14 +21,24 @@ set ::tile_pins [get_pins u_tile_?_?/clk]
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
-# Extracted once and read for each corner, since a SPEF read once serves
+# Hold is repaired here, in both modes as sign-off times them, so the
+# shift mode's scenes are set up beside the functional ones (modes.tcl)
+set_mode func
+read_sdc [file join $::env(RESULTS_DIR) 5_route.sdc]
+read_sdc -mode shift $::env(TOP_SHIFT_SDC)
+foreach corner $::env(CORNERS) {
+  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+set_mode func
+
+# Extracted once and read for each scene, since a SPEF read once serves
 # only the first
 proc extract_both {name} {
   set spef [file join $::env(RESULTS_DIR) $name.spef]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  foreach scene {slow fast shift_slow shift_fast} {
+    read_spef -corner $scene $spef
   }
 }
 
@@ -85,19 +95,13 @@ foreach inst $held {
 }
 
 # ============================================================================
-# Hold buffers on the port inputs
+# Hold buffer chains
 # ============================================================================
 
-# Hold repair before routing pads the operand and command inputs to their P0
-# registers on estimated wires, and after the global route it pads them
-# again. The extracted layout shows more delay there than hold needs, which
-# the input budget pays for at the slow corner. Walking back from each such
-# register that is short of the setup goal, the hold buffers of its own
-# input chain are taken out while both corners keep the hold margin. The
-# delay of a buffer counts up to the next pin, so the estimate errs on the
-# side of hold.
-set hold_margin 15.0
-set setup_goal 60.0
+# Thinned chains keep this much hold slack, 2 ps more than the repair aims
+# for. They are judged on extracted wires, but a removed buffer's delay
+# counts up to the next pin only.
+set hold_margin 12.0
 
 proc path_points {pin scene kind} {
   set ends [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
@@ -147,59 +151,14 @@ proc remove_hold_buffer {name} {
   return [$input getName]
 }
 
-set port_inputs [get_ports -filter "direction == input" {opa_data* opb_data* cmd_*}]
-set port_ends [lsort -unique [lmap end [find_timing_paths -from $port_inputs -path_delay max -scenes slow \
-  -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_goal] {
-  get_full_name [get_property $end endpoint]
-}]]
-set trimmed {}
-set trimmed_nets {}
-set trimmed_ends 0
-foreach name $port_ends {
-  set pin [get_pins $name]
-  lassign [path_points $pin slow max] setup
-  if {$setup eq "" || $setup >= $setup_goal} {
-    continue
-  }
-  lassign [path_points $pin fast min] fast_hold fast_points
-  lassign [path_points $pin slow min] slow_hold slow_points
-  set fast_chain [hold_chain $fast_points]
-  set slow_delays [dict create {*}[concat {*}[hold_chain $slow_points]]]
-  set fast_left $fast_hold
-  set slow_left $slow_hold
-  set gain 0.0
-  set count 0
-  foreach link $fast_chain {
-    lassign $link name fast_delay
-    if {![dict exists $slow_delays $name]} {
-      break
-    }
-    set slow_delay [dict get $slow_delays $name]
-    if {$fast_left - $fast_delay < $hold_margin || $slow_left - $slow_delay < $hold_margin
-        || $setup + $gain >= $setup_goal} {
-      break
-    }
-    set fast_left [expr {$fast_left - $fast_delay}]
-    set slow_left [expr {$slow_left - $slow_delay}]
-    set gain [expr {$gain + $slow_delay}]
-    lappend trimmed $name
-    lappend trimmed_nets [remove_hold_buffer $name]
-    incr count
-  }
-  if {$count} {
-    incr trimmed_ends
-  }
-}
-utl::info FLW 963 "[llength $trimmed] hold buffers taken out of $trimmed_ends port input paths"
 
 # ============================================================================
 # Hold repair on the new clock arrivals
 # ============================================================================
 
-# The leaf sizes move clock arrivals by a few ps after the last hold repair,
-# and at 800 ps a few scan inputs beside a later leaf came out 2 to 3 ps
-# short at FF. Hold is repaired again on the extracted wires, and the new
-# buffers are placed and routed with the rest.
+# Hold is repaired only here, on the extracted wires and the clock arrivals
+# as routed and balanced above, and the new buffers are placed and routed
+# with the rest.
 # Repair also resizes cells, whose pins then differ from their wires, so
 # every cell that is new or of a new size is routed again.
 set before_hold [masters]
@@ -268,6 +227,156 @@ dict for {name location} [locations] {
 
 set nets {}
 foreach name $moved {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+      lappend nets [$net getName]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+utl::info FLW 961 "[llength $moved] cells placed again, [llength $nets] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc [file join $::env(REPORTS_DIR) clock_eco_drc.rpt] -verbose 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ============================================================================
+# Hold buffers beyond the margin
+# ============================================================================
+
+# The repair above pads some ends well past the margin, several buffers at
+# a time, since it sees the new buffers' nets before they are routed. Once
+# they are routed and extracted, each chain of single hold buffers in front
+# of a functional pin is walked back from that pin and thinned while the
+# worst path through the pin keeps the hold margin at both corners.
+# Removal only shortens paths, so setup gains, and the nets that join
+# around a removed buffer are routed again.
+proc chain_before {points pin} {
+  set names [lmap point $points { lindex $point 0 }]
+  set position [lsearch -exact $names $pin]
+  if {$position < 3} {
+    return {}
+  }
+  hold_chain [lrange $points 0 $position]
+}
+
+proc through_points {pin scene} {
+  set paths [find_timing_paths -through $pin -path_delay min -scenes $scene]
+  if {![llength $paths]} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  set points [lmap point [get_property $path points] {
+    list [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }]
+  list [get_property $path slack] $points
+}
+
+proc hold_points {pin scene} {
+  set result [through_points $pin $scene]
+  if {![llength $result]} {
+    set result [path_points $pin $scene min]
+  }
+  return $result
+}
+
+extract_both clock_eco_routed
+global_route -start_incremental
+remove_fillers
+
+set chain_ends {}
+set trimmed_nets {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] != 1 || [string match hold* [[[lindex $loads 0] getInst] getName]]
+      || [[[lindex $loads 0] getInst] isDoNotTouch]} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set pin_name [get_full_name [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+  # Scan hops are timed in shift mode only
+  if {[string match */SI $pin_name] || [string match */scan_in* $pin_name]} {
+    continue
+  }
+  lappend chain_ends $pin_name
+}
+
+set thinned 0
+set thinned_ends 0
+foreach name $chain_ends {
+  lassign [hold_points [get_pins $name] fast] fast_hold fast_points
+  lassign [hold_points [get_pins $name] slow] slow_hold slow_points
+  if {$fast_hold eq "" || $slow_hold eq ""} {
+    continue
+  }
+  set slow_delays [dict create {*}[concat {*}[chain_before $slow_points $name]]]
+  set fast_left $fast_hold
+  set slow_left $slow_hold
+  set count 0
+  foreach link [chain_before $fast_points $name] {
+    lassign $link buffer fast_delay
+    if {![dict exists $slow_delays $buffer]} {
+      break
+    }
+    set slow_delay [dict get $slow_delays $buffer]
+    if {$fast_left - $fast_delay < $hold_margin || $slow_left - $slow_delay < $hold_margin} {
+      break
+    }
+    set fast_left [expr {$fast_left - $fast_delay}]
+    set slow_left [expr {$slow_left - $slow_delay}]
+    lappend trimmed_nets [remove_hold_buffer $buffer]
+    incr count
+  }
+  incr thinned $count
+  if {$count} {
+    incr thinned_ends
+  }
+}
+utl::info FLW 965 "$thinned hold buffers taken out in front of $thinned_ends pins"
+
+# The crossing registers of R0 stand later than the Barrett lanes' gated
+# banks, which their quotient paths reach. The few of those paths that the
+# balance leaves short are mended on their own cells, held in place.
+set before_setup [masters]
+repair_timing -setup -few_cells -skip_cell_moves -setup_margin 6
+set resized {}
+dict for {name master} [masters] {
+  if {[dict exists $before_setup $name] && [dict get $before_setup $name] ne $master} {
+    lappend resized $name
+  }
+}
+utl::info FLW 986 "[llength $resized] cells resized for setup on the routed layout"
+if {[llength $resized]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set nets {}
+foreach name $resized {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
@@ -279,7 +388,6 @@ foreach name $moved {
     }
   }
 }
-# A chain that lost two buffers keeps only the net ahead of the second
 foreach name [lsort -unique $trimmed_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL" && $name ni $nets} {
@@ -290,10 +398,10 @@ foreach name [lsort -unique $trimmed_nets] {
     }
   }
 }
-utl::info FLW 961 "[llength $moved] cells placed again, [llength $nets] nets routed again"
+utl::info FLW 969 "[llength $nets] nets routed again around the removed hold buffers and the resized cells"
 
 global_route -end_incremental
-detailed_route -output_drc [file join $::env(REPORTS_DIR) clock_eco_drc.rpt] -verbose 0
+detailed_route -output_drc [file join $::env(REPORTS_DIR) clock_eco_trim_drc.rpt] -verbose 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -79,11 +79,12 @@ export POST_CTS_TCL         := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/po
 export TOP_FUNC_SDC         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu_1250.func.sdc)
 export TOP_SHIFT_SDC        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../constraints/sabal_mxu.shift.sdc)
 
-# Hold margin of every end; post_cts.tcl keeps 25 ps at the crossings
+# Hold margin of every end in the routed hold repair (clock_eco.tcl), with
+# 25 ps kept at the crossings
 export HOLD_SLACK_MARGIN     = 10
 
 # ============================================================================
 # Global route
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/modes.tcl
+export PRE_GLOBAL_ROUTE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/global_route.tcl

@@ -186,8 +186,13 @@ set hold_uncertainty 8
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_margin - $::env(HOLD_SLACK_MARGIN)}] \
   [concat $::tile_pins [dict get $::crossings capture]]
 
+# Setup only, and only on the cells of failing paths. Hold is repaired once,
+# on the extracted routed layout (clock_eco.tcl), where the gated banks'
+# arrivals are final. Hold repaired here and after the global route left
+# about 6,900 hold buffers. A setup repair that may size every cell
+# together upsized 6,524 cells for 54 failing ends in one lane.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup -few_cells
 
 detailed_placement
 check_placement -verbose

@@ -168,7 +168,7 @@ top-grt: $(TOP_GRT)
 
 $(TOP_DIR)/stamps/grt.sum: $(TOP_CTS) FORCE
 	$(call refresh_sum,$@,$(TOP_CTS) $(TOP_SHIFT_SDC) $(TOP_CONFIG) flow/$(TOP)/config.mk \
-	  flow/$(TOP)/modes.tcl,$(PNR_SETTINGS))
+	  flow/$(TOP)/modes.tcl flow/$(TOP)/global_route.tcl,$(PNR_SETTINGS))
 
 $(TOP_GRT): $(TOP_DIR)/stamps/grt.sum
 	mkdir -p $(@D)
@@ -217,7 +217,7 @@ $(TOP_ECO): $(TOP_DIR)/stamps/eco.sum
 	cp $(TOP_DIR)/route/$(TOP).sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_FLOW) RUN_SCRIPT=$(abspath flow/$(TOP)/clock_eco.tcl) RUN_LOG_NAME_STEM=5_4_clock_eco run
 	cp $(TOP_DIR)/route/$(TOP).sdc $(@D)/$(TOP).sdc
-	cp $(TOP_REPORTS)/clock_eco_drc.rpt $(@D)/drc.rpt
+	cp $(TOP_REPORTS)/clock_eco_trim_drc.rpt $(@D)/drc.rpt
 	cp $(TOP_RESULTS)/5_route_eco.odb $@
 
 # ============================================================================
