@@ -152,8 +152,20 @@ set chains [llength [lsearch -all -glob [lmap port [$block getBTerms] { $port ge
 # ============================================================================
 
 # Equal pieces along the L, each walked in bands 8 rows deep, back and forth
-# across the strip
+# across the strip. The flops behind clock gates are walked apart from the
+# others: their banks come out about 20 ps earlier than the register tree
+# at FF, so every shift hop from one to the other took hold buffers.
+# Walked apart, a piece has one such hop.
 set band_width [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+proc clock_group {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set pieces {}
 for {set piece 0} {$piece < $chains} {incr piece} {
@@ -163,11 +175,12 @@ for {set piece 0} {$piece < $chains} {incr piece} {
   set start [lindex $members 0 0]
   set keyed {}
   foreach flop $members {
-    lassign $flop along across
+    lassign $flop along across inst
     set band [expr {($along - $start) / $band_width}]
-    lappend keyed [list $band [expr {$band % 2 ? -$across : $across}] $flop]
+    lappend keyed [list [clock_group $inst] $band [expr {$band % 2 ? -$across : $across}] $flop]
   }
-  set walk [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+  set walk [lmap entry $keyed { lindex $entry 3 }]
   lappend pieces $walk
 }
 
