@@ -48,6 +48,15 @@ set hold_wns [sta::worst_slack -min]
 puts $report [format "%-30s %10.1f" setup_wns_ps $setup_wns]
 puts $report [format "%-30s %10.1f" hold_wns_ps $hold_wns]
 
+# Worst end of each check, to tell a tile's own paths from the top's
+foreach {kind delay} {setup max hold min} {
+  set worst [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$worst ne ""} {
+    puts $report [format "%-30s %10.1f   %s" worst_${kind}_end [expr {[get_property $worst slack]}] \
+      [get_full_name [get_property $worst endpoint]]]
+  }
+}
+
 # Clock pins of the launching and the capturing register of a path
 proc path_clock_pins {path_text} {
   set pins {}
