@@ -69,6 +69,46 @@ partner_targets
 report_crossing_gaps "routed, before"
 size_crossing_leaves extracted
 report_crossing_gaps "routed, sized and padded on the old wires"
+
+# The Barrett lanes' banks are balanced against the register tree on
+# average, but R0, which feeds R1, stands later with the crossing
+# registers, and one lane's R1 bank came out 85 ps before it at SS (its
+# quotient estimate -8.9 ps). A gate whose bank is short of setup takes
+# delay cells while the paths that its bank launches keep more slack than
+# those that it captures.
+set skew_goal 10.0
+proc bank_cells {gate} {
+  lmap pin [net_sinks [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]] {
+    get_cells -of_objects [get_pins $pin]
+  }
+}
+
+proc bank_slacks {cells} {
+  set into [lindex [find_timing_paths -to $cells -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
+  set from [lindex [find_timing_paths -from $cells -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
+  list [get_property $into slack] [get_property $from slack]
+}
+
+foreach gate [tree_gates clk_gates_net] {
+  set cells [bank_cells $gate]
+  lassign [bank_slacks $cells] into from
+  set count 0
+  while {$count < 8 && $into < $skew_goal && $from > $into} {
+    set name [add_delay $gate [regsub -all {[^A-Za-z0-9_]+} $gate _]_skew_$count]
+    lassign [bank_slacks $cells] next_into next_from
+    if {min($next_into, $next_from) <= min($into, $from)} {
+      remove_delay $gate $name
+      break
+    }
+    set into $next_into
+    set from $next_from
+    incr count
+  }
+  if {$count} {
+    utl::info FLW 987 [format "%d delay cells ahead of %s: setup into its bank %.1f ps, out of it %.1f ps" \
+      $count $gate $into $from]
+  }
+}
 set after [masters]
 
 set changed {}
