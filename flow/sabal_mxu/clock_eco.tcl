@@ -21,29 +21,40 @@ set ::tile_pins [get_pins u_tile_?_?/clk]
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
-# Hold is repaired here, in both modes as sign-off times them, so the
-# shift mode's scenes are set up beside the functional ones (modes.tcl)
-set_mode func
-read_sdc [file join $::env(RESULTS_DIR) 5_route.sdc]
-read_sdc -mode shift $::env(TOP_SHIFT_SDC)
-foreach corner $::env(CORNERS) {
-  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
-}
-set_mode func
-
 # Extracted once and read for each scene, since a SPEF read once serves
 # only the first
 proc extract_both {name} {
   set spef [file join $::env(RESULTS_DIR) $name.spef]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach scene {slow fast shift_slow shift_fast} {
+  foreach scene $::timing_scenes {
     read_spef -corner $scene $spef
   }
 }
 
+set ::timing_scenes $::env(CORNERS)
 define_process_corner -ext_model_index 0 X
 extract_both clock_eco_before
+
+# The constraints are read again from the committed files on the extracted
+# layout, since the port budgets' reference registers and their arrivals
+# move from the tree stage to routing. Read from the tree stage's copy, the
+# reset port's removal check stood 16.7 ps better than in sign-off. Hold is
+# repaired here in both modes, as sign-off times them (modes.tcl), with the
+# crossings' margin of post_cts.tcl.
+set_mode func
+read_sdc $::env(TOP_FUNC_SDC)
+set_clock_uncertainty -hold [expr {8 + 25 - $::env(HOLD_SLACK_MARGIN)}] \
+  [concat $::tile_pins [dict get [crossing_clock_pins] capture]]
+read_sdc -mode shift $::env(TOP_SHIFT_SDC)
+foreach corner $::env(CORNERS) {
+  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+  lappend ::timing_scenes shift_$corner
+}
+set_mode func
+foreach scene $::timing_scenes {
+  read_spef -corner $scene [file join $::env(RESULTS_DIR) clock_eco_before.spef]
+}
 
 # ============================================================================
 # Sizes
@@ -220,6 +231,32 @@ dict for {name master} [masters] {
 }
 utl::info FLW 964 "$added_for_hold hold buffers added and $resized_for_hold cells resized on the routed layout"
 
+# The repair leaves removal checks alone. An asynchronous reset pin short
+# of the hold margin takes delay cells in front of it, next to it, one at a
+# time; the reset port's path to the core reset synchronizer came out
+# 0.7 ps short in shift mode at FF.
+set removal_scenes {fast shift_fast slow shift_slow}
+for {set round 0} {$round < 4} {incr round} {
+  set short [lsort -unique [lmap path [find_timing_paths -path_group asynchronous -path_delay min \
+    -scenes $removal_scenes -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+  }]]
+  if {![llength $short]} {
+    break
+  }
+  foreach pin_name $short {
+    set pin [get_pins $pin_name]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set name [regsub -all {[^A-Za-z0-9_]+} $pin_name _]_removal_$round
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    lappend changed [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+  }
+  utl::info FLW 988 "[llength $short] reset pins short of removal margin, a delay cell each"
+}
+
 # ============================================================================
 # Placement and routing of what changed
 # ============================================================================
@@ -298,7 +335,8 @@ check_placement
 # a time, since it sees the new buffers' nets before they are routed. Once
 # they are routed and extracted, each chain of single hold buffers in front
 # of a functional pin is walked back from that pin and thinned while the
-# worst path through the pin keeps the hold margin at both corners.
+# worst path through the pin keeps the hold margin at both corners, in
+# either mode.
 # Removal only shortens paths, so setup gains, and the nets that join
 # around a removed buffer are routed again.
 proc chain_before {points pin} {
@@ -358,9 +396,22 @@ foreach inst [$block getInsts] {
 
 set thinned 0
 set thinned_ends 0
+# Each corner's worst path through the pin over both modes, since the
+# paths between the two clocks are timed in shift mode only
+proc worst_hold_points {pin scenes} {
+  set worst {}
+  foreach scene $scenes {
+    set result [hold_points $pin $scene]
+    if {[llength $result] && (![llength $worst] || [lindex $result 0] < [lindex $worst 0])} {
+      set worst $result
+    }
+  }
+  return $worst
+}
+
 foreach name $chain_ends {
-  lassign [hold_points [get_pins $name] fast] fast_hold fast_points
-  lassign [hold_points [get_pins $name] slow] slow_hold slow_points
+  lassign [worst_hold_points [get_pins $name] {fast shift_fast}] fast_hold fast_points
+  lassign [worst_hold_points [get_pins $name] {slow shift_slow}] slow_hold slow_points
   if {$fast_hold eq "" || $slow_hold eq ""} {
     continue
   }

@@ -165,8 +165,11 @@ proc reg_clk_gaps {} {
   return $gaps
 }
 
+# The delay stays in BUFx4f here. A chain of BUFx2 is relatively faster at
+# FF than the clk tree, and left shift hops from reg_clk into clk 15 ps
+# short of hold at FF, where the routed repair could not buffer them.
 set reg_clk_root [lindex [[[[ord::get_db_block] findBTerm reg_clk] getNet] getITerms] 0]
-pad_clock [[$reg_clk_root getInst] getName] reg_clk_gaps
+pad_clock [[$reg_clk_root getInst] getName] reg_clk_gaps BUFx4f_ASAP7_75t_L
 
 # ============================================================================
 # Port budgets and repair

@@ -190,10 +190,10 @@ proc clock_input {inst} {
 
 # Inserts a delay cell ahead of a clock cell and returns its name. Cells and
 # nets of the clock trees may be dont_touch, so the cell and its net are
-# unlocked meanwhile. The delay cell is the smallest buffer, which gives
-# about twice the delay per unit of switching energy of BUFx4f and half its
-# input capacitance; each drives one clock cell beside it.
-proc add_delay {target name} {
+# unlocked meanwhile. The delay cell is the smallest buffer by default,
+# which gives about twice the delay per unit of switching energy of BUFx4f
+# and half its input capacitance; each drives one clock cell beside it.
+proc add_delay {target name {cell BUFx2_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst $target]
@@ -203,7 +203,7 @@ proc add_delay {target name} {
   lassign [$inst getLocation] x y
   $inst setDoNotTouch 0
   $input setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+  set buffer [insert_buffer -buffer_cell $cell \
     -load_pins [get_pins $target/[[$input_pin getMTerm] getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name ${name}_net]
@@ -242,11 +242,11 @@ proc remove_delay {target name} {
 # is positive while the target's side is early. Returns the number of
 # cells. Their names take the target's with plain characters only, since
 # an escaped name breaks the parasitics files.
-proc pad_clock {target measure} {
+proc pad_clock {target measure {cell BUFx2_ASAP7_75t_L}} {
   set gaps [{*}$measure]
   set count 0
   while {$count < 40 && [tcl::mathfunc::max {*}[dict values $gaps]] > 0} {
-    set name [add_delay $target [regsub -all {[^A-Za-z0-9_]+} $target _]_delay_$count]
+    set name [add_delay $target [regsub -all {[^A-Za-z0-9_]+} $target _]_delay_$count $cell]
     set next [{*}$measure]
     if {[worst_gap $next] >= [worst_gap $gaps]} {
       remove_delay $target $name
