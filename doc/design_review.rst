@@ -383,5 +383,10 @@ bank, that no stale value in a gated bank reaches an entry or an output,
 that refused commands and offers held with ``cmd_ready`` low load P0 or P1
 to no effect, that every enable comes from a reset flop or the port, that
 scan shift opens every gate, the tile's area within 1,418.5 um² and the
-full-rate cap. The last did not hold: sign-off counts each tile at its own
-full-rate run, in which every gate is open in every cycle (run r27).
+full-rate cap. The last did not hold at first: sign-off counts each tile at
+its own full-rate run, in which every gate is open in every cycle, and the
+gated layouts of run r27 drew 111.1 and 123.3 mW against caps of 109.4 and
+121.5 mW. Run r28 brought them within the caps by the flow alone (hold
+repaired once on the routed top, a setup repair that changes only failing
+cells, scan chains walked by clock bank, smaller delay cells, and a 10 ps
+hold margin on the tile's own paths).

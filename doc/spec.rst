@@ -423,7 +423,11 @@ The block is full scan. Every register except the synchronizer flops
 (instances ``u_sync_*``) and the reset synchronizer flops is on a chain. The
 top has 8 chains and each tile 2. ``scan_en`` is also the test enable of every
 clock gate. The chains are stitched by location after the first global
-placement, and until then ``scan_out`` is tied low.
+placement, and until then ``scan_out`` is tied low. At the top, each chain's
+piece walks the flops behind clock gates apart from the others, since the
+gated banks stand about 20 ps before the register tree at FF and every shift
+hop between the two needed hold buffers (3,365 of them, against 449 in
+release 2.0, run r28).
 
 5. Floorplan and power
 ======================
@@ -548,7 +552,10 @@ at the pin's slew):
   at SS and late at FF.
 * Each leaf buffer of the register tree that clocks P1 or R0 registers takes
   delay cells and a size for the tiles that its registers drive or are driven
-  by.
+  by. A leaf that clocks such registers beside others, P0 in the west strip
+  most often, first gets a buffer of its own for them, so that their delay
+  does not move P0 off the mean arrival. The registers that drive a tile's
+  ``rst_n`` are held against the tile registers behind that pin.
 
 The tree stage makes all three on placement parasitics. Routing then moves
 single branches by up to 20 ps, so a stage after routing repeats the last two
@@ -644,14 +651,17 @@ spread over the whole west edge while P0 is placed beside the P1 logic of its
 row or column, so the routed top has P0 1.5 to 83.3 um from its pin (run
 r24).
 
-Hold repair pads the operand and command inputs on estimated wires before
-routing and again after the global route, and on extracted wires those paths
-held 30 to 40 ps more hold slack at FF than the margin needs. The buffers cost
-about 25 ps each at SS on the worst setup paths of the block (+12.4 ps in run
-r09). The stage after routing therefore takes out the hold buffers next to
-each P0 register whose setup slack at SS is under 60 ps, one at a time, while
-its hold slack stays at least 15 ps at SS and at FF on extracted wires. In run
-r12 that removed 215 buffers from 187 paths.
+Hold buffers on the operand inputs cost about 25 ps each at SS on the worst
+setup paths of the block (+12.4 ps in run r09). Hold at the top is therefore
+repaired once, after routing, on extracted wires and the routed clock, in
+both modes, with a margin of 10 ps (25 ps at the crossings). The repair pads
+some ends several buffers past that, since it sees the new buffers before
+they are routed, so once they are routed and extracted every chain of hold
+buffers is thinned while the hold slack through it stays at least 12 ps at
+SS and at FF. In run r28 the repair added 5,049 buffers and the thinning took
+out 1,824. Setup repair before routing changes only the cells of failing
+paths; sized together, it upsized 6,524 cells for 54 failing ends (run
+r28).
 
 7.3 Cells and ``ENTRIES``
 -------------------------
@@ -799,13 +809,13 @@ scan            chains stitched by location, repeaters on the new chain nets
 clock tree      the tile's tree, or the top's H-tree and register tree,
                 balanced for the crossings on the tile's boundary registers
                 (whose offsets the tile writes beside its views), with
-                repair and hold repair
+                repair; in the tile also hold repair
 global route    routing guides and repair on their parasitics
 detailed route  routing and fill
-post-route      at the top, clock sizes, hold repair and hold buffers on
-                extracted wires, and any P0 or R4 register that legalization
-                left across the west strip's edge moved back (``make
-                top-eco``)
+post-route      at the top, clock sizes, hold repair in both modes, hold
+                chains thinned and setup mended on extracted wires, and any
+                P0 or R4 register that legalization left across the west
+                strip's edge moved back (``make top-eco``)
 final           GDS merged with the tile's, netlist, DEF, timing at SS and FF
 ==============  ===========================================================
 
@@ -1053,30 +1063,37 @@ Control, valids, tags    696, and    One bit each, or needed in every cycle.
 The tree builder builds a subtree behind each gate but balances neither one
 gate against another nor a gated bank against the ungated registers. A
 gate's registers therefore come one gate and one subtree after its clock
-pin. This lead was measured on the routed layouts of run r27
+pin. This lead was measured on the routed layouts of release 2.1, run r29
 (``make tile-gate-leads``, ``make top-gate-leads``):
 
 =============================  ==================  ==================
 Gates                          Lead at SS          Lead at FF
 =============================  ==================  ==================
-Tile, 28 gates                 55 to 97 ps         31 to 54 ps
-Top, P1's 9 gates              142 to 187 ps       79 to 104 ps
-Top, Barrett lanes' 11 gates   82 to 181 ps        45 to 112 ps
+Tile, 28 gates                 55 to 96 ps         31 to 53 ps
+Top, P1's 9 gates              100 to 170 ps       59 to 94 ps
+Top, Barrett lanes' 12 gates   60 to 207 ps        34 to 130 ps
 =============================  ==================  ==================
 
-The twelfth Barrett gate drives a cell that the report does not walk
-through, so its bank was not measured. In the tile the stock tree puts the
-gates in the register tree, and a path between two gated stages loses only
-the common path below the gates: the stage table after the tree lists the
-gate-enable paths with more than 500 ps of slack and every stage S1 to S9
-with at least +17.0 ps at 800 ps. At the top the gates hang on two taps off
-the clock root, ahead of the feed and the register tap. P1's tap is delayed
-until its latest register meets its tiles, and each P1 leaf that is early
-is padded up to them, as the crossing registers of release 2.0 are. Each
-Barrett gate is padded up to the latest lane bank, and the lanes' tap then
-up to the register tree. A path between the taps loses the common clock
-path below the root, so hold repair adds buffers on the short paths from P0
-into P1 and from R3 into R4.
+In the tile the stock tree puts the gates in the register tree, and a path
+between two gated stages loses only the common path below the gates: the
+stage table after the tree lists the gate-enable paths with more than 500 ps
+of slack and every stage S1 to S9 with at least +17.0 ps at 800 ps (run
+r27). Its hold repair keeps 10 ps on the tile's own paths and 15 ps on the
+registers behind ``in_*``, ``rst_n`` and ``scan_in``, whose paths start on
+the top's registers in flat timing.
+
+At the top the gates hang on two taps off the clock root, ahead of the feed
+and the register tap. P1's tap is delayed until its latest register meets
+its tiles, and each P1 leaf that is early is padded up to them, as the
+crossing registers of release 2.0 are. Each Barrett gate is padded up to the
+latest lane bank, and the lanes' tap then up to the register tree. The walk
+that finds a gate's bank passes the tree builder's buffers and inverter
+pairs alike. A gated bank's path is mostly cells where the register tree's
+is partly wire, so on that balance the gated banks stand about 20 ps before
+the register tree at FF. After routing, a Barrett gate whose bank is short
+of setup from R0, which stands late with the crossing registers, takes delay
+cells while its bank's own paths keep more slack. Delay cells are BUFx2,
+which gives about twice the delay per unit of switching energy of BUFx4f.
 
 P0 was gated first, with its gates on a tap of their own. Sign-off's clock
 check then found 268 of 415 port registers up to 86 ps from their mean
@@ -1107,29 +1124,32 @@ Case              Commands
 The targets at each grade are idle power at most 15% and quarter-load power
 at most 40% of full-rate power, and sign-off's own full-rate figure at most
 2% above release 2.0's (107.3 mW at 889 ps, 119.1 mW at 800 ps). The figures
-of run r27 are given below.
+of release 2.1 (run r29) are given below.
 
 =================================  ================  ================
 Figure                             889 ps            800 ps
 =================================  ================  ================
-Full rate, window                  111.4 mW          122.3 mW
-Quarter load, window               42.3 mW           45.6 mW
-Idle, window                       15.8 mW           16.0 mW
-Quarter load / full rate           38.0%             37.3%
-Idle / full rate                   14.2%             13.1%
-Sign-off's full rate, whole run    111.1 mW          123.3 mW
+Full rate, window                  109.2 mW          119.8 mW
+Quarter load, window               41.4 mW           44.6 mW
+Idle, window                       15.4 mW           15.6 mW
+Quarter load / full rate           38.0%             37.2%
+Idle / full rate                   14.1%             13.1%
+Sign-off's full rate, whole run    109.0 mW          121.0 mW
 Release 2.0, sign-off's full rate  107.3 mW          119.1 mW
 =================================  ================  ================
 
-Both ratios meet their targets. Sign-off's own full-rate figure does not:
-it counts each tile at its own bench's workload, an ACC in every cycle, in
-which every gate is open, so each tile's gates, clock buffers and the hold
-buffers between differently gated stages add 0.165 mW at 800 ps, 2.65 mW
-over the 16 tiles. At the top the gated registers save 0.92 mW, but the
-clock buffers of the taps and the hold buffers on paths between the taps
-(1,958 grew to 6,871) add more (run r27).
-While the block is idle, P0 still loads the operand buses in every cycle,
-but P1's gates keep the change from the tiles.
+All three targets are met at both grades. Sign-off's own full-rate figure
+counts each tile at its own bench's workload, an ACC in every cycle, in
+which every gate is open, so the gates can only cost there: each tile's
+gates, clock buffers and hold buffers add 0.12 mW at 800 ps over release
+2.0, 1.9 mW over the 16 tiles, within the 2.38 mW that 2% allows. The top's
+gated registers save 0.82 mW at 889 ps, which its gates, clock and hold
+buffers take back. The gated layouts of run r27 drew 111.1 and 123.3 mW,
+over the caps, until hold was repaired once on the routed top, setup repair
+before routing changed only failing cells, the scan chains walked gated and
+ungated flops apart, the delay cells shrank and the tile's own paths took a
+10 ps hold margin (run r28). While the block is idle, P0 still loads the
+operand buses in every cycle, but P1's gates keep the change from the tiles.
 
 12. References
 ==============

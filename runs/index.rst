@@ -14,9 +14,11 @@ Every run that decided something is listed in the table below, failed runs
 included, with a record of its own. Slack is at SS with 5% OCV and the
 specification's uncertainty. Placed runs use ideal clocks, since no clock tree
 is built before the tree stage. Overflow and DRC are blank where the run
-stopped before global and detailed routing. Area is the cell area of the
-level's own cells, without the tiles at the top, from the run's sign-off
-report; the top's runs before r08 kept no such figure.
+stopped before global and detailed routing; the layouts of r28 were judged
+after the routed ECO, and their global route overflow was not recorded.
+Area is the cell area of the level's own cells, without the tiles at the
+top, from the run's sign-off report; the top's runs before r08 kept no such
+figure.
 
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
 Run  What                              Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -78,4 +80,15 @@ r27  Top, modulus copies gated         GDS        -109.9    -1,959.8            
 r27  Tile, gated, both grades, PASS    GDS        +20.1     0         +12.6      0         0    1,716.5     `r27 <r27_gated_layout.rst>`_
 r27  Top, gated, both grades, PASS     GDS        +5.3      0         +4.1       0         0    3,952.1     `r27 <r27_gated_layout.rst>`_
 r27  Top, Barrett gates in the tree    GDS        -17.0     n/a       -60.0                                 `r27 <r27_gated_layout.rst>`_
+r28  Top, hold on routed layout only   GDS        +8.3      0         +6.2                 0                `r28 <r28_power_closure.rst>`_
+r28  Top, bank walk and scan order     GDS        +4.5      0         +2.7                                  `r28 <r28_power_closure.rst>`_
+r28  Top, few-cells repair, BUFx2      GDS        +10.9     0         +2.5                 0                `r28 <r28_power_closure.rst>`_
+r28  Tile, 10 ps hold margin inside    GDS        +19.5     0         +8.2                 0                `r28 <r28_power_closure.rst>`_
+r28  Top, new tile, pair balance       GDS        -18.3     -1,089.1  +12.4                0                `r28 <r28_power_closure.rst>`_
+r28  Top, R0 leaves of their own       GDS        -0.7      -0.7      +12.4                0                `r28 <r28_power_closure.rst>`_
+r28  Top, routed setup repair          GDS        +6.3      0         +8.8                 0                `r28 <r28_power_closure.rst>`_
+r29  Clean top, lane 3 R1 short        GDS        -8.9      -9.1      +10.9                0                `r29 <r29_release.rst>`_
+r29  Clean top, shift hold reg_clk     GDS        +14.8     0         -15.4                0                `r29 <r29_release.rst>`_
+r29  Release 2.1, tile, both grades    GDS        +19.5     0         +8.2       1         0    1,691.2     `r29 <r29_release.rst>`_
+r29  Release 2.1, top, both grades     GDS        +11.9     0         +5.2       153       0    3,467.2     `r29 <r29_release.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
