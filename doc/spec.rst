@@ -658,10 +658,12 @@ both modes, with a margin of 10 ps (25 ps at the crossings). The repair pads
 some ends several buffers past that, since it sees the new buffers before
 they are routed, so once they are routed and extracted every chain of hold
 buffers is thinned while the hold slack through it stays at least 12 ps at
-SS and at FF. In run r28 the repair added 5,049 buffers and the thinning took
-out 1,824. Setup repair before routing changes only the cells of failing
-paths; sized together, it upsized 6,524 cells for 54 failing ends (run
-r28).
+SS and at FF. In release 2.1 the routed repair added 2,753 buffers and the
+thinning took out 1,553, and the top holds 3,323 hold buffers (run r29).
+The routed stage reads the committed constraints again, since the port
+budgets' reference registers move from the tree to routing. Setup repair
+before routing changes only the cells of failing paths; sized together, it
+upsized 6,524 cells for 54 failing ends (run r28).
 
 7.3 Cells and ``ENTRIES``
 -------------------------
