@@ -1,149 +1,22 @@
 # ============================================================================
-# clock_eco.tcl : clock sizes and hold repair on the routed top
+# clock_eco.tcl : hold repair on the routed top
 # ============================================================================
 
-# The clock tree stage balances the tiles and the crossing registers on
-# placement parasitics. Routing then moves the arrivals by a few ps, more
-# on some branches than on others. This stage reads the routed layout's
-# extracted wires at both corners, sizes the H-tree's leaf buffers and the
-# register tree's crossing leaves again, repairs hold in both modes, and
-# routes the nets that changed.
+# The clock sizes are final and routed here (clock_sizes.tcl). This step
+# reads the extracted wires and the constraints afresh, repairs hold in both
+# modes, thins the hold buffer chains, and routes every cell that changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-source [file join [file dirname [info script]] .. scripts top_clock.tcl]
+load_design 5_route_sized.odb 5_route.sdc
+set ::routed_step clock_eco
+source [file join [file dirname [info script]] routed_setup.tcl]
 
-set ::tile_views [dict create slow $::env(TILE_FINAL_DIR)/mxu_tile_SS.lib \
-                              fast $::env(TILE_FINAL_DIR)/mxu_tile_FF.lib]
-set ::tile_clock_files [dict create slow $::env(TILE_FINAL_DIR)/mxu_tile_SS.clock.txt \
-                                    fast $::env(TILE_FINAL_DIR)/mxu_tile_FF.clock.txt]
-set ::tile_pins [get_pins u_tile_?_?/clk]
-set ::clock_tree_built 1
-set block [ord::get_db_block]
-
-# Extracted once and read for each scene, since a SPEF read once serves
-# only the first
-proc extract_both {name} {
-  set spef [file join $::env(RESULTS_DIR) $name.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach scene $::timing_scenes {
-    read_spef -corner $scene $spef
-  }
-}
-
-set ::timing_scenes $::env(CORNERS)
-define_process_corner -ext_model_index 0 X
-extract_both clock_eco_before
-
-# The constraints are read again from the committed files on the extracted
-# layout, since the port budgets' reference registers and their arrivals
-# move from the tree stage to routing. Read from the tree stage's copy, the
-# reset port's removal check stood 16.7 ps better than in sign-off. Hold is
-# repaired here in both modes, as sign-off times them (modes.tcl), with the
-# crossings' margin of post_cts.tcl.
-set_mode func
-read_sdc $::env(TOP_FUNC_SDC)
-set_clock_uncertainty -hold [expr {8 + 25 - $::env(HOLD_SLACK_MARGIN)}] \
-  [concat $::tile_pins [dict get [crossing_clock_pins] capture]]
-read_sdc -mode shift $::env(TOP_SHIFT_SDC)
-foreach corner $::env(CORNERS) {
-  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
-  lappend ::timing_scenes shift_$corner
-}
-set_mode func
-foreach scene $::timing_scenes {
-  read_spef -corner $scene [file join $::env(RESULTS_DIR) clock_eco_before.spef]
-}
-
-# ============================================================================
-# Sizes
-# ============================================================================
-
-proc masters {} {
-  set sizes [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set sizes [$inst getName] [[$inst getMaster] getName]
-  }
-  return $sizes
-}
+set changed {}
+set before [masters]
 
 # The incremental router follows every change from here on
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-
-set before [masters]
-set ::clock_sizes_in_place 1
-size_tile_leaves
-find_partners
-partner_targets
-report_crossing_gaps "routed, before"
-size_crossing_leaves extracted
-report_crossing_gaps "routed, sized and padded on the old wires"
-
-# The Barrett lanes' banks are balanced against the register tree on
-# average, but R0, which feeds R1, stands later with the crossing
-# registers, and one lane's R1 bank came out 85 ps before it at SS (its
-# quotient estimate -8.9 ps). A gate whose bank is short of setup takes
-# delay cells while the paths that its bank launches keep more slack than
-# those that it captures.
-set skew_goal 10.0
-proc bank_cells {gate} {
-  lmap pin [net_sinks [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]] {
-    get_cells -of_objects [get_pins $pin]
-  }
-}
-
-proc bank_slacks {cells} {
-  set into [lindex [find_timing_paths -to $cells -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
-  set from [lindex [find_timing_paths -from $cells -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
-  list [get_property $into slack] [get_property $from slack]
-}
-
-foreach gate [tree_gates clk_gates_net] {
-  set cells [bank_cells $gate]
-  lassign [bank_slacks $cells] into from
-  set count 0
-  while {$count < 8 && $into < $skew_goal && $from > $into} {
-    set name [add_delay $gate [regsub -all {[^A-Za-z0-9_]+} $gate _]_skew_$count]
-    lassign [bank_slacks $cells] next_into next_from
-    if {min($next_into, $next_from) <= min($into, $from)} {
-      remove_delay $gate $name
-      break
-    }
-    set into $next_into
-    set from $next_from
-    incr count
-  }
-  if {$count} {
-    utl::info FLW 987 [format "%d delay cells ahead of %s: setup into its bank %.1f ps, out of it %.1f ps" \
-      $count $gate $into $from]
-  }
-}
-set after [masters]
-
-set changed {}
-dict for {name master} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $master} {
-    lappend changed $name
-  }
-}
-utl::info FLW 960 "[llength $changed] clock buffers new or of a new size"
-
-# These are legalized first, with every other cell held, while the space
-# beside their targets is still free
-remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 
 # ============================================================================
 # Hold buffer chains
@@ -502,6 +375,8 @@ check_placement
 # ============================================================================
 
 extract_both clock_eco_after
+find_partners
+partner_targets
 report_crossing_gaps "routed, after"
 foreach corner {slow fast} {
   set arrivals [lmap pin $::tile_pins { tile_register_arrival $pin $corner }]

@@ -105,13 +105,13 @@ foreach half {0 1} {
 # Register tap
 # ============================================================================
 
-# The registers leave the tile tree at its feed, through a cell of their
-# own beside the centre buffer, so that the H stays even. Their tap then
-# stands in the west strip, level with the feed. The register tree comes out
-# shorter than the rest of the tile path, and post_cts.tcl adds the
-# difference ahead of the tap.
-set branch [place_buffer BUFx16f_ASAP7_75t_L clk_registers_branch [list $middle_x $middle_y] $feed]
-set registers [place_buffer BUFx12f_ASAP7_75t_L clk_registers [list $core_x0 $middle_y] $branch]
+# The register tap leaves the root and stands in the west strip beside it.
+# Its tree then runs through as much wire as a tile's path, about 40 ps,
+# and the rest of its delay is cells, so that it keeps its place against
+# the tiles at SS and at FF alike. Taken from the centre of the H-tree, its
+# 140 um return wire made it 16 ps later against the tiles at FF than at SS
+# (run r29). post_cts.tcl adds the tiles' cell delay ahead of the tap.
+set registers [place_buffer BUFx12f_ASAP7_75t_L clk_registers [list $core_x0 $middle_y] $root]
 foreach load $loads {
   if {![[[$load getInst] getMaster] isBlock]} {
     $load connect $registers
@@ -188,7 +188,15 @@ proc hang_gates {name gates location root} {
   }
   return $tap
 }
-set broadcast_tap [hang_gates clk_broadcast_gates $broadcast_gates [list $core_x0 $middle_y] $root]
+# The broadcast gates' tap leaves the feed, beside it, and runs back to the
+# west strip. The gates and their delay cells are cells alone, and their
+# registers, fed from the root, stood 13 ps earlier against the tiles at FF
+# than at SS (run r29). The feed and the return wire add the wire that they
+# lack. Taken beside the centre buffer instead, the tap was too slow to be
+# padded and the tiles had to wait 18 ps for it (run r30).
+set feed_location [list [expr {($core_x0 + $middle_x) / 2}] $middle_y]
+set broadcast_branch [place_buffer BUFx16f_ASAP7_75t_L clk_broadcast_branch $feed_location $feed]
+set broadcast_tap [hang_gates clk_broadcast_gates $broadcast_gates [list $core_x0 $middle_y] $broadcast_branch]
 set gate_tap [hang_gates clk_gates $lane_gates [list $core_x0 $middle_y] $root]
 utl::info FLW 949 [format "Clock: %d gates, %d on the broadcast and %d in the readout lanes" \
   [llength $gates] [llength $broadcast_gates] [llength $lane_gates]]

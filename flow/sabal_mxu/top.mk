@@ -137,7 +137,7 @@ TOP_CTS_SCRIPTS := $(addprefix flow/$(TOP)/, layer_rc.tcl clock_tree.tcl post_ct
 
 top-cts: $(TOP_CTS)
 
-$(TOP_DIR)/stamps/cts.sum: $(TOP_SCANNED) FORCE
+$(TOP_DIR)/stamps/cts.sum: $(TOP_SCANNED) $(TILE_CLOCK_FILES) FORCE
 	$(call refresh_sum,$@,$(TOP_SCANNED) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_CONFIG) flow/$(TOP)/config.mk \
 	  $(TOP_CTS_SCRIPTS) $(TILE_CLOCK_FILES),$(PNR_SETTINGS))
 
@@ -200,7 +200,7 @@ $(TOP_ROUTED): $(TOP_DIR)/stamps/route.sum
 	cp $(TOP_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
 
 # ============================================================================
-# Clock buffer sizes on the routed layout
+# Clock buffer sizes and hold repair on the routed layout
 # ============================================================================
 
 TOP_ECO := $(TOP_DIR)/eco/$(TOP).odb
@@ -208,14 +208,16 @@ TOP_ECO := $(TOP_DIR)/eco/$(TOP).odb
 top-eco: $(TOP_ECO)
 
 $(TOP_DIR)/stamps/eco.sum: $(TOP_ROUTED) FORCE
-	$(call refresh_sum,$@,$(TOP_ROUTED) $(TOP_CONFIG) flow/$(TOP)/config.mk flow/$(TOP)/clock_eco.tcl \
-	  flow/$(TOP)/strip_registers.tcl flow/scripts/top_clock.tcl $(TILE_CLOCK_FILES),$(PNR_SETTINGS))
+	$(call refresh_sum,$@,$(TOP_ROUTED) $(TOP_CONFIG) flow/$(TOP)/config.mk flow/$(TOP)/routed_setup.tcl \
+	  flow/$(TOP)/clock_sizes.tcl flow/$(TOP)/clock_eco.tcl flow/$(TOP)/strip_registers.tcl flow/scripts/top_clock.tcl \
+	  $(TILE_CLOCK_FILES),$(PNR_SETTINGS))
 
 $(TOP_ECO): $(TOP_DIR)/stamps/eco.sum
 	mkdir -p $(@D)
 	cp $(TOP_ROUTED) $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_DIR)/route/$(TOP).sdc $(TOP_RESULTS)/5_route.sdc
-	$(TOP_FLOW) RUN_SCRIPT=$(abspath flow/$(TOP)/clock_eco.tcl) RUN_LOG_NAME_STEM=5_4_clock_eco run
+	$(TOP_FLOW) RUN_SCRIPT=$(abspath flow/$(TOP)/clock_sizes.tcl) RUN_LOG_NAME_STEM=5_4_clock_sizes run
+	$(TOP_FLOW) RUN_SCRIPT=$(abspath flow/$(TOP)/clock_eco.tcl) RUN_LOG_NAME_STEM=5_5_clock_eco run
 	cp $(TOP_DIR)/route/$(TOP).sdc $(@D)/$(TOP).sdc
 	cp $(TOP_REPORTS)/clock_eco_trim_drc.rpt $(@D)/drc.rpt
 	cp $(TOP_RESULTS)/5_route_eco.odb $@

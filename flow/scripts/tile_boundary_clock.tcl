@@ -49,4 +49,21 @@ puts $report [format "%-16s %8.1f" registers_midpoint $midpoint]
 puts $report [format "%-16s %8.1f" input_offset [expr {[average [lmap pin [register_clocks $capture] { arrival $pin }]] - $midpoint}]]
 puts $report [format "%-16s %8.1f" reset_offset [expr {[average [lmap pin [register_clocks $reset] { arrival $pin }]] - $midpoint}]]
 puts $report [format "%-16s %8.1f" output_offset [expr {[average [lmap pin [register_clocks $launch] { arrival $pin }]] - $midpoint}]]
+
+# Earliest and latest register behind each port, since the top holds every
+# pair of registers across the boundary to the skew budget
+proc port_range {report port cells} {
+  set offsets [lsort -real [lmap pin [register_clocks $cells] { expr {[arrival $pin] - $::midpoint} }]]
+  if {![llength $offsets]} {
+    utl::error FLW 972 "No register behind the port [get_full_name $port]"
+  }
+  puts $report [format "port %-16s %8.1f %8.1f" [get_full_name $port] [lindex $offsets 0] [lindex $offsets end]]
+}
+
+foreach port [concat [get_ports in_*] [get_ports rst_n]] {
+  port_range $report $port [get_fanout -from $port -endpoints_only -only_cells]
+}
+foreach port [get_ports out_data*] {
+  port_range $report $port [get_fanin -to $port -startpoints_only -only_cells]
+}
 close $report

@@ -239,21 +239,32 @@ proc remove_delay {target name} {
 
 # Delay cells go ahead of the target, one at a time, each staying only if
 # the measure command then gives a smaller gap at the worse corner; a gap
-# is positive while the target's side is early. Returns the number of
-# cells. Their names take the target's with plain characters only, since
+# is positive while the target's side is early. With several cells given,
+# each step takes the one that leaves the smallest gap. Returns the number
+# of cells. Their names take the target's with plain characters only, since
 # an escaped name breaks the parasitics files.
-proc pad_clock {target measure {cell BUFx2_ASAP7_75t_L}} {
+proc pad_clock {target measure {cells BUFx2_ASAP7_75t_L}} {
   set gaps [{*}$measure]
   set count 0
+  set base [regsub -all {[^A-Za-z0-9_]+} $target _]_delay
   while {$count < 40 && [tcl::mathfunc::max {*}[dict values $gaps]] > 0} {
-    set name [add_delay $target [regsub -all {[^A-Za-z0-9_]+} $target _]_delay_$count $cell]
-    set next [{*}$measure]
-    if {[worst_gap $next] >= [worst_gap $gaps]} {
+    set best {}
+    set best_gaps $gaps
+    foreach cell $cells {
+      set name [add_delay $target ${base}_$count $cell]
+      set next [{*}$measure]
       remove_delay $target $name
+      if {[worst_gap $next] < [worst_gap $best_gaps]} {
+        set best $cell
+        set best_gaps $next
+      }
+    }
+    if {$best eq ""} {
       break
     }
+    add_delay $target ${base}_$count $best
     incr count
-    set gaps $next
+    set gaps [{*}$measure]
   }
   utl::info FLW 953 [format "%d delay cells ahead of %s, gap %.1f ps slow, %.1f ps fast" \
     $count $target [dict get $gaps slow] [dict get $gaps fast]]
@@ -334,79 +345,107 @@ proc tile_leaf_gaps {leaf} {
 }
 
 # Sizes the eight H-tree leaf buffers, each for its two tiles against the
-# mean of all 16, and sets ::tile_target to the mean that results
+# mean of all 16, then the others again against the latest pair, which a
+# leaf's size may no longer bring up to the mean. Routing made the column
+# beside the west strip 7 ps later than the rest at SS (run r29), and the
+# tiles that a crossing register reaches span that much more. Sets
+# ::tile_target to the mean that results.
 proc size_tile_leaves {} {
-  set ::tile_target [tile_means]
+  set leaves {}
   foreach column {0 1 2 3} {
     foreach pair {0 2} {
-      set leaf clk_tiles_${column}_$pair
-      size_clock_buffer $leaf [buffer_loads $leaf] 50 tile_leaf_gaps
+      lappend leaves clk_tiles_${column}_$pair
     }
+  }
+  set ::tile_target [tile_means]
+  foreach leaf $leaves {
+    size_clock_buffer $leaf [buffer_loads $leaf] 50 tile_leaf_gaps
+  }
+  set latest [dict create]
+  foreach corner {slow fast} {
+    dict set latest $corner [tcl::mathfunc::max {*}[lmap leaf $leaves {
+      average [lmap pin [buffer_loads $leaf] { tile_register_arrival $pin $corner }]
+    }]]
+  }
+  set ::tile_target $latest
+  foreach leaf $leaves {
+    size_clock_buffer $leaf [buffer_loads $leaf] 50 tile_leaf_gaps
   }
   set ::tile_target [tile_means]
   utl::info FLW 958 [format "tile registers at %.1f ps slow, %.1f ps fast" \
     [dict get $::tile_target slow] [dict get $::tile_target fast]]
 }
 
-# Each crossing register is held against the tiles that it drives (P1) or
-# that drive it (R0): ::partners maps its clock pin to theirs, and
-# ::partner_side tells whether the tile registers are its inputs', its
-# reset's or its outputs'
+# Each crossing register is held against the tile ports that it drives
+# (P1 and the tile resets) or that drive it (R0): ::partners maps its clock
+# pin to pairs of a tile clock pin and a port name
 proc find_partners {} {
   set ::partners [dict create]
-  set ::partner_side [dict create]
   foreach tile [get_cells u_tile_?_?] {
     set name [get_full_name $tile]
     set clock_pin [get_pins $name/clk]
-    set inputs [get_pins $name/in_*]
-    foreach {side pins} [list \
-        input [clock_pins [get_fanin -to $inputs -startpoints_only -only_cells]] \
-        reset [clock_pins [get_fanin -to [get_pins $name/rst_n] -startpoints_only -only_cells]] \
-        output [clock_pins [get_fanout -from [get_pins $name/out_data*] -endpoints_only -only_cells]]] {
-      foreach pin $pins {
-        dict lappend ::partners [get_full_name $pin] $clock_pin
-        dict set ::partner_side [get_full_name $pin] $side
+    foreach port [concat [get_pins $name/in_*] [get_pins $name/rst_n]] {
+      foreach pin [clock_pins [get_fanin -to $port -startpoints_only -only_cells]] {
+        dict lappend ::partners [get_full_name $pin] [list $clock_pin [file tail [get_full_name $port]]]
+      }
+    }
+    foreach port [get_pins $name/out_data*] {
+      foreach pin [clock_pins [get_fanout -from $port -endpoints_only -only_cells]] {
+        dict lappend ::partners [get_full_name $pin] [list $clock_pin [file tail [get_full_name $port]]]
       }
     }
   }
 }
 
-# The tile's input and output registers stand a few ps from its insertion
-# delay, by the file that the tile writes beside each timing view. Needs
-# ::tile_clock_files, a dict of each corner's file.
-proc boundary_offset {side corner} {
-  if {![info exists ::boundary_offsets]} {
-    set ::boundary_offsets [dict create]
+# Earliest and latest register behind each tile port, against the tile's
+# insertion delay, by the file that the tile writes beside each timing
+# view. Needs ::tile_clock_files, a dict of each corner's file.
+proc port_offsets {port corner} {
+  if {![info exists ::port_offsets]} {
+    set ::port_offsets [dict create]
     dict for {view_corner path} $::tile_clock_files {
       set file [open $path]
       foreach line [split [read $file] \n] {
-        if {[regexp {^(input|reset|output)_offset\s+(-?[\d.]+)} $line -> file_side offset]} {
-          dict set ::boundary_offsets $view_corner $file_side $offset
+        if {[regexp {^port\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> name low high]} {
+          dict set ::port_offsets $view_corner $name [list $low $high]
         }
       }
       close $file
-      foreach file_side {input reset output} {
-        if {![dict exists $::boundary_offsets $view_corner $file_side]} {
-          utl::error FLW 952 "No ${file_side}_offset in $path"
-        }
-      }
     }
   }
-  dict get $::boundary_offsets $corner $side
+  if {![dict exists $::port_offsets $corner $port]} {
+    utl::error FLW 952 "No offsets of the tile port $port in [dict get $::tile_clock_files $corner]"
+  }
+  dict get $::port_offsets $corner $port
 }
 
 # Target of each crossing register at each corner, with the tiles as they
-# stand: the arrival at the tile registers on the other end of its paths
+# stand: midway between the earliest and the latest tile register on the
+# other end of its paths, so that every pair keeps the skew budget.
 # With ::crossing_margin set, the targets stand that much earlier, for a
 # tree balanced on estimated wires that routing makes later
 proc partner_targets {} {
   set margin [expr {[info exists ::crossing_margin] ? $::crossing_margin : 0.0}]
   set ::partner_target [dict create]
-  dict for {pin tiles} $::partners {
-    set side [dict get $::partner_side $pin]
+  set tile_arrivals [dict create]
+  foreach corner {slow fast} {
+    foreach tile $::tile_pins {
+      dict set tile_arrivals $corner [get_full_name $tile] [tile_register_arrival $tile $corner]
+    }
+  }
+  dict for {pin partners} $::partners {
     foreach corner {slow fast} {
-      dict set ::partner_target $pin $corner [expr {[boundary_offset $side $corner] - $margin \
-        + [average [lmap tile $tiles { tile_register_arrival $tile $corner }]]}]
+      set arrivals {}
+      foreach partner $partners {
+        lassign $partner tile port
+        set tile_arrival [dict get $tile_arrivals $corner [get_full_name $tile]]
+        foreach offset [port_offsets $port $corner] {
+          lappend arrivals [expr {$tile_arrival + $offset}]
+        }
+      }
+      set arrivals [lsort -real $arrivals]
+      dict set ::partner_target $pin $corner \
+        [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0 - $margin}]
     }
   }
 }
@@ -445,9 +484,12 @@ proc padded_leaf_gaps {leaf} {
 # can clock crossing registers (R0) beside operand port registers (P0). Delay
 # for the crossing registers then also moved the port registers off the
 # clock's mean arrival, from which the port budgets count, and each operand
-# input took 4 to 8 hold buffers that cost its setup. Such a leaf first
-# gets a buffer of its own for its crossing registers, next to them.
-proc split_crossing_leaf {leaf pins} {
+# input took 4 to 8 hold buffers that cost its setup. Such a leaf's crossing
+# registers get a buffer of their own for each side of the boundary, next to
+# them, driven from the leaf's input. A buffer below the leaf put them a level, 25 ps at SS, after the
+# rest of the register tree, which then stood that much ahead of the tiles
+# once the tap was padded for them (run r30).
+proc split_crossing_leaf {leaf pins side} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set driver [sta::sta_to_db_inst [get_cells $leaf]]
@@ -469,18 +511,47 @@ proc split_crossing_leaf {leaf pins} {
     set y [expr {$y + double($py) / $dbu}]
   }
   set count [llength $pins]
-  set name [regsub -all {[^A-Za-z0-9_]+} $leaf _]_crossing
-  set locked [$output isDoNotTouch]
+  set name [regsub -all {[^A-Za-z0-9_]+} $leaf _]_crossing_$side
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set input [[$driver findITerm A] getNet]
+  set locked [list [$input isDoNotTouch] [$output isDoNotTouch]]
+  $input setDoNotTouch 0
   $output setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-    -buffer_name $name -net_name ${name}_net]
-  $output setDoNotTouch $locked
-  set name [get_full_name $buffer]
-  set net [[[$block findInst $name] findITerm Y] getNet]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x / $count * $dbu)}] [expr {round($y / $count * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  foreach pin $pins {
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $input setDoNotTouch [lindex $locked 0]
+  $output setDoNotTouch [lindex $locked 1]
   $net setSigType CLOCK
   $net setDoNotTouch 1
   return $name
+}
+
+# Crossing clock pins by the side of the boundary that they meet: the
+# tiles' inputs, their reset or their outputs. The tile registers behind
+# each side stand apart, 9 ps at SS between inputs and outputs, and a leaf
+# that clocked a tile reset register among R0 registers left it 12 ps late
+# on its tiles (run r30).
+proc pins_by_side {pins} {
+  set sides [dict create]
+  foreach pin $pins {
+    set port [lindex [dict get $::partners [get_full_name $pin]] 0 1]
+    if {[string match out_data* $port]} {
+      dict lappend sides output $pin
+    } elseif {$port eq "rst_n"} {
+      dict lappend sides reset $pin
+    } else {
+      dict lappend sides input $pin
+    }
+  }
+  return $sides
 }
 
 # Sizes each register tree leaf that clocks crossing registers for their
@@ -495,7 +566,9 @@ proc size_crossing_leaves {parasitics} {
     set split [dict create]
     dict for {leaf pins} $::crossing_leaf_pins {
       if {[string match BUF* [get_property [get_cells $leaf] ref_name]]} {
-        dict set split [split_crossing_leaf $leaf $pins] $pins
+        dict for {side side_pins} [pins_by_side $pins] {
+          dict set split [split_crossing_leaf $leaf $side_pins $side] $side_pins
+        }
       } else {
         dict set split $leaf $pins
       }
@@ -506,7 +579,9 @@ proc size_crossing_leaves {parasitics} {
   set measure [dict get {placement padded_leaf_gaps extracted leaf_gaps} $parasitics]
   dict for {leaf pins} $::crossing_leaf_pins {
     if {[tcl::mathfunc::max {*}[dict values [leaf_gaps $leaf]]] > 4.0} {
-      pad_clock $leaf [list $measure $leaf]
+      # The smallest buffer adds 20 ps at SS, and a leaf left 11 ps early or 8
+      # ps late took the second (run r30): a larger cell finishes the delay
+      pad_clock $leaf [list $measure $leaf] {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
     }
     # A clock gate that drives its registers without a buffer keeps its cell
     if {[string match BUF* [get_property [get_cells $leaf] ref_name]]} {
