@@ -92,6 +92,14 @@ report_crossing_gaps "after the tiles' delay"
 
 pad_clock clk_registers tap_gaps
 pad_clock clk_broadcast_gates broadcast_gaps
+
+# The leaves are aimed further ahead than the taps. On their routed wires
+# the register tree's crossing leaves stood up to 15 ps later at FF against
+# the tiles than this estimate put them, and R0 ended 9 ps late at both
+# corners, which the routed stage, adding delay only, could not take back
+# (run r30). It pads every leaf up to its tiles there.
+set ::crossing_margin 20.0
+partner_targets
 size_crossing_leaves placement
 estimate_parasitics -placement
 report_crossing_gaps "after balancing"

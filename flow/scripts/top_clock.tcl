@@ -427,6 +427,7 @@ proc port_offsets {port corner} {
 proc partner_targets {} {
   set margin [expr {[info exists ::crossing_margin] ? $::crossing_margin : 0.0}]
   set ::partner_target [dict create]
+  set ::partner_span [dict create]
   set tile_arrivals [dict create]
   foreach corner {slow fast} {
     foreach tile $::tile_pins {
@@ -446,6 +447,7 @@ proc partner_targets {} {
       set arrivals [lsort -real $arrivals]
       dict set ::partner_target $pin $corner \
         [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0 - $margin}]
+      dict set ::partner_span $pin $corner [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
     }
   }
 }
@@ -485,11 +487,11 @@ proc padded_leaf_gaps {leaf} {
 # for the crossing registers then also moved the port registers off the
 # clock's mean arrival, from which the port budgets count, and each operand
 # input took 4 to 8 hold buffers that cost its setup. Such a leaf's crossing
-# registers get a buffer of their own for each side of the boundary, next to
-# them, driven from the leaf's input. A buffer below the leaf put them a level, 25 ps at SS, after the
-# rest of the register tree, which then stood that much ahead of the tiles
-# once the tap was padded for them (run r30).
-proc split_crossing_leaf {leaf pins side} {
+# registers get a buffer of their own for each group of like targets, next
+# to them, driven from the leaf's input. Below the leaf, as in release 2.1,
+# the buffer added 25 ps at SS, and a group that needed less stood late
+# with nothing to take it back, a tile reset register by 9 ps (run r30).
+proc split_crossing_leaf {leaf pins group} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set driver [sta::sta_to_db_inst [get_cells $leaf]]
@@ -511,7 +513,7 @@ proc split_crossing_leaf {leaf pins side} {
     set y [expr {$y + double($py) / $dbu}]
   }
   set count [llength $pins]
-  set name [regsub -all {[^A-Za-z0-9_]+} $leaf _]_crossing_$side
+  set name [regsub -all {[^A-Za-z0-9_]+} $leaf _]_crossing_$group
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block ${name}_net]
   set input [[$driver findITerm A] getNet]
@@ -534,24 +536,47 @@ proc split_crossing_leaf {leaf pins side} {
   return $name
 }
 
-# Crossing clock pins by the side of the boundary that they meet: the
-# tiles' inputs, their reset or their outputs. The tile registers behind
-# each side stand apart, 9 ps at SS between inputs and outputs, and a leaf
-# that clocked a tile reset register among R0 registers left it 12 ps late
-# on its tiles (run r30).
-proc pins_by_side {pins} {
-  set sides [dict create]
-  foreach pin $pins {
-    set port [lindex [dict get $::partners [get_full_name $pin]] 0 1]
-    if {[string match out_data* $port]} {
-      dict lappend sides output $pin
-    } elseif {$port eq "rst_n"} {
-      dict lappend sides reset $pin
-    } else {
-      dict lappend sides input $pin
+# Crossing clock pins in groups whose targets lie within 2.5 ps of each
+# other at both corners, earliest first. The tile registers behind the
+# ports stand apart, 9 ps at SS between inputs and outputs and between one
+# entry bit and the others, and a leaf shared across such a gap left one
+# register up to 12 ps late on its tiles; groups 4 ps wide still left a
+# broadcast register 15.7 ps from its tiles at SS (run r30). A register
+# whose tile registers span more than 12 ps, a tile reset register most
+# often, keeps 9 ps or less of its budget for its own error and stands
+# alone.
+proc pins_by_target {pins} {
+  set ordered [lsort -real -index 0 [lmap pin $pins {
+    list [dict get $::partner_target [get_full_name $pin] slow] $pin
+  }]]
+  set groups [dict create]
+  set index 0
+  set first {}
+  foreach item $ordered {
+    set pin [lindex $item 1]
+    set target [dict get $::partner_target [get_full_name $pin]]
+    set span [dict get $::partner_span [get_full_name $pin]]
+    if {max([dict get $span slow], [dict get $span fast]) > 12.0} {
+      incr index
+      dict lappend groups $index $pin
+      incr index
+      set first {}
+      continue
     }
+    if {[llength $first]} {
+      foreach corner {slow fast} {
+        if {abs([dict get $target $corner] - [dict get $first $corner]) > 2.5} {
+          incr index
+          set first $target
+          break
+        }
+      }
+    } else {
+      set first $target
+    }
+    dict lappend groups $index $pin
   }
-  return $sides
+  return $groups
 }
 
 # Sizes each register tree leaf that clocks crossing registers for their
@@ -566,8 +591,8 @@ proc size_crossing_leaves {parasitics} {
     set split [dict create]
     dict for {leaf pins} $::crossing_leaf_pins {
       if {[string match BUF* [get_property [get_cells $leaf] ref_name]]} {
-        dict for {side side_pins} [pins_by_side $pins] {
-          dict set split [split_crossing_leaf $leaf $side_pins $side] $side_pins
+        dict for {group group_pins} [pins_by_target $pins] {
+          dict set split [split_crossing_leaf $leaf $group_pins $group] $group_pins
         }
       } else {
         dict set split $leaf $pins
