@@ -27,31 +27,31 @@ mxu_tile_1250,timed_endpoints,7196
 mxu_tile_1250,wire_length_um,38527.6
 sabal_mxu,bench_macs_per_cycle,16
 sabal_mxu,bench_tile_read_cycles,4
-sabal_mxu,cell_area_um2,3467.24
+sabal_mxu,cell_area_um2,3494.55
 sabal_mxu,core_area_um2,72626.2
 sabal_mxu,die_area_um2,73796.7
 sabal_mxu,excepted_endpoints,1682
 sabal_mxu,exceptions,12
-sabal_mxu,hold_slack_ns,0.004126
+sabal_mxu,hold_slack_ns,0.00615
 sabal_mxu,max_delays_ns,5.889
 sabal_mxu,period_ns,0.889
-sabal_mxu,power_mw,111.078
-sabal_mxu,setup_slack_ns,0.036347
+sabal_mxu,power_mw,109.415
+sabal_mxu,setup_slack_ns,0.05548
 sabal_mxu,synth_cells,13346
 sabal_mxu,timed_endpoints,13356
 sabal_mxu,wire_length_um,346797
 sabal_mxu_1250,bench_macs_per_cycle,16
 sabal_mxu_1250,bench_tile_read_cycles,4
-sabal_mxu_1250,cell_area_um2,3467.24
+sabal_mxu_1250,cell_area_um2,3494.55
 sabal_mxu_1250,core_area_um2,72626.2
 sabal_mxu_1250,die_area_um2,73796.7
 sabal_mxu_1250,excepted_endpoints,1682
 sabal_mxu_1250,exceptions,12
-sabal_mxu_1250,hold_slack_ns,0.004126
+sabal_mxu_1250,hold_slack_ns,0.00615
 sabal_mxu_1250,max_delays_ns,5.8
 sabal_mxu_1250,period_ns,0.8
-sabal_mxu_1250,power_mw,123.291
-sabal_mxu_1250,setup_slack_ns,0.005347
+sabal_mxu_1250,power_mw,121.458
+sabal_mxu_1250,setup_slack_ns,0.006279
 sabal_mxu_1250,synth_cells,13346
 sabal_mxu_1250,timed_endpoints,13356
 sabal_mxu_1250,wire_length_um,346797
