@@ -338,7 +338,7 @@ Id   Failing case                              Severity  Fix or reason for none 
 ===  ========================================  ========  ========================================  ==============================
 P1   R0 (``u_readout.selected``, 176 flops)    high      R0 stays ungated. Its inputs stand still  Flat timing at SS and FF at
      captures all 704 readout pairs, already             between READs because the tiles' output   both periods, every readout
-     from -2.5 to +12.8 ps at FF with R0                 registers are gated. The readout balance  pair (run r27).
+     from -2.5 to +12.8 ps at FF with R0                 registers are gated. The readout balance  pair (run r31).
      late. A gate and its buffer add about               is checked again.
      30 ps at FF and 85 ps at SS to R0's
      clock, so the worst pair moves to about
@@ -389,4 +389,8 @@ gated layouts of run r27 drew 111.1 and 123.3 mW against caps of 109.4 and
 121.5 mW. Run r28 brought them within the caps by the flow alone (hold
 repaired once on the routed top, a setup repair that changes only failing
 cells, scan chains walked by clock bank, smaller delay cells, and a 10 ps
-hold margin on the tile's own paths).
+hold margin on the tile's own paths). The readout pairs of row P1 stayed over
+15 ps at FF in flat timing (up to +20.6 ps) until the register tree and
+P1's gates took the tiles' share of wire in their clock paths and each
+crossing register was aimed at its own tile ports (run r30); every pair
+is within the budget from run r31.

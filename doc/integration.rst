@@ -11,7 +11,7 @@ placements of the hardened tile ``mxu_tile``. The core sees only the ports of
 ``sabal_mxu``, which the Sabal-MXU interface specification describes. These
 notes give what the chip needs to place, time, clock, power and test the
 block. Figures name the run that gave them. The views of release 2.1 were
-written from a clean checkout in run r29. Section 9 lists what changed in
+written from a clean checkout in run r31. Section 9 lists what changed in
 release 2.0 from release 1.2, and section 10 what release 2.1 adds. One
 layout serves both core clocks, 1.125 GHz (889 ps) and 1.25 GHz (800 ps);
 only the functional constraints differ between them.
@@ -254,27 +254,27 @@ cost power inside the block, though no port sees them.
 
 Release 2.1 gates the tiles' multiply stages, P1's broadcast registers and
 the Barrett lanes by their valids (Sabal-MXU specification, section 11). It
-is release 2.0 cycle for cycle and pin for pin: both LEFs are byte-identical to release 2.0's (run r29). Its netlists,
-timing views and parasitics are new. The figures below are those of its
-release run, r29. Power was taken from
-the whole block, the top's routed netlist with the 16 tiles', at TT with
-sign-off's extracted parasitics, each over the window from the first to
-the last accepted command of its case.
+is release 2.0 cycle for cycle and pin for pin: both LEFs are
+byte-identical to release 2.0's (run r31). Its netlists, timing views and
+parasitics are new. The figures below are those of its release run, r31.
+Power was taken from the whole block, the top's routed netlist with the 16
+tiles', at TT with sign-off's extracted parasitics, each over the window
+from the first to the last accepted command of its case.
 
 =====================================  =====================  =====================
 Case and window                        1.125 GHz (889 ps)     1.25 GHz (800 ps)
 =====================================  =====================  =====================
-Full rate, 4,096 ACCs and the readout  109.2 mW, 3,697 ns     119.8 mW, 3,327 ns
-Quarter load, an ACC every 4 cycles    41.4 mW, 3,697 ns      44.6 mW, 3,327 ns
-Idle, 2,000 cycles between commands    15.4 mW, 1,795 ns      15.6 mW, 1,615 ns
+Full rate, 4,096 ACCs and the readout  109.6 mW, 3,697 ns     120.3 mW, 3,327 ns
+Quarter load, an ACC every 4 cycles    41.8 mW, 3,697 ns      44.9 mW, 3,327 ns
+Idle, 2,000 cycles between commands    15.7 mW, 1,795 ns      15.9 mW, 1,615 ns
 =====================================  =====================  =====================
 
 While the block is idle, the operand buses may move in every cycle without
 a command. P0 loads them in every cycle, and the idle figures above were
 taken with new random values on every command and operand pin in each
 cycle, which is the worst such case. P1's gates keep those changes from the
-tiles, so an idle block draws about 15 mW whatever the buses do, against
+tiles, so an idle block draws about 16 mW whatever the buses do, against
 about 120 mW in release 2.0 with the same traffic (run r26). Sign-off's own
 full-rate figure, in which each tile counts at its own bench's workload, is
-109.0 mW at 1.125 GHz and 121.0 mW at 1.25 GHz, within 2% of release 2.0's
-107.3 and 119.1 mW.
+109.42 mW at 1.125 GHz and 121.46 mW at 1.25 GHz, within 2% of release
+2.0's 107.3 and 119.1 mW.

@@ -539,28 +539,41 @@ keeps a 25 ps margin on those endpoints, which covers the 15 ps of skew and
 the 10 ps that 5% OCV takes from 200 ps of latency at FF. Flat timing of both
 levels judges them.
 
-The tree meets that budget in three steps, each on the clock arrival at the
-tiles' registers (the tile's clock pin plus its insertion delay from the view,
-at the pin's slew):
+A cell's delay grows about 1.8 times from FF to SS and a wire's hardly at
+all, so a branch keeps its place against the tiles at both corners only if
+it holds the tiles' share of wire, about 40 ps of their 332 ps at SS. The
+register tap therefore leaves the clock root beside the west strip, where
+its own tree supplies that wire, and the tap of P1's gates leaves the
+H-tree's feed and runs back to the strip, since gates and delay cells are
+cells alone. With the register tree taken from the H-tree's centre and the
+gates from the root, the two stood 16 and 13 ps apart against the tiles
+between SS and FF (run r30).
+
+The tree meets the budget in three steps, each on the clock arrival at the
+tiles' registers (the tile's clock pin plus its insertion delay from the
+view, at the pin's slew) and at each crossing register's target. The tile
+writes beside each view the earliest and latest register behind each of
+its boundary ports, and a crossing register's target lies midway between
+the earliest and the latest tile register on the ports that it drives or
+is driven by, since every pair is held to the budget.
 
 * The H-tree's eight leaf buffers, each driving two tiles, take the size that
-  brings their two tiles closest to the mean of all 16. The H-tree's own nets
-  are routed at twice the width and spacing.
-* The register tree is delayed at its tap by delay cells, as long as the
-  worse corner's gap to the tiles shrinks. SS and FF scale the tile's deep
-  tree and the top's wire-heavy branch differently, so a few ps remain, early
-  at SS and late at FF.
-* Each leaf buffer of the register tree that clocks P1 or R0 registers takes
-  delay cells and a size for the tiles that its registers drive or are driven
-  by. A leaf that clocks such registers beside others, P0 in the west strip
-  most often, first gets a buffer of its own for them, so that their delay
-  does not move P0 off the mean arrival. The registers that drive a tile's
-  ``rst_n`` are held against the tile registers behind that pin.
+  brings their two tiles closest to the mean of all 16, and then the latest
+  pair. The H-tree's own nets are routed at twice the width and spacing.
+* The register tap and P1's tap are delayed by delay cells until their
+  latest crossing register meets its target.
+* The crossing registers of a leaf that also clocks other registers, P0 in
+  the west strip most often, get a buffer beside the leaf for each group of
+  targets within 2.5 ps, so that their delay does not move P0 off the mean
+  arrival. A register whose tile registers span more than 12 ps, a tile
+  reset register most often, gets a buffer of its own. Each such leaf then
+  takes delay cells and a size, aimed 20 ps ahead of its target.
 
 The tree stage makes all three on placement parasitics. Routing then moves
-single branches by up to 20 ps, so a stage after routing repeats the last two
-sizes and delay cells on extracted wires at both corners, places and routes
-the changed cells and nets again, and reports the gaps that remain.
+single branches by up to 20 ps, so a stage after routing sizes the H-tree's
+leaves again on extracted wires at both corners, pads each crossing leaf up
+to its target (with a larger cell for the last step where a delay cell would
+overshoot), and routes the changed cells before hold is repaired.
 
 A crossing's skew is the difference between the clock arrivals at the
 capturing and the launching register of its worst setup and worst hold path,
@@ -658,10 +671,12 @@ both modes, with a margin of 10 ps (25 ps at the crossings). The repair pads
 some ends several buffers past that, since it sees the new buffers before
 they are routed, so once they are routed and extracted every chain of hold
 buffers is thinned while the hold slack through it stays at least 12 ps at
-SS and at FF. In release 2.1 the routed repair added 2,753 buffers and the
-thinning took out 1,553, and the top holds 3,323 hold buffers (run r29).
-The routed stage reads the committed constraints again, since the port
-budgets' reference registers move from the tree to routing. Setup repair
+SS and at FF. In release 2.1 the routed repair added 3,609 buffers and the
+thinning took out 1,630, and the top holds 3,600 hold buffers (run r31).
+The repair reads the committed constraints again once the clock sizes are
+routed and extracted, since the constraints pick the register from which
+the port budgets count when they are read; read before the sizes, the
+operand inputs came out 5.3 ps short of hold at FF (run r30). Setup repair
 before routing changes only the cells of failing paths; sized together, it
 upsized 6,524 cells for 54 failing ends (run r28).
 
@@ -1065,15 +1080,16 @@ Control, valids, tags    696, and    One bit each, or needed in every cycle.
 The tree builder builds a subtree behind each gate but balances neither one
 gate against another nor a gated bank against the ungated registers. A
 gate's registers therefore come one gate and one subtree after its clock
-pin. This lead was measured on the routed layouts of release 2.1, run r29
-(``make tile-gate-leads``, ``make top-gate-leads``):
+pin. This lead was measured on the routed layouts of release 2.1, the tile
+in run r29 and the top in run r31 (``make tile-gate-leads``, ``make
+top-gate-leads``):
 
 =============================  ==================  ==================
 Gates                          Lead at SS          Lead at FF
 =============================  ==================  ==================
 Tile, 28 gates                 55 to 96 ps         31 to 53 ps
-Top, P1's 9 gates              100 to 170 ps       59 to 94 ps
-Top, Barrett lanes' 12 gates   60 to 207 ps        34 to 130 ps
+Top, P1's 9 gates              105 to 163 ps       62 to 90 ps
+Top, Barrett lanes' 12 gates   60 to 208 ps        34 to 131 ps
 =============================  ==================  ==================
 
 In the tile the stock tree puts the gates in the register tree, and a path
@@ -1084,10 +1100,11 @@ r27). Its hold repair keeps 10 ps on the tile's own paths and 15 ps on the
 registers behind ``in_*``, ``rst_n`` and ``scan_in``, whose paths start on
 the top's registers in flat timing.
 
-At the top the gates hang on two taps off the clock root, ahead of the feed
-and the register tap. P1's tap is delayed until its latest register meets
-its tiles, and each P1 leaf that is early is padded up to them, as the
-crossing registers of release 2.0 are. Each Barrett gate is padded up to the
+At the top the Barrett lanes' gates hang on a tap off the clock root, and
+P1's gates on a tap off the H-tree's feed, which gives them the tiles'
+share of wire (section 6). P1's tap is delayed until its latest register
+meets its tiles, and each P1 leaf that is early is padded up to them, as
+the other crossing registers are. Each Barrett gate is padded up to the
 latest lane bank, and the lanes' tap then up to the register tree. The walk
 that finds a gate's bank passes the tree builder's buffers and inverter
 pairs alike. A gated bank's path is mostly cells where the register tree's
@@ -1126,17 +1143,17 @@ Case              Commands
 The targets at each grade are idle power at most 15% and quarter-load power
 at most 40% of full-rate power, and sign-off's own full-rate figure at most
 2% above release 2.0's (107.3 mW at 889 ps, 119.1 mW at 800 ps). The figures
-of release 2.1 (run r29) are given below.
+of release 2.1 (run r31) are given below.
 
 =================================  ================  ================
 Figure                             889 ps            800 ps
 =================================  ================  ================
-Full rate, window                  109.2 mW          119.8 mW
-Quarter load, window               41.4 mW           44.6 mW
-Idle, window                       15.4 mW           15.6 mW
-Quarter load / full rate           38.0%             37.2%
-Idle / full rate                   14.1%             13.1%
-Sign-off's full rate, whole run    109.0 mW          121.0 mW
+Full rate, window                  109.6 mW          120.3 mW
+Quarter load, window               41.8 mW           44.9 mW
+Idle, window                       15.7 mW           15.9 mW
+Quarter load / full rate           38.1%             37.3%
+Idle / full rate                   14.3%             13.2%
+Sign-off's full rate, whole run    109.42 mW         121.46 mW
 Release 2.0, sign-off's full rate  107.3 mW          119.1 mW
 =================================  ================  ================
 
@@ -1150,8 +1167,11 @@ buffers take back. The gated layouts of run r27 drew 111.1 and 123.3 mW,
 over the caps, until hold was repaired once on the routed top, setup repair
 before routing changed only failing cells, the scan chains walked gated and
 ungated flops apart, the delay cells shrank and the tile's own paths took a
-10 ps hold margin (run r28). While the block is idle, P0 still loads the
-operand buses in every cycle, but P1's gates keep the change from the tiles.
+10 ps hold margin (run r28). The crossing balance of run r30 then added
+0.4 mW at 800 ps in delay cells and hold buffers, which leaves sign-off's
+figure 0.03 mW under its cap at 889 ps and 0.02 mW under it at 800 ps.
+While the block is idle, P0 still loads the operand buses in every cycle,
+but P1's gates keep the change from the tiles.
 
 12. References
 ==============

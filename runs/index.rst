@@ -91,4 +91,9 @@ r29  Clean top, lane 3 R1 short        GDS        -8.9      -9.1      +10.9     
 r29  Clean top, shift hold reg_clk     GDS        +14.8     0         -15.4                0                `r29 <r29_release.rst>`_
 r29  Release 2.1, tile, both grades    GDS        +19.5     0         +8.2       1         0    1,691.2     `r29 <r29_release.rst>`_
 r29  Release 2.1, top, both grades     GDS        +11.9     0         +5.2       153       0    3,467.2     `r29 <r29_release.rst>`_
+r30  Top, taps by wire share (a1)      GDS        +19.4     0         +11.6                                 `r30 <r30_crossing_skew.rst>`_
+r30  Top, sizes step apart, PASS (a9)  GDS        +7.3      0         +6.1                 0    3,497.9     `r30 <r30_crossing_skew.rst>`_
+r30  Top, groups within 2.5 ps (b5)    GDS        +10.6     0         +11.6      159       0    3,494.5     `r30 <r30_crossing_skew.rst>`_
+r31  Release 2.1, tile, both grades    GDS        +19.5     0         +8.2       1         0    1,691.2     `r31 <r31_release.rst>`_
+r31  Release 2.1, top, both grades     GDS        +6.3      0         +6.2       159       0    3,494.5     `r31 <r31_release.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
