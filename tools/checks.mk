@@ -11,7 +11,7 @@ CHECK_THREADS ?= 4
 
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
-.PHONY: tile-equiv reset-sim vt-share tile-scan-sim top-scan-sim
+.PHONY: tile-equiv top-equiv reset-sim vt-share tile-scan-sim top-scan-sim
 
 # ============================================================================
 # Netlist of the tile's CI flow
@@ -50,6 +50,38 @@ tile-equiv: $(EQUIV_NETLIST)
 	(cd $$work && eqcheck --config job.yaml > equiv.log 2>&1) ; status=$$? ; \
 	grep -h "Verdict" $$work/equiv.log | sed 's/^.*\] //' ; \
 	echo "tile-equiv: exit $$status after $$(( $$(date +%s) - start )) s, log in $$work/equiv.log" ; \
+	exit $$status
+
+# ============================================================================
+# Top equivalence (eqcheck), the tiles as boxes
+# ============================================================================
+
+TOP_CI_NETLIST     := $(CHECK_DIR)/top_ci/sabal_mxu.v
+TOP_EQUIV_NETLIST  ?= $(TOP_CI_NETLIST)
+
+$(TOP_CI_NETLIST): $(TOP_SCANNED) flow/scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	DB_FILE=$< NETLIST_FILE=$@ $(PNR_BATCH) flow/scripts/write_netlist.tcl > $(@D)/write_netlist.log
+
+# The RTL ties the tiles' scan inputs low and the stitched netlist drives
+# them from the chains, so the copy ties them low too; scan shift simulation
+# covers the chains. The reference's x findings are default arms of
+# multiplexers under an enable, which golden_x: free leaves to the proof.
+top-equiv: $(TOP_EQUIV_NETLIST)
+	@work=$$(mkdir -p $(CHECK_DIR)/top_equiv && cd $(CHECK_DIR)/top_equiv && pwd -P) || exit 1 ; \
+	rm -rf $$work/in $$work/report.json $$work/eqcheck.log ; \
+	mkdir -p $$work/in ; \
+	gatesyn ref --top sabal_mxu --blackbox mxu_tile $(addprefix --lib ,$(SLOW_LIBS)) --threads $(CHECK_THREADS) \
+	  --remove-port scan_out --findings $$work/in/findings.txt -o $$work/in/ref.v \
+	  $(call design_files,sabal_mxu) > $$work/ref.log 2>&1 || { cat $$work/ref.log ; exit 1 ; } ; \
+	python3 tools/equiv_job.py --netlist $(TOP_EQUIV_NETLIST) --work $$work --top sabal_mxu \
+	  --clock clk reg_clk --hold scan_en=0 scan_mode=0 --remove-port scan_out --tie-box-input mxu_tile.scan_in \
+	  --accept-x --libs $(SLOW_LIBS) --findings $$work/in/findings.txt --threads $(CHECK_THREADS) \
+	  --budget $(EQUIV_BUDGET_S) || exit 1 ; \
+	start=$$(date +%s) ; \
+	(cd $$work && eqcheck --config job.yaml > equiv.log 2>&1) ; status=$$? ; \
+	grep -h "Verdict" $$work/equiv.log | sed 's/^.*\] //' ; \
+	echo "top-equiv: exit $$status after $$(( $$(date +%s) - start )) s, log in $$work/equiv.log" ; \
 	exit $$status
 
 # ============================================================================

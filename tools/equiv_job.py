@@ -16,6 +16,8 @@ parser.add_argument("--hold", nargs="*", default=[], metavar="PORT=VALUE")
 parser.add_argument("--remove-port", nargs="*", default=[], metavar="PORT")
 parser.add_argument("--libs", nargs="+", required=True)
 parser.add_argument("--findings", help="findings of gatesyn ref")
+parser.add_argument("--accept-x", action="store_true", help="list x findings instead of stopping on them")
+parser.add_argument("--tie-box-input", nargs="*", default=[], metavar="MODULE.PIN")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--budget", type=int, default=600, help="wall-clock budget in seconds")
 args = parser.parse_args()
@@ -29,10 +31,18 @@ inputs.mkdir(parents=True, exist_ok=True)
 # ============================================================================
 
 # An x, z or undriven net of the RTL would need golden_x: dont_care, which
-# lets any value pass there, so such a reference is stopped for review
+# lets any value pass there, so such a reference is stopped for review. The
+# job keeps golden_x: free, under which the netlist must agree for every
+# value of an x, so --accept-x only lists them.
 if args.findings:
-    doubtful = [line.strip() for line in Path(args.findings).read_text().splitlines()
-                if line.split()[:1] and line.split()[0] in ("x", "z", "undriven", "full_case", "parallel_case", "stop")]
+    stopping = ("x", "z", "undriven", "full_case", "parallel_case", "stop")
+    findings = [line.strip() for line in Path(args.findings).read_text().splitlines() if line.split()[:1]]
+    if args.accept_x:
+        for line in findings:
+            if line.split()[0] == "x":
+                print(f"reference finding kept under golden_x: free: {line}")
+        stopping = stopping[1:]
+    doubtful = [line for line in findings if line.split()[0] in stopping]
     if doubtful:
         raise SystemExit("reference findings to review:\n  " + "\n  ".join(doubtful))
 
@@ -43,6 +53,10 @@ if args.findings:
 # eqcheck refuses an output that the reference lacks, so each removed port
 # stays in the copy as a plain wire that nothing reads
 text = Path(args.netlist).read_text()
+lines = text.splitlines(keepends=True)
+while lines and lines[0].lstrip().startswith("//"):
+    lines.pop(0)
+text = "".join(lines)
 header, body = text.split(");", 1)
 if not header.lstrip().startswith(f"module {args.top}"):
     raise SystemExit(f"{args.netlist} does not begin with module {args.top}")
@@ -52,6 +66,22 @@ for port in args.remove_port:
                              r"\1wire\2", body, count=1, flags=re.M)
     if not found or not declared:
         raise SystemExit(f"output {port} not found in {args.netlist}")
+
+# Box inputs that only the layout connects, such as a partition's scan
+# inputs that the RTL ties low, are tied low in the copy as well
+boxes = (inputs / "ref.v.boxes").read_text() if args.tie_box_input else ""
+for tie in args.tie_box_input:
+    module, pin = tie.split(".")
+    box = re.search(rf"^module {re.escape(module)}\(.*?^endmodule", boxes, flags=re.S | re.M)
+    width = re.search(rf"^\s*input\s+(\[(\d+):(\d+)\]\s+)?{re.escape(pin)};", box.group(0), flags=re.M) if box else None
+    if not width:
+        raise SystemExit(f"input {pin} of box {module} not found in the reference")
+    bits = abs(int(width.group(2)) - int(width.group(3))) + 1 if width.group(1) else 1
+    instance = rf"(^\s*{re.escape(module)}\s+\S+\s*\((?:(?!\);).)*?\.{re.escape(pin)}\()((?:[^()]|\([^()]*\))*)(\))"
+    body, tied = re.subn(instance, rf"\g<1>{bits}'b{'0' * bits}\3", body, flags=re.S | re.M)
+    if not tied:
+        raise SystemExit(f"no instance of {module} connects {pin} in {args.netlist}")
+    print(f"{tie} tied low in {tied} instances")
 (inputs / "net.v").write_text(header + ");" + body)
 
 # ============================================================================
@@ -70,6 +100,9 @@ lines = [
     "golden_x: free",
     "coarse_cells: true",
     f"clock: [{', '.join(args.clock)}]",
+    # Glitch and crossing rules stop at a second clock, and sign-off's
+    # crossing check covers the crossings
+    "control_rule: off" if len(args.clock) > 1 else None,
     f"constants: {{{holds}}}" if holds else None,
     "report_json: report.json",
     "log_file: eqcheck.log",
