@@ -123,7 +123,7 @@ latency: $(TILE_NETLIST) top-synth
 # ============================================================================
 
 CI_STEPS ?= model-test reset-sim function function-1250 early-tile floorplan-tile \
-            tile-equiv tile-scan-sim vt-share early-top latency floorplan-top-placed
+            tile-equiv tile-scan-sim vt-share early-top latency floorplan-top-placed top-equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -159,5 +159,7 @@ signoff: tile-final top-final top-timing
 	$(MAKE) --no-print-directory tile-scan-sim SCAN_NETLIST=build/mxu_tile/final/mxu_tile.v \
 	  SCAN_ARGS="$$(awk 'NR > 1 { printf " +chain%s_inversions=%s", $$1, $$3 }' $(TOP_TILE_CHAINS))" || status=1 ; \
 	$(MAKE) -k --no-print-directory top-scan-sim top-flat-timing floorplan-top || status=1 ; \
+	$(MAKE) --no-print-directory tile-equiv EQUIV_NETLIST=build/mxu_tile/final/mxu_tile.v || status=1 ; \
+	$(MAKE) --no-print-directory top-equiv TOP_EQUIV_NETLIST=build/sabal_mxu/final/sabal_mxu.v || status=1 ; \
 	$(MAKE) --no-print-directory -j $(POWER_JOBS) power || status=1 ; \
 	exit $$status
