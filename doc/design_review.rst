@@ -374,8 +374,8 @@ P5   Consecutive stages behind different       medium    The stage tables after 
      gates lose the common clock path below              give each stage with the gates in, and    top after the clock tree and
      the gates: 5% OCV on two leads of 85 ps             the cost is bought back inside the        after routing at 800 ps;
      costs about 8 ps at SS on every S1 to S9            tile's area budget and the SLVT cap.      sign-off setup at SS in both
-     and R1 to R3 path, against the tile's                                                         800 ps configurations (run
-     routed +21.7 ps at 800 ps.                                                                    r27).
+     and R1 to R3 path, against the tile's                                                         800 ps configurations (runs
+     routed +21.7 ps at 800 ps.                                                                    r27, r32).
 ===  ========================================  ========  ========================================  ==============================
 
 The reviewer found sound that each enable is exactly one stage ahead of its

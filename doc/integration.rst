@@ -53,7 +53,7 @@ carries fast delays only and no driver on a clock port enters its arcs. The
 models were timed against the routed top at SS and FF on every judged port
 (operand, command and register inputs, result, command, register and scan
 outputs). They agree with the routed top, as the sign-off timer times it,
-within 1.2 ps, against a limit of 5 ps (run r24, ``model_check.txt``),
+within 1.2 ps, against a limit of 5 ps (run r31, ``model_check.txt``),
 with the 889 ps constraints; the models' arcs do not depend on the period.
 
 The kit has one set of extraction rules, so the three SPEF files of the top
@@ -62,7 +62,7 @@ exists. The corners differ in the cell libraries only.
 
 The constraint files name no file of the flow or of the sign-off tool. Each
 was read into a plain OpenROAD session with the hand-off netlist, Liberty and
-SPEF, and matched every object with no unconstrained endpoint (run r24).
+SPEF, and matched every object with no unconstrained endpoint (run r31).
 
 2. Pins and layers
 ==================
@@ -70,7 +70,8 @@ SPEF, and matched every object with no unconstrained endpoint (run r24).
 The core-facing interfaces are on the west edge and the register port and
 scan on the south edge, at a pitch of 0.384 um within each group. The groups
 are listed below (run r12). The abstract of release 2.0 is byte-identical to
-that of releases 1.0.1 to 1.2 (run r24).
+that of releases 1.0.1 to 1.2 (run r24), and that of release 2.1 to release
+2.0's (run r31).
 
 ==================  =====  =====  =====  ==============================================
 Interface           Pins   Edge   Layer  Place along the edge
@@ -96,24 +97,28 @@ routing resource over the block.
 ``clk`` enters at the middle of the west edge and ``reg_clk`` on the south
 edge. Every port budget of the block counts from the mean arrival of its clock
 at the block's registers, and the hand-off constraints write that reference
-as one register's clock pin, whose arrival lies within 0.4 ps of the mean at
-SS, TT and FF. The chip's tree must therefore deliver ``clk`` to the block's
-pin early by the mean arrival below, so that the block's registers are
-clocked with the chip's own. The figures are those of the routed block as its
-sign-off measured them (run r24), and they are the same at both core clocks.
+as one register's clock pin, whose arrival lies within 2.5 ps of the mean
+at SS, TT and FF (run r31). The chip's tree must therefore deliver ``clk``
+to the block's pin early by the mean arrival below, so that the block's
+registers are clocked with the chip's own. The figures are those of the routed block of
+release 2.1 as its sign-off measured them (run r31), and they are the same at
+both core clocks. The tile clock pin arrival was read on the routed top with
+the tile's timing views, midway between early and late.
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
-Mean ``clk`` arrival at registers      320 ps      245 ps      203 ps
-Mean ``reg_clk`` arrival at registers  328 ps      240 ps      188 ps
-Tile clock pin arrival                 195-200 ps              123-127 ps
-Tile insertion delay                   123 ps                  73 ps
+Mean ``clk`` arrival at registers      338 ps      253 ps      204 ps
+Mean ``reg_clk`` arrival at registers  351 ps      257 ps      201 ps
+Tile clock pin arrival                 218-221 ps              133-136 ps
+Tile insertion delay                   130 ps      94 ps       74 ps
 =====================================  ==========  ==========  ==========
 
-The registers at the ports are clocked within 8.5 ps of that mean at every
-corner. The port budgets, counted from the mean, are listed below for each
-core clock.
+The registers at the ports are clocked within 35.3 ps of the ``clk`` mean at
+SS, 19.4 ps at TT and 12.1 ps at FF, against sign-off's limit of 40 ps, and
+within 1.5 ps of the ``reg_clk`` mean. The latest at SS is a Barrett lane's
+input register (``u_readout.u_barrett_0.x_low[30]``). The port budgets,
+counted from the mean, are listed below for each core clock.
 
 ==============================  ==================  ==================
 Interface                       1.125 GHz, in/out   1.25 GHz, in/out
@@ -143,15 +148,15 @@ fed across its width. ``sabal_mxu.power.txt`` lists the bump centres. The
 static drop limit of 3% per rail is shared as 0.5% inside the tile and 2.5%
 at the top. Power comes from the sustained ACC workload at each core clock,
 an ACC in every cycle, and the drops measured at that power are listed below
-(run r24). The tile's figure is that of its own bench's workload.
+(run r31). The tile's figure is that of its own bench's workload.
 
 ======================  ============  ============
 Figure                  1.125 GHz     1.25 GHz
 ======================  ============  ============
-Block power             107.3 mW      119.1 mW
-Tile power              6.10 mW       6.77 mW
-Top drop, worse rail    1.42%         1.58%
-Tile drop, worse rail   0.14%         0.15%
+Block power             109.42 mW     121.46 mW
+Tile power              6.20 mW       6.89 mW
+Top drop, worse rail    1.52%         1.68%
+Tile drop, worse rail   0.15%         0.17%
 ======================  ============  ============
 
 5. Resets
@@ -168,7 +173,7 @@ section 4.2, gives what each reset clears and keeps.
 =======
 
 The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-south edge, four of 3,870 flops and four of 3,871 (run r24): a segment of
+south edge, four of 3,870 flops and four of 3,871 (run r31): a segment of
 328 or 329 of the top's own flops and then both chains of two tiles in one
 column. Chains 5 to 7 include
 registers of the register port, so ``clk`` and ``reg_clk`` must shift
@@ -183,10 +188,10 @@ netlist.
 7. Cells
 ========
 
-The block holds 196,004 placed cells with its 16 tiles (run r24), against the
+The block holds 198,174 placed cells with its 16 tiles (run r31), against the
 statement of work's estimate of about 400,000: the tile synthesizes to about
-8,900 cells against a planned 24,000. SLVT cells are 17.9% of all cells,
-against a limit of 28% (run r24). There is no macro other than the tiles.
+8,800 cells against a planned 24,000. SLVT cells are 18.5% of all cells,
+against a limit of 28% (run r31). There is no macro other than the tiles.
 
 8. Not included or not checked
 ==============================
@@ -194,18 +199,15 @@ against a limit of 28% (run r24). There is no macro other than the tiles.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, and the tiles were traced to their pins, not inside.
 * Sign-off's design-rule deck runs on the whole tile but on a sample of the
-  top's windows, 151 of the die's 754 in run r24. The other windows of the
+  top's windows, 151 of the die's 754 in run r31. The other windows of the
   top were not checked by the deck. Its GDS checks (every wire, via, pin and
   cell of the database present in the GDS) cover the whole top.
-* Equivalence of the final netlists with the RTL is a full proof except for
-  one of the tile's 5,357 compare points (``u_montmul.s4_m_sum[31]``), which
-  rests on 20,000 random cycles (run r24). The top's 2,656 registers and 170
-  outputs are proved in full. The final netlists are proved fully equal to their own
-  synthesis netlists. The project's own equivalence run (``make tile-equiv``
-  in CI) proves the tile's netlist after global placement and scan stitching
-  equal to its RTL with no random points, with ``scan_en`` held at 0. It does
-  not cover the tile's final netlist, which sign-off's proof against the
-  synthesis netlist covers, nor any part of the top.
+* The routed netlists of both levels are proved equal to their RTL in full
+  (run r32), the top with its tiles compared at their pins, and sign-off
+  proves each equal to its synthesis netlist (run r31). Every proof holds
+  ``scan_en`` and ``scan_mode`` at 0, so the scan paths rest on the scan
+  shift simulations. The top's proof ties the tiles' scan inputs low, as the
+  RTL does, and does not look for glitches on its clocks.
 * The SPEF files hold one extraction; no maximum-RC or minimum-RC corner
   exists in the kit.
 * The TT timing model was written like the others but compared with the routed

@@ -1095,8 +1095,8 @@ Top, Barrett lanes' 12 gates   60 to 208 ps        34 to 131 ps
 In the tile the stock tree puts the gates in the register tree, and a path
 between two gated stages loses only the common path below the gates: the
 stage table after the tree lists the gate-enable paths with more than 500 ps
-of slack and every stage S1 to S9 with at least +17.0 ps at 800 ps (run
-r27). Its hold repair keeps 10 ps on the tile's own paths and 15 ps on the
+of slack and every stage S1 to S9 with at least +16.2 ps at 800 ps (run
+r32). Its hold repair keeps 10 ps on the tile's own paths and 15 ps on the
 registers behind ``in_*``, ``rst_n`` and ``scan_in``, whose paths start on
 the top's registers in flat timing.
 

@@ -6,8 +6,9 @@
 Runs
 ====
 
-The RTL of release 2.0 is frozen at commit 0195adb, after the 1.25 GHz
-grade's changes (run r23) and their review. Releases 1.0 to 1.2 used the RTL
+The RTL of release 2.1 is frozen at commit f778ec1, the clock gates of
+runs r27 and r28 on the RTL of release 2.0. That RTL is frozen at commit
+0195adb, after the 1.25 GHz grade's changes (run r23) and their review. Releases 1.0 to 1.2 used the RTL
 frozen at commit d3cefd2 and release 1.1's ECO on it.
 
 Every run that decided something is listed in the table below, failed runs
@@ -96,4 +97,6 @@ r30  Top, sizes step apart, PASS (a9)  GDS        +7.3      0         +6.1      
 r30  Top, groups within 2.5 ps (b5)    GDS        +10.6     0         +11.6      159       0    3,494.5     `r30 <r30_crossing_skew.rst>`_
 r31  Release 2.1, tile, both grades    GDS        +19.5     0         +8.2       1         0    1,691.2     `r31 <r31_release.rst>`_
 r31  Release 2.1, top, both grades     GDS        +6.3      0         +6.2       159       0    3,494.5     `r31 <r31_release.rst>`_
+r32  2.1 recorded, tile, both grades   GDS        +19.5     0         +8.2       1         0    1,691.2     `r32 <r32_release_record.rst>`_
+r32  2.1 recorded, top, both grades    GDS        +6.3      0         +6.2       159       0    3,494.5     `r32 <r32_release_record.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================

@@ -57,22 +57,28 @@ Setup at SS, 889 ps            tile +110.7, top    tile +108.5, top    tile +108
                                +44.3 ps            +51.2 ps            +55.5 ps
 Setup at SS, 800 ps            tile +21.7, top     tile +19.5, top     tile +19.5, top
                                +13.3 ps            +11.9 ps            +6.3 ps
-Hold at FF                     tile +13.8, top     tile +8.2, top      tile +8.2, top
-                               +8.4 ps             +5.2 ps             +6.2 ps
+Hold at FF                     tile +13.8, top     tile +8.2, top      tile +8.2 (a scan
+                               +8.4 ps (a modulus  +5.2 ps (reg_clk    hop into S2), top
+                               copy's scan input)  into clk in shift)  +6.2 ps (reg_clk
+                                                                       into clk in shift;
+                                                                       R3 into R4 +6.6 ps)
 Crossing skew, every pair,     at most 12.8 ps     broadcast -29.9 to  broadcast -14.0 to
 flat, SS and FF                                    +15.2, readout      +12.2, readout
                                                    -20.1 to +20.6 ps   -7.1 to +10.9 ps
 Flat setup, SS, 800 ps         met                 -4.0 ps             +10.6 ps
+Clock gates                    tile 19, top 0      tile 28, top 21     tile 28, top 21
 Gates' lead at SS              -                   tile 54.8 to 96.3,  tile 54.8 to 96.3,
                                                    top 60.0 to 206.9   top 60.1 to 208.0
                                                    ps                  ps
 Gates' lead at FF              -                   tile 31.4 to 53.3,  tile 31.4 to 53.3,
                                                    top 34.1 to 130.2   top 34.1 to 130.8
                                                    ps                  ps
-Placed cells                   196,004             197,773             198,174 (top
+Placed cells                   196,004             197,773             198,174 (tile
+                                                                       10,614, top
                                                                        28,350)
 Top hold buffers               1,958               3,323               3,600
 Top clock delay cells          16                  212                 350
+Tile synthesized area          1,403.4 um²         1,404.5 um²         1,404.5 um²
 SLVT, whole design             17.9%               18.6%               18.5%
 Drop per rail, 889 ps          0.14% + 1.42%       0.15% + 1.31%       0.15% + 1.52%
 Drop per rail, 800 ps          0.15% + 1.58%       0.17% + 1.45%       0.17% + 1.68%
