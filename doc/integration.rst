@@ -114,11 +114,14 @@ Tile clock pin arrival                 218-221 ps              133-136 ps
 Tile insertion delay                   130 ps      94 ps       74 ps
 =====================================  ==========  ==========  ==========
 
-The registers at the ports are clocked within 35.3 ps of the ``clk`` mean at
-SS, 19.4 ps at TT and 12.1 ps at FF, against sign-off's limit of 40 ps, and
-within 1.5 ps of the ``reg_clk`` mean. The latest at SS is a Barrett lane's
-input register (``u_readout.u_barrett_0.x_low[30]``). The port budgets,
-counted from the mean, are listed below for each core clock.
+The registers at the ``clk`` ports (P0, R4 and the command registers) are
+clocked 4 to 18 ps before that mean at SS and up to 12 ps before it at FF,
+and the register port's within 1.5 ps of the ``reg_clk`` mean (run r31).
+Sign-off's clock check counts 417 registers, among them some of the Barrett
+lanes, and finds them within 35.3 ps of the mean at SS, 19.4 ps at TT and
+12.1 ps at FF, against 40 ps. The furthest at SS is a lane register
+(``u_readout.u_barrett_0.x_low[30]``). The port budgets, counted from the mean, are
+listed below for each core clock.
 
 ==============================  ==================  ==================
 Interface                       1.125 GHz, in/out   1.25 GHz, in/out

@@ -501,18 +501,18 @@ about 118 mW. At that density a tile drops about 0.2%, while a top fed at one
 point per bump drops about 2.7%, so the top takes the larger share and is fed
 across each bump's width.
 
-The measured drops are listed below (run r24). Power comes from the
-sustained ACC workload at each core period, an ACC in every cycle. The
-tile's figure is that of its own bench's workload (6.10 mW at 889 ps, 6.77 mW
-at 800 ps), and the top counts each tile copy at that power.
+The measured drops of release 2.1 are listed below (run r31). Power comes
+from the sustained ACC workload at each core period, an ACC in every cycle.
+The tile's figure is that of its own bench's workload (6.20 mW at 889 ps,
+6.89 mW at 800 ps), and the top counts each tile copy at that power.
 
 ==============  =================  =================  ========
 Rail, period    Tile (limit 0.5%)  Top (limit 2.5%)   Sum
 ==============  =================  =================  ========
-VDD, 889 ps     0.129%             1.425%             1.55%
-VSS, 889 ps     0.136%             1.082%             1.22%
-VDD, 800 ps     0.143%             1.582%             1.73%
-VSS, 800 ps     0.151%             1.202%             1.35%
+VDD, 889 ps     0.153%             1.518%             1.67%
+VSS, 889 ps     0.141%             0.793%             0.93%
+VDD, 800 ps     0.171%             1.680%             1.85%
+VSS, 800 ps     0.157%             0.880%             1.04%
 ==============  =================  =================  ========
 
 6. Clocking
@@ -615,21 +615,21 @@ to 16 entries, a 44-bit add and the write-back, fits in one stage.
 
 Synthesis trades spare time for area, so every stage of the tile ends within
 about 60 ps of the period at either grade. The table gives the worst path of
-each stage in the routed tile of run r24 at SS with extracted wires, from the
-launching register's output to the capturing register's input, at 889 ps.
-Section 10.2 gives the same paths at 800 ps.
+each stage in the routed tile of release 2.1 at SS with extracted wires, from
+the launching register's output to the capturing register's input, at 889 ps
+(run r32). Section 10.2 gives the same paths at 800 ps.
 
-=============  ====================================  ===========  =========
+=============  ====================================  ===========  ===============
 Stage          Work                                  Path delay   Slack
-=============  ====================================  ===========  =========
-S1, S4, S7     Booth rows of T, m and U to two rows  639, 630,    105.6, 120.7,
-                                                     639 ps       114.5 ps
-S2, S5, S8     low half of the add, carry kept       617, 607,    129.1, 144.9,
-                                                     625 ps       125.7 ps
-S3, S6, S9     high half of the add                  608, 575,    134.8, 171.9,
-                                                     639 ps       120.0 ps
-S10            entry mux, 44-bit add, write-back     630 ps       125.8 ps
-=============  ====================================  ===========  =========
+=============  ====================================  ===========  ===============
+S1, S4, S7     Booth rows of T, m and U to two rows  618, 644,    113.5, 108.7,
+                                                     636 ps       114.5 ps
+S2, S5, S8     low half of the add, carry kept       616, 607,    124.7, 137.0,
+                                                     634 ps       121.2 ps
+S3, S6, S9     high half of the add                  629, 625,    125.5, 127.7,
+                                                     642 ps       119.5 ps
+S10            entry mux, 44-bit add, write-back     632 ps       118.3 ps
+=============  ====================================  ===========  ===============
 
 Placed timing at SS with scan, clock gates, OCV and uncertainty must be within
 about 5% of the period before the layout goes on.
@@ -701,11 +701,11 @@ and complex cells more densely than the estimate assumed. ``ENTRIES`` is
 therefore set to 16, the accepted value nearest 400,000 placed cells, and the
 planned size is corrected to the measured one rather than met by padding or
 by cutting function. Placement added about 6% to the tile before the clock
-tree (run r23), and the routed tile of release 2.0 holds 10,642 cells with
-its tree and hold buffers. With the routed top, the design holds 16 x 10,642
-+ 25,732 = 196,004 placed cells (run r24). LVT is the main threshold flavour,
-and SLVT is held to 28% of the cells: 17.9% of the whole design and 19.4% of
-the routed tile (run r24).
+tree (run r23), and the routed tile of release 2.1 holds 10,614 cells with
+its tree, gates and hold buffers. With the routed top, the design holds
+16 x 10,614 + 28,350 = 198,174 placed cells (run r31). LVT is the main
+threshold flavour, and SLVT is held to 28% of the cells: 18.5% of the whole
+design and 20.3% of the routed tile (run r31).
 
 8. Verification and sign-off
 ============================
