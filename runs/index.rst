@@ -99,4 +99,6 @@ r31  Release 2.1, tile, both grades    GDS        +19.5     0         +8.2      
 r31  Release 2.1, top, both grades     GDS        +6.3      0         +6.2       159       0    3,494.5     `r31 <r31_release.rst>`_
 r32  2.1 recorded, tile, both grades   GDS        +19.5     0         +8.2       1         0    1,691.2     `r32 <r32_release_record.rst>`_
 r32  2.1 recorded, top, both grades    GDS        +6.3      0         +6.2       159       0    3,494.5     `r32 <r32_release_record.rst>`_
+r33  2.1 clean checkout, tile          GDS        +19.5     0         +8.2       1         0    1,691.2     `r33 <r33_clean_signoff.rst>`_
+r33  2.1 clean checkout, top           GDS        +6.3      0         +6.2       159       0    3,494.5     `r33 <r33_clean_signoff.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
