@@ -4,6 +4,7 @@
     "rtl/mxu_pkg.sv",
     "rtl/mxu_clock_gate.sv",
     "rtl/mxu_sync.sv",
+    "rtl/mxu_constant.sv",
     "rtl/mxu_reset_sync.sv",
     "rtl/mxu_compressor_tree.sv",
     "rtl/mxu_booth_tree.sv",

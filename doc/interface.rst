@@ -340,8 +340,9 @@ that matters, and no spacing between them is required.
 -----------
 
 The register port holds the staged modulus and constants, the control and
-error-clear triggers, the status and the configuration. Addresses 7 to 15 read
-0, and writes to them are acknowledged and ignored.
+error-clear triggers, the status, the configuration and the revision.
+Addresses 8 to 15 read 0, and writes to them, as to every read-only register,
+are acknowledged and ignored.
 
 ======  ========  ============  ============  ========================================
 Addr    Name      Access        Reset         Contents
@@ -353,7 +354,8 @@ Addr    Name      Access        Reset         Contents
 4       STATUS    R             see 6.5       busy, applied, sticky errors
 5       ERRCLR    W, reads 0    no state      error clear trigger
 6       CONFIG    R             constant      ``ENTRIES``
-7-15                                          reads 0, writes ignored
+7       REVISION  R             constant      release and metal revision
+8-15                                          reads 0, writes ignored
 ======  ========  ============  ============  ========================================
 
 The staged values take effect only through an APPLY (section 8). A read of
@@ -503,6 +505,38 @@ Bits      Field       Access  Reset       Description
 31:5                  R       0           read 0
 4:0       ENTRIES     R       constant    the number of accumulator tiles
 ========  ==========  ======  ==========  ============================================
+
+6.8 REVISION (address 7)
+------------------------
+
+REVISION is a constant that names the release of the layout. RELEASE changes
+with each release laid out in full. METAL is 0 in such a release and is raised
+by one with each later change made in the metal layers alone.
+
+========  ==========  ======  ==========  ============================================
+Bits      Field       Access  Reset       Description
+========  ==========  ======  ==========  ============================================
+31:12                 R       0           read 0
+11:8      METAL       R       constant    metal revision, 0 in this release
+7:0       RELEASE     R       constant    release number, major in 7:4 and minor in
+                                          3:0, 0x22 in this release
+========  ==========  ======  ==========  ============================================
+
+In this release REVISION reads 0x0000_0022. Address 7 reads 0 in every
+release before 2.2, so software tells the releases apart as follows.
+
+==========================  =======================================================
+REVISION reads              Release
+==========================  =======================================================
+0                           before 2.2. DEPTH_TILE and DEPTH_MULTI are present
+                            from release 1.1 on, and nothing in the register map
+                            tells 1.1 to 2.1 from earlier releases
+RELEASE 0x22 or higher      the release that RELEASE names, with METAL metal-only
+                            changes
+==========================  =======================================================
+
+CONFIG keeps the value of earlier releases, so software that compares the
+whole CONFIG word is unaffected.
 
 7. Register-port protocol
 =========================

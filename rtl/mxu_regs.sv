@@ -32,13 +32,16 @@ module mxu_regs
   input  logic        core_depth_multi
 );
 
-  localparam logic [3:0] ADDR_Q      = 4'd0;
-  localparam logic [3:0] ADDR_QINV   = 4'd1;
-  localparam logic [3:0] ADDR_MU     = 4'd2;
-  localparam logic [3:0] ADDR_CTRL   = 4'd3;
-  localparam logic [3:0] ADDR_STATUS = 4'd4;
-  localparam logic [3:0] ADDR_ERRCLR = 4'd5;
-  localparam logic [3:0] ADDR_CONFIG = 4'd6;
+  localparam logic [3:0] ADDR_Q        = 4'd0;
+  localparam logic [3:0] ADDR_QINV     = 4'd1;
+  localparam logic [3:0] ADDR_MU       = 4'd2;
+  localparam logic [3:0] ADDR_CTRL     = 4'd3;
+  localparam logic [3:0] ADDR_STATUS   = 4'd4;
+  localparam logic [3:0] ADDR_ERRCLR   = 4'd5;
+  localparam logic [3:0] ADDR_CONFIG   = 4'd6;
+  localparam logic [3:0] ADDR_REVISION = 4'd7;
+
+  localparam logic [11:0] REVISION = {REVISION_METAL, REVISION_RELEASE};
 
   logic        ack_q;
   logic        busy;
@@ -52,6 +55,7 @@ module mxu_regs
   logic        apply_write;
   logic        clear_write;
   logic [31:0] read_data;
+  logic [11:0] revision;
 
   // ==========================================================================
   // Request and acknowledge
@@ -142,20 +146,30 @@ module mxu_regs
     .q   (depth_sync)
   );
 
+  // Each bit of REVISION is its own tie-cell pair
+  for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_revision
+    mxu_constant #(
+      .VALUE (REVISION[bit_index])
+    ) u_bit (
+      .q (revision[bit_index])
+    );
+  end
+
   always_comb begin
     read_data = '0;
     case (reg_addr)
-      ADDR_Q:      read_data = staged_q;
-      ADDR_QINV:   read_data = staged_qinv;
-      ADDR_MU:     read_data[15:0] = staged_mu;
-      ADDR_STATUS: begin
+      ADDR_Q:        read_data = staged_q;
+      ADDR_QINV:     read_data = staged_qinv;
+      ADDR_MU:       read_data[15:0] = staged_mu;
+      ADDR_STATUS:   begin
         read_data[4:0] = {status_sync, busy};
         if (status_sync[1]) begin
           read_data[12:8] = depth_sync;
         end
       end
-      ADDR_CONFIG: read_data[4:0] = 5'(ENTRIES);
-      default:     read_data = '0;
+      ADDR_CONFIG:   read_data[4:0] = 5'(ENTRIES);
+      ADDR_REVISION: read_data[11:0] = revision;
+      default:       read_data = '0;
     endcase
   end
 

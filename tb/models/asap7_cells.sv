@@ -1,5 +1,5 @@
 // ============================================================================
-// asap7_cells.sv : behavioural models of two ASAP7 sequential cells
+// asap7_cells.sv : behavioural models of ASAP7 cells in the RTL
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -42,5 +42,25 @@ module DFFASRHQNx1_ASAP7_75t_L (
     if (!SETN)        QN <= 1'b0;
     else if (!RESETN) QN <= 1'b1;
     else              QN <= ~D;
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Tie cells
+// ----------------------------------------------------------------------------
+
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+
+  assign L = 1'b0;
 
 endmodule
