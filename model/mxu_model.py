@@ -34,6 +34,7 @@ REG_CTRL       = 0x3
 REG_STATUS     = 0x4
 REG_ERRCLR     = 0x5
 REG_CONFIG     = 0x6
+REG_REVISION   = 0x7
 
 # STATUS bits
 STATUS_BUSY    = 1 << 0
@@ -44,6 +45,11 @@ ERR_TILE       = 1 << 4
 ERR_ALL        = ERR_DEPTH | ERR_OP | ERR_TILE
 DEPTH_TILE_LSB = 8
 DEPTH_MULTI    = 1 << 12
+
+# REVISION fields
+RELEASE        = 0x22
+METAL          = 0x0
+METAL_LSB      = 8
 
 CTRL_APPLY     = 1 << 0
 MU_MASK        = 0xFFFF
@@ -188,6 +194,8 @@ class SabalMxu:
             return self.status()
         if address == REG_CONFIG:
             return self.entries & 0x1F
+        if address == REG_REVISION:
+            return METAL << METAL_LSB | RELEASE
         return 0
 
     def status(self) -> int:

@@ -13,10 +13,11 @@ import gen_cases
 from mxu_model import (
     CTRL_APPLY, DEPTH_LIMIT, DEPTH_MULTI, DEPTH_TILE_LSB, ENTRIES, ENTRY_MASK,
     ENTRY_WIDTH, ERR_ALL, ERR_DEPTH, ERR_OP, ERR_TILE, LANES, MASK32, OP_ACC,
-    OP_READ, OP_RESERVED, OP_ZERO, REG_CONFIG, REG_CTRL, REG_ERRCLR, REG_MU,
-    REG_Q, REG_QINV, REG_STATUS, STATUS_APPLIED, SUM_WIDTH, TILE_ACT_EDGE,
-    TILE_OUTPUT_EDGE, MxuTile, SabalMxu, barrett, barrett_mu,
-    modulus_constants, montgomery_product, montgomery_qinv,
+    METAL, METAL_LSB, OP_READ, OP_RESERVED, OP_ZERO, REG_CONFIG, REG_CTRL,
+    REG_ERRCLR, REG_MU, REG_Q, REG_QINV, REG_REVISION, REG_STATUS, RELEASE,
+    STATUS_APPLIED, SUM_WIDTH, TILE_ACT_EDGE, TILE_OUTPUT_EDGE, MxuTile,
+    SabalMxu, barrett, barrett_mu, modulus_constants, montgomery_product,
+    montgomery_qinv,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -458,9 +459,32 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(model.read(REG_Q), 0x87654321)
         model.write(REG_CTRL, 0x2)
         model.write(0xF, MASK32)
-        for address in [REG_CTRL, REG_ERRCLR] + list(range(7, 16)):
+        for address in [REG_CTRL, REG_ERRCLR] + list(range(8, 16)):
             self.assertEqual(model.read(address), 0)
         self.assertEqual(model.read(REG_STATUS), 0)
+
+    def test_revision(self):
+        model = SabalMxu(ENTRIES)
+        self.assertEqual(REG_REVISION, 7)
+        self.assertEqual((RELEASE, METAL, METAL_LSB), (0x22, 0, 8))
+        self.assertEqual(model.read(REG_REVISION), 0x00000022)
+
+        # Writes to read-only and unused addresses change nothing
+        for data in (MASK32, 0, ~0x22 & MASK32):
+            model.write(REG_REVISION, data)
+            self.assertEqual(model.read(REG_REVISION), 0x00000022)
+        for address in range(8, 16):
+            model.write(address, MASK32)
+        for address in range(8, 16):
+            self.assertEqual(model.read(address), 0, address)
+        self.assertEqual(model.read(REG_CONFIG), ENTRIES)
+
+        # Constant through an apply and both resets
+        model = applied_model()
+        model.core_reset()
+        model.register_reset()
+        self.assertEqual(model.read(REG_REVISION), 0x00000022)
+        self.assertEqual(SabalMxu(4).read(REG_REVISION), 0x00000022)
 
     def test_apply_needs_staged_constants(self):
         model = SabalMxu(ENTRIES)
