@@ -87,7 +87,7 @@ TOP_CHECK_FLOORPLAN ?= build/sabal_mxu/floorplan/sabal_mxu.def
 TOP_CHECK_TILE_LEF  ?= build/mxu_tile/final/mxu_tile.lef
 TOP_CHECK_TILE_V    ?= build/mxu_tile/final/mxu_tile.v
 TOP_CHECK_CHAINS    ?= build/sabal_mxu/scan_chains.txt
-TOP_CHECK_LENGTHS   ?= 3870,3871
+TOP_CHECK_LENGTHS   ?= 3896,3897
 
 # The layouts' outputs are read but are no prerequisites, because make would
 # redo the layout for them

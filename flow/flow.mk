@@ -77,7 +77,7 @@ $(TILE_FLOORPLAN): $(TILE_DIR)/stamps/floorplan.sum
 # ============================================================================
 
 TILE_PLACED := $(TILE_DIR)/place/$(TILE).odb
-PLACE_SCRIPTS := $(addprefix flow/scripts/, tile_stitch.tcl tile_rc.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/, tile_stitch.tcl tile_spares.tcl spare_cells.tcl tile_rc.tcl)
 
 tile-place: $(TILE_PLACED) $(TILE_DIR)/place/$(TILE).def
 

@@ -56,7 +56,17 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY         = 0.60
+# The strips are about a third full. At 0.60 the placer still packed Barrett
+# lane 3 into gcells beside P0 that overflowed by a track; at 0.55 the route
+# has no overflow (runs r34b and r34c).
+export PLACE_DENSITY         = 0.55
+
+# Ports get no buffers in global placement. Outside the strips region, the
+# placer had put 170 operand port buffers into the channel mouths, and each
+# operand bit then ran into the channel and back to its P0 register, 158 of
+# the 410 tracks through the middle mouth (run r31). place_repair.tcl puts a
+# buffer at the pin of each port that switches.
+export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_release.tcl
 export POST_RESIZE_TCL      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_repair.tcl
 export POST_DETAIL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/place_report.tcl

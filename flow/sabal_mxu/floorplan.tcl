@@ -9,3 +9,5 @@ set ::env(CORE_AREA) [list [plan::microns $plan::core_x0] [plan::microns $plan::
   [plan::microns $plan::core_x1] [plan::microns $plan::core_y1]]
 
 utl::info FLW 930 "Die $::env(DIE_AREA), core $::env(CORE_AREA)"
+
+source [file join [file dirname [info script]] revision_keep.tcl]

@@ -12,11 +12,10 @@ repair_timing_helper -setup
 # Port buffers
 # ============================================================================
 
-# Setup repair takes out the buffers of ports whose registers stand close to
-# the pins, and sign-off wants a buffer at every port that switches. The
-# missing ones are put back, and every port buffer is dont_touch from here
-# on. Clock ports get theirs with the tree and scan_en with its own tree in
-# the scan stage, and tied outputs don't switch.
+# Global placement buffers no port, and sign-off wants a buffer at every port
+# that switches. Each gets one at its pin, dont_touch from here on. Clock
+# ports get theirs with the tree and scan_en with its own tree in the scan
+# stage, and tied outputs don't switch.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
 set added  0

@@ -47,3 +47,16 @@ for {set row 0} {$row < $plan::rows - 1} {incr row} {
   create_blockage -soft -region [list [plan::microns [expr {$x1 - $depth}]] [plan::microns $y0] \
     [plan::microns $x1] [plan::microns $y1]]
 }
+
+# Release 2.1 placed Barrett lane 3's quotient estimate across the middle
+# mouth, between the R0 registers in the channel and the modulus copy in the
+# strip, and its wires alone took 118 of the 410 tracks through the mouth
+# (run r31). The channel side of each mouth, half a channel deep, is
+# therefore closed to global placement. place_release.tcl opens it again,
+# so that repair may still put repeaters there.
+set x2 [expr {$array_x0 + [plan::snap [expr {$depth / 2}] $plan::site_width]}]
+for {set row 0} {$row < $plan::rows - 1} {incr row} {
+  set y0 [expr {[lindex [plan::tile_origin $row 0] 1] + $plan::tile_height}]
+  set y1 [expr {$y0 + $plan::channel_y}]
+  create_blockage -region [list [plan::microns $x1] [plan::microns $y0] [plan::microns $x2] [plan::microns $y1]]
+}

@@ -15,9 +15,10 @@ TOP_REPORTS   := $(TOP_WORK)/reports/asap7/$(TOP)/base
 TOP_FLOW       = $(FLOW) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
                  DONT_USE_CELLS="$(DONT_USE)"
 
-TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/$(TOP)/, plan.tcl floorplan.tcl tiles.tcl regions.tcl \
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/$(TOP)/, plan.tcl floorplan.tcl revision_keep.tcl tiles.tcl regions.tcl \
                          pins.tcl tapcell.tcl pdn.tcl) flow/scripts/top_bumps.tcl flow/scripts/tile_scan.tcl
-TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl place_repair.tcl place_report.tcl)
+TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl revision_place.tcl spares.tcl place_repair.tcl \
+                         place_report.tcl) flow/scripts/spare_cells.tcl
 
 # The tile's views and the cell libraries, as the flow's settings name them
 TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //; s|$(CURDIR)/||g')

@@ -5,6 +5,9 @@
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# Spare flops join the chains, so their groups come first
+source [file join [file dirname [info script]] tile_spares.tcl]
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
