@@ -5,6 +5,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -41,7 +42,7 @@ TILE_HALO_UM = 1.08
 
 TOP_CHAINS = 8
 TILE_CHAINS = 2
-CHAIN_LENGTHS = (3870, 3871)
+CHAIN_LENGTHS = (3896, 3897)
 
 P0_PINS = r"^(op[ab]_data|cmd_(valid|op|tile|row|tag))\b"
 P0_REGISTERS = r"^u_ingress\.(opa|opb|valid|op|tile|row|tag)_p0\b"
@@ -49,6 +50,24 @@ OPERAND_P0 = r"^u_ingress\.(opa|opb)_p0\[(\d+)\]"
 R4_REGISTERS = r"^u_readout\.res_(valid|data|tag)\b"
 REGISTER_PORT = r"^(u_regs|u_regs_reset_sync|u_handshake)\."
 SYNCHRONIZERS = r"u_sync|reset_sync\."
+
+SPARE_PREFIX = r"(u_sync_)?spare_"
+SPARE_NAMES = {
+    "sabal_mxu": (r"u_sync_(?P<synced>spare_south\d+)_flop\d+"
+                  r"|(?P<group>spare_(west|channel|south)\d+)_(tie|flop\d+|gate\d+)"),
+    "mxu_tile": r"(?P<group>spare_quarter[0-3]|spare_loop)_(tie|flop\d+|gate\d+)",
+}
+SPARE_KINDS = {"sabal_mxu": ["scan flop", "reg_clk flop", "gate", "tie"], "mxu_tile": ["scan flop", "gate", "tie"]}
+SPARE_MINIMUM = {"scan flop": 45, "reg_clk flop": 30, "gate": 200}
+SPARE_REACH_UM = 25.0
+WEST_SPARE_OFFSET_UM = 12.0
+TILE_SPARE_CELLS = (45, 75)
+TILE_SPARE_FLOPS = 8
+LOOP_SPARE_REACH_UM = 10.0
+LOOP_REGISTERS = r"^u_accum\.g_entry"
+
+REVISION_BITS = 12
+REVISION_PAIR = r"^u_regs\.g_revision\[(\d+)\]\.u_bit\.u_(high|low)$"
 
 # ============================================================================
 # Readers
@@ -346,6 +365,102 @@ def read_chain_list(path):
 
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+
+def read_lef_directions(paths):
+    """Signal pins of each macro as pin -> direction."""
+    directions = {}
+    macro = None
+    pin = None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                directions[macro] = {}
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[macro][pin] = words[1]
+            elif words[0] == "USE" and macro and pin and words[1] in ("POWER", "GROUND"):
+                directions[macro][pin] = "SUPPLY"
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return directions
+
+
+def spare_of(name, level):
+    """Group and kind of a spare cell, None if the name is off the pattern."""
+    match = re.fullmatch(SPARE_NAMES[level], name)
+    if not match:
+        return None
+    if match.groupdict().get("synced"):
+        return match.group("synced"), "reg_clk flop"
+    role = name.rsplit("_", 1)[1]
+    return match.group("group"), "tie" if role == "tie" else "scan flop" if role.startswith("flop") else "gate"
+
+
+def fits_kind(kind, master, pins):
+    if kind == "tie":
+        return master.startswith("TIELO")
+    if kind == "scan flop":
+        return master.startswith("SDFH")
+    if kind == "reg_clk flop":
+        return master.startswith("DFFHQN")
+    directions = list(pins.values())
+    return (not re.match(r"(DFF|SDF|ICG|DHL|DLL|TIE|FILLER|DECAP|TAPCELL)", master)
+            and directions.count("OUTPUT") == 1 and "INPUT" in directions)
+
+
+def spare_problems(spares, directions, pin_nets, nets):
+    """Spare cells off their rules, by rule."""
+    groups = sorted(set(group for group, _, _ in spares.values()))
+    ties = {group: pin_nets.get((f"{group}_tie", "L")) for group in groups if f"{group}_tie" in spares}
+    problems = {"master": [], "slvt": [], "untied group": [name for name in groups if not ties.get(name)],
+                "flop input": [], "gate input": [], "gate output": []}
+    for name, (group, kind, master) in sorted(spares.items()):
+        pins = directions.get(master, {})
+        tie = ties.get(group)
+        if not fits_kind(kind, master, pins):
+            problems["master"].append(name)
+        if master.endswith("_SL"):
+            problems["slvt"].append(name)
+        if kind.endswith("flop") and (not tie or pin_nets.get((name, "D")) != tie):
+            problems["flop input"].append(name)
+        if kind == "gate":
+            inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+            if not tie or any(pin_nets.get((name, pin)) != tie for pin in inputs):
+                problems["gate input"].append(name)
+            outputs = [(name, pin) for pin, direction in pins.items() if direction == "OUTPUT"]
+            if any(connection not in outputs for output in outputs for connection in nets.get(pin_nets.get(output), [])):
+                problems["gate output"].append(name)
+    return problems
+
+
+def regions_of(point, array, tile_boxes):
+    """Regions of the top that hold a point, the south-west corner counting in both strips."""
+    found = set()
+    if point[0] < array[0]:
+        found.add("west")
+    if point[1] < array[1]:
+        found.add("south")
+    if not found and not any(inside(point + point, box) for box in tile_boxes):
+        found.add("channel")
+    return found
+
+
+def listed(names, count=3):
+    return f": {', '.join(names[:count])}{' ...' if len(names) > count else ''}" if names else ""
+
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -379,6 +494,7 @@ sizes, classes = read_lef_sizes(lefs)
 def_text = open(args.def_file).read()
 units, die, rows, components, pins = read_def(def_text)
 core = core_of(rows)
+nets = read_connections(def_text)
 
 # Every component is known and placed
 unknown = sorted(set(master for _, master, _ in components if master not in sizes))
@@ -589,7 +705,7 @@ else:
               f"hold all {tile_flops} of its scan flops{'; ' + '; '.join(problems) if problems else ''}")
 
         masters = {name: master for name, master, _ in components}
-        connectivity = def_connectivity(read_connections(def_text), masters, outputs)
+        connectivity = def_connectivity(nets, masters, outputs)
         chain_ports = sorted(name for name in pins if re.match(r"scan_(in|out)\[", name))
         judge(len(chain_ports) == 2 * TOP_CHAINS, f"{TOP_CHAINS} chains, {len(chain_ports)} scan_in and scan_out ports")
         traced = {}
@@ -636,6 +752,188 @@ else:
                 differ.append(f"chain {chain} top flop order")
         judge(not differ, f"traced chains match {os.path.basename(args.scan_chains)} in segments, lengths, "
                           f"inversions and order ({'; '.join(differ[:4]) or f'all {TOP_CHAINS} alike'})")
+
+# Spare cells
+directions = read_lef_directions(lefs)
+pin_nets = {(instance, pin): net for net, connections in nets.items() for instance, pin in connections}
+master_of = {name: master for name, master, _ in components}
+boxes = {name: cell_box(location, sizes[master]) for name, master, location in components
+         if location and master in sizes}
+spares = {}
+misnamed = []
+for name, master, _ in components:
+    if re.match(SPARE_PREFIX, name):
+        spare = spare_of(name, args.level)
+        if spare:
+            spares[name] = spare + (master,)
+        else:
+            misnamed.append(name)
+kinds = SPARE_KINDS[args.level]
+by_kind = {kind: [name for name, spare in spares.items() if spare[1] == kind] for kind in kinds}
+unplaced = sorted(name for name in spares if name not in boxes)
+judge(spares and not misnamed and not unplaced,
+      f"spare cells named by their groups and placed ({len(spares)} found, {len(misnamed)} misnamed"
+      f"{listed(misnamed)}, {len(unplaced)} unplaced{listed(unplaced)})")
+
+members = {}
+for name, (group, _, _) in spares.items():
+    if name in boxes:
+        members.setdefault(group, []).append(centre(boxes[name])[:2])
+group_centres = {group: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                 for group, points in members.items()}
+
+faults = spare_problems(spares, directions, pin_nets, nets)
+families = "TIELO ties, SDFH scan flops, DFFHQN reg_clk flops" if args.level == "sabal_mxu" else "TIELO ties, SDFH flops"
+judge(spares and not faults["master"],
+      f"spare masters of their kinds, {families} and combinational gates "
+      f"({len(faults['master'])} off{listed(faults['master'])})")
+judge(spares and not faults["slvt"],
+      f"no SLVT spare cell ({len(faults['slvt'])} of {len(spares)}{listed(faults['slvt'])})")
+judge(members and not faults["untied group"],
+      f"a tie cell in every spare group ({len(faults['untied group'])} of {len(members)} without"
+      f"{listed(faults['untied group'])})")
+spare_flops = [name for kind in kinds if kind.endswith("flop") for name in by_kind[kind]]
+judge(spare_flops and not faults["flop input"],
+      f"spare flops' D on their group's tie net ({len(faults['flop input'])} of {len(spare_flops)} off it"
+      f"{listed(faults['flop input'])})")
+judge(by_kind["gate"] and not faults["gate input"] and not faults["gate output"],
+      f"spare gates' inputs on their group's tie net and outputs without loads ({len(by_kind['gate'])} gates, "
+      f"{len(faults['gate input'])} with inputs off it{listed(faults['gate input'])}, "
+      f"{len(faults['gate output'])} with loads{listed(faults['gate output'])})")
+
+if args.level == "sabal_mxu":
+    # Spare regions
+    if set(tiles) != names or "mxu_tile" not in sizes or not all(tiles.values()):
+        failures.append("spare regions and reach not judged: tiles missing, unplaced or misnamed")
+    else:
+        array = (min(location[0] for location in tiles.values()), min(location[1] for location in tiles.values()))
+        tile_boxes = [cell_box(location, sizes["mxu_tile"]) for location in tiles.values()]
+        region_order = ["west", "channel", "south"]
+        table = {kind: dict.fromkeys(region_order + ["tile"], 0) for kind in kinds}
+        astray = {}
+        for name, (group, kind, _) in spares.items():
+            if name not in boxes:
+                continue
+            found = regions_of(centre(boxes[name])[:2], array, tile_boxes)
+            claimed = re.match(r"spare_([a-z]+)", group).group(1)
+            table[kind][claimed if claimed in found else min(found, default="tile")] += 1
+            if claimed not in found:
+                astray.setdefault(group, []).append(name)
+        notes.append(f"spare cells      {'  '.join(f'{region:>7}' for region in region_order)}    total")
+        for kind in kinds:
+            counts = [table[kind][region] for region in region_order]
+            over = f" ({table[kind]['tile']} over a tile)" if table[kind]["tile"] else ""
+            columns = "  ".join(f"{count:7d}" for count in counts)
+            notes.append(f"  {kind + 's':<14} {columns}  {sum(table[kind].values()):7d}{over}")
+
+        counts = {kind: len(by_kind[kind]) for kind in kinds}
+        judge(all(counts[kind] >= minimum for kind, minimum in SPARE_MINIMUM.items()),
+              f"spares of at least {SPARE_MINIMUM['scan flop']} scan flops, {SPARE_MINIMUM['reg_clk flop']} "
+              f"reg_clk flops and {SPARE_MINIMUM['gate']} gates "
+              f"({', '.join(f'{counts[kind]} {kind}s' for kind in kinds)})")
+        groups_in = {region: sorted(group for group in members if group.startswith(f"spare_{region}"))
+                     for region in region_order}
+        judge(all(groups_in.values()), f"spare groups in every region "
+                                       f"({', '.join(f'{len(groups_in[area])} {area}' for area in region_order)})")
+        judge(members and not astray,
+              f"spare groups lie in the regions their names give ({len(astray)} of {len(members)} astray"
+              f"{listed([f'{group} with {len(cells)} cells outside' for group, cells in sorted(astray.items())])})")
+        outside = sorted(name for name in by_kind["reg_clk flop"]
+                         if name in boxes and centre(boxes[name])[1] >= array[1])
+        judge(by_kind["reg_clk flop"] and not outside,
+              f"reg_clk spares in the south strip ({len(outside)} of {len(by_kind['reg_clk flop'])} outside"
+              f"{listed(outside)})")
+        west_cells = [name for name, (group, _, _) in spares.items()
+                      if group.startswith("spare_west") and name in boxes]
+        close = sorted((boxes[name][0] - core[0], name) for name in west_cells
+                       if boxes[name][0] < core[0] + WEST_SPARE_OFFSET_UM - 1e-3)
+        judge(west_cells and not close,
+              f"west strip spares at least {WEST_SPARE_OFFSET_UM} um east of the core's west edge ({len(close)} of "
+              f"{len(west_cells)} nearer{f', nearest {close[0][1]} at {close[0][0]:.3f} um' if close else ''})")
+
+        # Spare reach
+        reach = []
+        for name, master, _ in components:
+            if re.match(r"(DFF|SDF)", master) and not re.match(SPARE_PREFIX, name) and name in boxes:
+                point = centre(boxes[name])[:2]
+                nearest = min((math.dist(point, middle) for middle in group_centres.values()), default=math.inf)
+                reach.append((nearest, name))
+        beyond = [name for distance, name in sorted(reach, reverse=True) if distance > SPARE_REACH_UM]
+        worst = max(reach, default=(math.inf, "none"))
+        farthest = f"farthest {worst[1]} at {worst[0]:.1f} um" if group_centres else "no spare group"
+        judge(reach and group_centres and not beyond,
+              f"every top register within {SPARE_REACH_UM} um of a spare group's centre ({len(beyond)} of {len(reach)} "
+              f"beyond; {farthest})")
+
+    # Revision register
+    problems = []
+    surplus = sorted(name for name in master_of
+                     if re.match(REVISION_PAIR, name) and int(re.match(REVISION_PAIR, name).group(1)) >= REVISION_BITS)
+    problems += [f"{name} beyond bit {REVISION_BITS - 1}" for name in surplus[:1]]
+    for bit in range(REVISION_BITS):
+        cells = {}
+        for side, pin, family in (("high", "H", "TIEHI"), ("low", "L", "TIELO")):
+            name = f"u_regs.g_revision[{bit}].u_bit.u_{side}"
+            if name not in master_of:
+                problems.append(f"bit {bit} u_{side} missing")
+            elif not master_of[name].startswith(family):
+                problems.append(f"bit {bit} u_{side} is {master_of[name]}")
+            elif name not in boxes:
+                problems.append(f"bit {bit} u_{side} unplaced")
+            else:
+                cells[side] = (name, pin)
+        if len(cells) < 2:
+            continue
+        high, low = boxes[cells["high"][0]], boxes[cells["low"][0]]
+        gap = min(abs(high[2] - low[0]), abs(low[2] - high[0]))
+        if abs(high[1] - low[1]) > 1e-3:
+            problems.append(f"bit {bit} pair in two rows (y {high[1]:.3f} and {low[1]:.3f})")
+        elif gap > 1e-3:
+            problems.append(f"bit {bit} pair not abutting ({gap:.3f} um off)")
+        straps = []
+        for name, pin in cells.values():
+            loads = [connection for connection in nets.get(pin_nets.get((name, pin)), []) if connection != (name, pin)]
+            if loads:
+                straps.append(loads)
+        if len(straps) != 1:
+            problems.append(f"bit {bit} {len(straps)} outputs with loads")
+        elif not any(instance != "PIN" and not re.match(SPARE_PREFIX, instance)
+                     and not master_of.get(instance, "TIE").startswith("TIE") for instance, _ in straps[0]):
+            problems.append(f"bit {bit} strap reaches no read logic")
+    judge(not problems, f"{REVISION_BITS} revision pairs placed and abutting in one row, each with one output strapped "
+                        f"to the read logic ({'; '.join(problems[:4]) or 'all alike'})")
+else:
+    # Spare groups of the tile
+    expected = [f"spare_quarter{quarter}" for quarter in range(4)] + ["spare_loop"]
+    missing = [group for group in expected if group not in group_centres]
+    judge(not missing, f"spare groups {expected[0]} to {expected[3]} and {expected[4]} placed "
+                       f"({len(missing)} missing{listed(missing, 5)})")
+    middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+    astray = []
+    for quarter in range(4):
+        point = group_centres.get(f"spare_quarter{quarter}")
+        if not point:
+            astray.append(f"spare_quarter{quarter} missing")
+        elif quarter != (point[0] >= middle[0]) + 2 * (point[1] >= middle[1]):
+            astray.append(f"spare_quarter{quarter} at ({point[0]:.1f}, {point[1]:.1f})")
+    judge(not astray, f"quarter spare groups centred in their own quarters of the core, split at "
+                      f"({middle[0]:.1f}, {middle[1]:.1f}) ({'; '.join(astray) or 'all four'})")
+    entries = [centre(boxes[name])[:2] for name, master, _ in components
+               if re.match(LOOP_REGISTERS, name) and re.match(r"(DFF|SDF)", master) and name in boxes]
+    loop = group_centres.get("spare_loop")
+    if not entries or not loop:
+        failures.append(f"spare_loop's reach not judged ({len(entries)} entry registers, "
+                        f"spare_loop {'placed' if loop else 'missing'})")
+    else:
+        target = (sum(x for x, _ in entries) / len(entries), sum(y for _, y in entries) / len(entries))
+        distance = math.dist(loop, target)
+        judge(distance <= LOOP_SPARE_REACH_UM,
+              f"spare_loop within {LOOP_SPARE_REACH_UM} um of the {len(entries)} entry registers' centroid "
+              f"({distance:.1f} um, centroid ({target[0]:.1f}, {target[1]:.1f}))")
+    judge(len(by_kind["scan flop"]) >= TILE_SPARE_FLOPS
+          and TILE_SPARE_CELLS[0] <= len(spares) <= TILE_SPARE_CELLS[1],
+          f"at least {TILE_SPARE_FLOPS} spare flops and {TILE_SPARE_CELLS[0]} to {TILE_SPARE_CELLS[1]} spare cells "
+          f"({', '.join(f'{len(by_kind[kind])} {kind}s' for kind in kinds)}, {len(spares)} in all)")
 
 for text in passes:
     print(f"PASS {text}")
