@@ -394,3 +394,57 @@ hold margin on the tile's own paths). The readout pairs of row P1 stayed over
 P1's gates took the tiles' share of wire in their clock paths and each
 crossing register was aimed at its own tile ports (run r30); every pair
 is within the budget from run r31.
+
+7. Review of the revision register and spare cells
+==================================================
+
+The revision register and spare cells of release 2.2 (specification,
+section 12) were reviewed before their RTL and scripts by a reviewer with
+the requirements, the plan and the released design's documents, RTL, flow,
+checks and run records. Five faults were shown. The table gives each with
+its fix and what covers it.
+
+===  ========================================  ========  ========================================  ==============================
+Id   Failing case                              Severity  Fix or reason for none                    Covered by
+===  ========================================  ========  ========================================  ==============================
+S1   The floorplan check fails every placed    high      Core-domain spares are LVT scan flops     Both floorplan checks on the
+     flop outside the synchronizers that is              with D tied, on the register tree,        placed and final DEFs; scan
+     not a scan flop on a chain. Plain spare             created after global placement and        shift through every chain at
+     flops at either level fail CI's and                 before the chains are stitched, so that   the new lengths (runs r34,
+     ``make signoff``'s floorplan checks, and            they are stitched by place with the       r35).
+     one used later as a register leaves full            rest. Spare synchronizer flops are plain
+     scan.                                               flops on ``reg_clk`` named under the
+                                                         synchronizer rule.
+
+S2   Release 1.1 added 24 registers, 14 scan   high      The top holds at least 45 core-domain     The top floorplan check's
+     flops and 10 ``reg_clk`` synchronizer               scan flops, 30 ``reg_clk`` flops and      count of spares by kind and
+     flops. Three such changes need 42 and 30,           200 gates, its flops weighted towards     region (run r34).
+     against the 40 flops first planned, and             the register port and the ingress, the
+     a 25 um spread gives groups of under two            ``reg_clk`` spares in the south strip.
+     flops.
+
+S3   Nothing kept the revision tie pairs.      medium    ``dont_touch`` on both cells of each      The floorplan check of the
+     The unused cell drives nothing and is               pair and on their output nets, in         twelve pairs, seen to fail on
+     removed by the floorplan's dead-logic               synthesis and from the floorplan stage    a DEF with a pair missing; one
+     removal, the used one is replaced by its            on, ahead of both steps.                  strap moved by a metal-only
+     tie-fanout repair, and synthesis can                                                          edit on a copy of the routed
+     fold the constant into the read mux.                                                          top (run r36).
+
+S4   CONFIG was to carry the fields in bits    medium    The fields go into REVISION at address    The top bench's after-reset
+     31:5. A driver that compares the whole              7, which reads 0 in every earlier         sweep: address 7 bit for bit,
+     word reads 0x0000_2210 and refuses its              release. CONFIG stays exactly ENTRIES.    8 to 15 reading 0, CONFIG
+     own commands to tiles 16 and up.                                                              unchanged.
+
+S5   The readout sits in the middle of the     low       The readout's groups lie in the west      The top floorplan check's
+     west strip, about 100 um north of the               strip, on its east side away from the     distance from every top
+     south strip, so groups placed there would           pin band.                                 register to its nearest group
+     leave R0 to R4 without spares within                                                          (run r34).
+     25 um.
+===  ========================================  ========  ========================================  ==============================
+
+The reviewer found sound the tile's spares against its synthesized area
+budget, which applies to synthesis, the top's spares in its die, their
+leakage and clock power within the 1% cap, the SLVT share, a tie pair
+changing a bit through V1 and M2 only, the register's read path at 5 ns,
+both LEFs staying byte-identical, and that the top's overflow could be
+removed with its pins fixed.
