@@ -15,9 +15,9 @@ POWER_CASES        ?= workload quarter_load idle
 POWER_PERIODS      ?= 889 800
 POWER_THREADS      ?= 4
 
-# Release 2.0's sign-off figures at full rate, against which the layout's
+# Release 2.1's sign-off figures at full rate, against which the layout's
 # own are held
-POWER_REFERENCE ?= 889=107.3 800=119.1
+POWER_REFERENCE ?= 889=109.42 800=121.46
 
 POWER_SIM := $(POWER_DIR)/sim/obj/sim
 POWER_RUNS := $(foreach case,$(POWER_CASES),$(foreach period,$(POWER_PERIODS),$(case)_$(period)))
