@@ -16,7 +16,7 @@ RATIO_TARGETS = {"idle": 0.15, "quarter_load": 0.40}
 FULL_RATE = "workload"
 
 # Sign-off's full-rate figure, at most this far above the reference
-SIGNOFF_MARGIN = 0.02
+SIGNOFF_MARGIN = 0.01
 
 # Annotated share of the leaf pins, at least
 ANNOTATED_MIN = 0.95
