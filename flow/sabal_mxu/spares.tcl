@@ -162,9 +162,13 @@ set sync_flops [spares::share 32 $sync_weights]
 # Groups
 # ============================================================================
 
-# Ten gates in each group of the strips, and six in the channels, where a
-# group serves only a few of the readout's registers and the tracks are few
-set gate_counts [dict create west 10 south 10 channel 6]
+# Six gates in each channel group, where a group serves only a few of the
+# readout's registers and the tracks are few, and the rest of at least 220
+# gates spread over the groups of the strips, ten or more each
+set channel_groups [llength [lsearch -all -index 2 $centres channel]]
+set strip_groups [expr {[llength $centres] - $channel_groups}]
+set strip_gates [expr {max(10, (220 - 6 * $channel_groups + $strip_groups - 1) / $strip_groups)}]
+set gate_counts [dict create west $strip_gates south $strip_gates channel 6]
 
 set totals [dict create cells 0 scan 0 sync 0 gates 0]
 foreach centre $centres {
