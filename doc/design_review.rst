@@ -418,10 +418,10 @@ S1   The floorplan check fails every placed    high      Core-domain spares are 
 
 S2   Release 1.1 added 24 registers, 14 scan   high      The top holds at least 45 core-domain     The top floorplan check's
      flops and 10 ``reg_clk`` synchronizer               scan flops, 30 ``reg_clk`` flops and      count of spares by kind and
-     flops. Three such changes need 42 and 30,           200 gates, its flops weighted towards     region (run r34).
-     against the 40 flops first planned, and             the register port and the ingress, the
-     a 25 um spread gives groups of under two            ``reg_clk`` spares in the south strip.
-     flops.
+     flops. Three such changes need 42 and               200 gates, its flops weighted towards     region (run r34).
+     30, against the 40 flops first planned,             the register port and the ingress, the
+     and a 25 um spread gives groups of under            ``reg_clk`` spares in the south strip.
+     two flops.
 
 S3   Nothing kept the revision tie pairs.      medium    ``dont_touch`` on both cells of each      The floorplan check of the
      The unused cell drives nothing and is               pair and on their output nets, in         twelve pairs, seen to fail on
@@ -437,9 +437,9 @@ S4   CONFIG was to carry the fields in bits    medium    The fields go into REVI
 
 S5   The readout sits in the middle of the     low       The readout's groups lie in the west      The top floorplan check's
      west strip, about 100 um north of the               strip, on its east side away from the     distance from every top
-     south strip, so groups placed there would           pin band.                                 register to its nearest group
-     leave R0 to R4 without spares within                                                          (run r34).
-     25 um.
+     south strip, so groups placed there                 pin band.                                 register to its nearest group
+     would leave R0 to R4 without spares                                                           (run r34).
+     within 25 um.
 ===  ========================================  ========  ========================================  ==============================
 
 The reviewer found sound the tile's spares against its synthesized area

@@ -420,8 +420,10 @@ Mode       ``scan_en``  ``scan_mode``  Clocks
 =========  ===========  =============  ========================================
 
 The block is full scan. Every register except the synchronizer flops
-(instances ``u_sync_*``) and the reset synchronizer flops is on a chain. The
-top has 8 chains and each tile 2. ``scan_en`` is also the test enable of every
+(instances ``u_sync_*``, the ``reg_clk`` spares among them) and the reset
+synchronizer flops is on a chain, and so are the core-domain spare flops
+(section 12.2). The top has 8 chains of 3,896 or 3,897 flops and each tile
+2, of 891 and 890 flops (run r34e). ``scan_en`` is also the test enable of every
 clock gate. The chains are stitched by location after the first global
 placement, and until then ``scan_out`` is tied low. At the top, each chain's
 piece walks the flops behind clock gates apart from the others, since the
@@ -1173,7 +1175,127 @@ figure 0.03 mW under its cap at 889 ps and 0.02 mW under it at 800 ps.
 While the block is idle, P0 still loads the operand buses in every cycle,
 but P1's gates keep the change from the tiles.
 
-12. References
+12. Base for metal-only changes
+===============================
+
+From release 2.2 both levels carry what a later fix needs to be made in the
+metal layers alone: a revision register whose every bit can be changed by
+moving one strap, and groups of spare cells near every register of the top
+and in every quarter of the tile. The layouts of release 2.2 were built with
+them in run r34e.
+
+12.1 Revision pairs
+-------------------
+
+Each bit of REVISION (Sabal-MXU interface, section 6.8) is one instance of
+the constant-cell wrapper ``mxu_constant``: a TIEHIx1 and a TIELOx1 cell,
+both kept, with the bit's net strapped to one of them. Both cells and their
+output nets are ``dont_touch`` in synthesis and from the start of the
+floorplan stage, ahead of its dead-logic removal and tie-fanout repair, so
+the unused cell stays and the used one is never replaced. After global
+placement each pair is fixed as two abutting cells in one row of the south
+strip, at the nearest free sites to the read-mux gate that its strap
+drives. The tie outputs are on M1 and signals route from M2, so the strap of
+a bit is moved by a change of V1 and M2 alone. The twelve pairs take
+1.05 um².
+
+12.2 Spare groups
+-----------------
+
+The reserve is sized from release 1.1's ECO, the depth log at the top, which
+added 24 registers (14 core-domain scan flops and 10 ``reg_clk``
+synchronizer flops) and about 59 gates. Each level holds about three changes
+of that size, as listed below.
+
+=======  ================================================  ==========================================
+Level    Reserve                                           Groups
+=======  ================================================  ==========================================
+top      at least 45 scan flops, 30 ``reg_clk`` flops and  in the west strip on its east side, in the
+         200 gates                                         channels and in the south strip, every top
+                                                           register within 25 um of a group
+tile     about 60 cells, 8 or more of them flops           one in each quarter and one at the
+                                                           accumulate loop's entry registers
+=======  ================================================  ==========================================
+
+A group holds one TIELOx1, which drives every input of the group, and its
+gates and flops, packed about 4 um wide around the group's place. Gate
+outputs are left open. Every spare is LVT. The gates, the tie cell and its
+net are ``dont_touch``, while the flops stay free, since the tree builder
+stops on a ``dont_touch`` sink. Core-domain spare flops are SDFHx1 scan
+flops with D tied low, clocked from the register tree (at the top) or the
+ungated clock (in the tile), created after global placement and before the
+chains are stitched, so they are stitched by place with the other flops and
+stay on their chain when a change takes them. Spare ``reg_clk`` flops are
+plain DFFHQNx1 flops named ``u_sync_spare_*``, under the synchronizer rule
+of section 4.3, with D tied low and QN open.
+
+The top's groups are placed by sweeping each region along its length and
+putting a group as far along as the first register not yet covered allows,
+on the region's line: 17 um east of the core edge in the west strip, the
+middle of the south strip, and the register's own place in a channel. The
+sweep covers every register within 21 um, which leaves room for the moves of
+legalization. Scan flops go one to each group and the rest by the ingress,
+handshake and register-port registers that a group serves. ``reg_clk``
+flops go to the south strip's groups by the ``reg_clk`` registers that they
+serve. Channel groups hold six gates, and the strip groups share the rest of
+at least 220. The groups of run r34e are listed below.
+
+===============  ========  ==========  =============  =====  ====  =========
+Region           Groups    Scan flops  ``reg_clk``    Gates  Ties  Area
+                                       flops
+===============  ========  ==========  =============  =====  ====  =========
+west strip       9         35          0              117    9
+channels         9         9           0              54     9
+south strip      4         4           32             52     4
+top, in all      22        48          32             223    22    48.2 um²
+tile, each       5         10          0              45     5     8.3 um²
+===============  ========  ==========  =============  =====  ====  =========
+
+The farthest top register lies 20.6 um from its nearest group (run r34e). In
+the tile each group holds a tie cell, two scan flops and nine gates, and the
+loop's group stands at the centre of the ``u_accum.g_entry*`` registers.
+The spares add 48.2 um² at the top and 8.3 um² in each tile. The tile's
+synthesized area budget of 1,418.5 um² applies to the synthesized netlist,
+without the spares.
+
+12.3 Route without overflow
+---------------------------
+
+The top's global route of release 2.1 left 159 tracks of overflow on the
+middle channel's mouth in the west strip (run r31), where every horizontal
+route into that channel passes an 11 um gap on M2, M4 and M6. Of the 410
+nets that crossed it, 158 were operand bits whose port buffers global
+placement had put into the mouth, outside the strips region, so that each
+bit ran into the channel and back to its P0 register, and 118 were wires of
+Barrett lane 3's quotient estimate, which had been placed across the mouth.
+Ports are therefore not buffered in global placement and get their buffer
+at the pin afterwards, the channel side of each mouth is closed to global
+placement only, and the placement density is 0.55. The top and the tile
+reach detailed routing with no overflow (run r34e).
+
+12.4 A metal-only change
+------------------------
+
+A change on this base takes the steps below.
+
+1. The RTL change is made as a patch in ``eco/`` (section 9.2), with
+   REVISION_METAL raised by one, and synthesized on its own to find the
+   registers and gates that it needs.
+2. Each new register takes a spare flop of the nearest group: a core-domain
+   register a scan flop, which keeps its place on its chain, and a new
+   synchronizer a ``reg_clk`` spare. Each new gate takes a spare gate of the
+   same function or builds it from the group's NAND, NOR and inverter cells.
+3. The spares' inputs are moved from the group's tie net to the new logic,
+   and the loads of the changed nets to the spares' outputs, in a script on
+   the routed database. The METAL bits are changed by moving their straps.
+4. Only the touched nets are rerouted (global route started and ended
+   incrementally, their wires destroyed, detailed route), and the GDS is
+   written again. No cell is added, moved or resized.
+5. The ECO's own sign-off configuration holds the base layers frozen, its
+   netlist is proved equal to the patched RTL, and the benches run on the
+   patched copy.
+
+13. References
 ==============
 
 S. Kırbıyık, M. Czupryńko, F. Krieger, F. Hirner and S. Sinha Roy,
