@@ -24,7 +24,7 @@ TOP_PLACE_SCRIPTS     := $(addprefix flow/$(TOP)/, place_release.tcl revision_pl
 TOP_VIEWS = $$($(TOP_FLOW) print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //; s|$(CURDIR)/||g')
 
 .PHONY: top-synth top-floorplan top-place top-scan top-stages top-cts top-cts-stages top-gate-leads top-grt top-route top-eco top-final top-timing \
-        top-picture top-final-picture
+        top-picture top-final-picture top-congestion-map
 
 # ============================================================================
 # Synthesis
@@ -280,6 +280,19 @@ $(TOP_DIR)/%/$(TOP).png: $(TOP_DIR)/%/$(TOP).def flow/scripts/top_image.tcl
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) RUN_LOG_NAME_STEM=picture_$* \
 	  RUN_SCRIPT=$(abspath flow/scripts/top_image.tcl) run
+
+# Global route's overflow over the layout at the clock tree stage, drawn from
+# the first route's report and from the report after repair
+TOP_CONGESTION_REPORTS := congestion congestion_post_repair_design
+
+top-congestion-map: $(foreach report,$(TOP_CONGESTION_REPORTS),$(TOP_DIR)/grt/$(report).png)
+
+$(TOP_DIR)/grt/$(TOP).def: $(TOP_GRT)
+	DB_FILE=$< DEF_FILE=$@ $(PNR_BATCH) flow/scripts/write_def.tcl > $(@D)/write_def.log
+
+$(TOP_DIR)/grt/%.png: $(TOP_DIR)/grt/$(TOP).def $(TOP_GRT) scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py $< $(TOP_REPORTS)/$*.rpt $@ --width 1400 --cells \
+	  $(addprefix --lef ,$(TILE_FINAL_DIR)/mxu_tile.lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)))
 
 # ============================================================================
 # Flat timing of both levels
