@@ -44,21 +44,21 @@ foreach port [$block getBTerms] {
     }
   }
 
+  # The port keeps its own net, and the logic moves to the new one, so that
+  # no net that has lost its port still carries the port's name
   set name [string map {[ _ ] {}} [$port getName]]_port_buffer
   set buffer [odb::dbInst_create $block $master $name]
   set inner  [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$port getIoType] eq "INPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    $port disconnect
-    $port connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [$port getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
