@@ -171,14 +171,19 @@ $(TOP_DIR)/stamps/grt.sum: $(TOP_CTS) FORCE
 	$(call refresh_sum,$@,$(TOP_CTS) $(TOP_SHIFT_SDC) $(TOP_CONFIG) flow/$(TOP)/config.mk \
 	  flow/$(TOP)/modes.tcl flow/$(TOP)/global_route.tcl,$(PNR_SETTINGS))
 
+# The router writes a congestion report only for a route that overflows, so
+# the old reports go first and a route without one had no overflow
 $(TOP_GRT): $(TOP_DIR)/stamps/grt.sum
 	mkdir -p $(@D)
+	rm -f $(TOP_REPORTS)/congestion*.rpt $(@D)/congestion*.rpt
 	cp $(TOP_CTS) $(TOP_RESULTS)/4_cts.odb
 	cp $(TOP_DIR)/cts/$(TOP).sdc $(TOP_RESULTS)/4_cts.sdc
 	$(TOP_FLOW) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(@D)/$(TOP).sdc
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
-	cp $(TOP_REPORTS)/congestion.rpt $(@D)/congestion.rpt
+	for report in $(TOP_REPORTS)/congestion*.rpt; do \
+	  [ ! -f $$report ] || cp $$report $(@D)/ || exit 1; \
+	done
 
 # ============================================================================
 # Detailed route and filler cells
@@ -282,8 +287,9 @@ $(TOP_DIR)/%/$(TOP).png: $(TOP_DIR)/%/$(TOP).def flow/scripts/top_image.tcl
 	  RUN_SCRIPT=$(abspath flow/scripts/top_image.tcl) run
 
 # Global route's overflow over the layout at the clock tree stage, drawn from
-# the first route's report and from the report after repair
-TOP_CONGESTION_REPORTS := congestion congestion_post_repair_design
+# the first route's report and from the report after the last repair, which
+# detailed routing starts from
+TOP_CONGESTION_REPORTS := congestion congestion_post_recover_power
 
 top-congestion-map: $(foreach report,$(TOP_CONGESTION_REPORTS),$(TOP_DIR)/grt/$(report).png)
 
@@ -291,7 +297,9 @@ $(TOP_DIR)/grt/$(TOP).def: $(TOP_GRT)
 	DB_FILE=$< DEF_FILE=$@ $(PNR_BATCH) flow/scripts/write_def.tcl > $(@D)/write_def.log
 
 $(TOP_DIR)/grt/%.png: $(TOP_DIR)/grt/$(TOP).def $(TOP_GRT) scripts/congestion_map.py
-	$(PYTHON) scripts/congestion_map.py $< $(TOP_REPORTS)/$*.rpt $@ --width 1400 --cells \
+	report=$(TOP_DIR)/grt/$*.rpt ; \
+	if [ ! -f $$report ]; then report=$(TOP_DIR)/grt/$*.no_overflow.rpt ; : > $$report ; fi ; \
+	$(PYTHON) scripts/congestion_map.py $< $$report $@ --width 1400 --cells \
 	  $(addprefix --lef ,$(TILE_FINAL_DIR)/mxu_tile.lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)))
 
 # ============================================================================
