@@ -58,6 +58,7 @@ tile-equiv: $(EQUIV_NETLIST)
 
 TOP_CI_NETLIST     := $(CHECK_DIR)/top_ci/sabal_mxu.v
 TOP_EQUIV_NETLIST  ?= $(TOP_CI_NETLIST)
+TOP_EQUIV_RTL      ?= $(call design_files,sabal_mxu)
 
 $(TOP_CI_NETLIST): $(TOP_SCANNED) flow/scripts/write_netlist.tcl
 	mkdir -p $(@D)
@@ -73,7 +74,7 @@ top-equiv: $(TOP_EQUIV_NETLIST)
 	mkdir -p $$work/in ; \
 	gatesyn ref --top sabal_mxu --blackbox mxu_tile $(addprefix --lib ,$(SLOW_LIBS)) --threads $(CHECK_THREADS) \
 	  --remove-port scan_out --findings $$work/in/findings.txt -o $$work/in/ref.v \
-	  $(call design_files,sabal_mxu) > $$work/ref.log 2>&1 || { cat $$work/ref.log ; exit 1 ; } ; \
+	  $(TOP_EQUIV_RTL) > $$work/ref.log 2>&1 || { cat $$work/ref.log ; exit 1 ; } ; \
 	python3 tools/equiv_job.py --netlist $(TOP_EQUIV_NETLIST) --work $$work --top sabal_mxu \
 	  --clock clk reg_clk --hold scan_en=0 scan_mode=0 --remove-port scan_out --tie-box-input mxu_tile.scan_in \
 	  --accept-x --libs $(SLOW_LIBS) --findings $$work/in/findings.txt --threads $(CHECK_THREADS) \
