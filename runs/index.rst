@@ -19,7 +19,10 @@ stopped before global and detailed routing; the layouts of r28 were judged
 after the routed ECO, and their global route overflow was not recorded.
 Area is the cell area of the level's own cells, without the tiles at the
 top, from the run's sign-off report; the top's runs before r08 kept no such
-figure.
+figure. The rows of run r34 give the flow's own routed timing of the top at
+800 ps, setup at SS and hold at FF, and the overflow of the first global
+route; their layouts were not signed off, and the layout of r34f and r34k is
+signed off in run r35.
 
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
 Run  What                              Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -101,4 +104,11 @@ r32  2.1 recorded, tile, both grades   GDS        +19.5     0         +8.2      
 r32  2.1 recorded, top, both grades    GDS        +6.3      0         +6.2       159       0    3,494.5     `r32 <r32_release_record.rst>`_
 r33  2.1 clean checkout, tile          GDS        +19.5     0         +8.2       1         0    1,691.2     `r33 <r33_clean_signoff.rst>`_
 r33  2.1 clean checkout, top           GDS        +6.3      0         +6.2       159       0    3,494.5     `r33 <r33_clean_signoff.rst>`_
+r34  2.2 top, spares and revision (a)  GDS        +9.3      0         +10.2      39        0                `r34 <r34_spares_layout.rst>`_
+r34  Top, ports, mouths closed (b)     GDS        +13.1     0         +11.7      1         0                `r34 <r34_spares_layout.rst>`_
+r34  Top, density 0.55 (c, d)          GDS        +10.5     0         +10.9      0         0                `r34 <r34_spares_layout.rst>`_
+r34  Top, 220 spare gates (e)          GDS        +10.3     0         +11.8      0         0                `r34 <r34_spares_layout.rst>`_
+r34  Top, density 0.50 (g)             grt                                       15,019                     `r34 <r34_spares_layout.rst>`_
+r34  Top, padding in placement (h)     grt                                       1,357                      `r34 <r34_spares_layout.rst>`_
+r34  Top, output port nets (f, k)      GDS        +12.2     0         +11.4      0         0                `r34 <r34_spares_layout.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
