@@ -21,8 +21,8 @@ Area is the cell area of the level's own cells, without the tiles at the
 top, from the run's sign-off report; the top's runs before r08 kept no such
 figure. The rows of run r34 give the flow's own routed timing of the top at
 800 ps, setup at SS and hold at FF, and the overflow of the first global
-route; their layouts were not signed off, and the layout of r34f and r34k is
-signed off in run r35.
+route; the layouts r34k and r34m are signed off in run r35, and the others
+were not signed off.
 
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
 Run  What                              Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -111,4 +111,5 @@ r34  Top, 220 spare gates (e)          GDS        +10.3     0         +11.8     
 r34  Top, density 0.50 (g)             grt                                       15,019                     `r34 <r34_spares_layout.rst>`_
 r34  Top, padding in placement (h)     grt                                       1,357                      `r34 <r34_spares_layout.rst>`_
 r34  Top, output port nets (f, k)      GDS        +12.2     0         +11.4      0         0                `r34 <r34_spares_layout.rst>`_
+r34  Top, no moves in repair (l, m)    GDS        +9.6      0         +11.6      0         0                `r34 <r34_spares_layout.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================

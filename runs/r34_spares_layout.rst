@@ -37,11 +37,15 @@ r34g   placement density 0.50                           15,019       not read   
 r34h   one site of padding in global placement          1,357        not read                      rejected
 r34i   every net routed again after the repairs         0            2                             rejected
 r34j   a site each side of the pin-dense cells          1            2                             rejected
-r34k   r34f rebuilt in the checkout                     0            2             +12.2 / +11.4   the layout signed
+r34k   r34f rebuilt in the checkout                     0            2             +12.2 / +11.4   sign-off passes, flat
+                                                                                                   timing fails (r35)
+r34l   setup repair of the route stage moves no cells   0            0             +9.6 / +11.6    kept
+       (a copy of the checkout)
+r34m   r34l rebuilt in the checkout                     0            0             +9.6 / +11.6    the same DEF, signed
                                                                                                    off in run r35
 =====  ===============================================  ===========  ============  ==============  =====================
 
-The routed top of run r34k is shown below (``runs/r34_top_routed.png``).
+The routed top of run r34m is shown below (``runs/r34_top_routed.png``).
 
 .. image:: r34_top_routed.png
    :width: 320
@@ -102,26 +106,33 @@ Three changes were made, each from those figures (commit 6ee7ac1).
   third full, and at 0.60 the placer still packed lane 3 into gcells beside
   P0 that overflowed by a track (run r34b).
 
-The first route of run r34k has no overflow. The repairs of the route stage
-then add 1,612 buffers and resize cells, and the router fits their nets in
-incrementally. After the last repair, two gcell edges stand one track each
-over their derated capacity, both with free tracks, in Barrett lane adders
-of the west strip (``runs/r34_congestion_after.png``), and detailed routing
-ends with no violation. Layout r34e had none after its repairs, and the
-same edges move with any small change of the netlist.
+The first route of layout r34f has no overflow. The repairs of the route
+stage then add 1,612 buffers and resize cells, and the router fits their
+nets in incrementally. After the setup repair, two gcell edges stood one
+track each over their derated capacity, both with free tracks, beside
+Barrett lane adders of the west strip (``runs/r34_congestion_r34k.png``,
+drawn on layout r34k), and detailed routing ended with no violation.
 
-.. image:: r34_congestion_after.png
+.. image:: r34_congestion_r34k.png
    :width: 320
 
-Three attempts to remove those two tracks failed. Lower density (r34g) and
+Four attempts were made on those two tracks. Lower density (r34g) and
 padding in global placement (r34h) raised the first route's overflow to
 15,019 and 1,357 tracks, with 1.9 and 1.6 times the routed demand; their
-placements were not examined further. A second full route of every net after the
-repairs (r34i) converged on 2 tracks again, and a site of padding beside
-the full adders and wide AND-OR cells in legalization (r34j) left 1 track
-in the first route and 2 after repair. None of the three was kept. The
-target of no global-route overflow is met by the first route and missed by
-2 tracks after the repairs, and is listed as open.
+placements were not examined further. A second full route of every net
+after the repairs (r34i) converged on 2 tracks again, and a site of padding
+beside the full adders and wide AND-OR cells in legalization (r34j) left 1
+track in the first route and 2 after repair. None of these was kept. The
+setup repair's own log then showed that, besides resizing 109 cells, it
+had moved 105 cells off the supply rails that sag most. With cell moves
+turned off in that repair (``-skip_cell_moves``, commit 5825c5d, layout
+r34l) no route of the stage overflows, first or incremental, and detailed
+routing is clean. Both levels therefore reach detailed routing with no
+global-route overflow. The map after the last repair of layout r34m
+(``runs/r34_congestion_final.png``) holds no gcell over capacity.
+
+.. image:: r34_congestion_final.png
+   :width: 320
 
 4. Port names
 =============
@@ -138,7 +149,8 @@ the port keeps its own (commit 9f512a4, layout r34f).
 5. Spares and revision pairs
 ============================
 
-The floorplan check of the top passes on run r34k (43 rules). The spares
+The floorplan check of the top passes on layouts r34k and r34m, which share
+their placement (43 rules). The spares
 are counted below.
 
 ===============  ======  ==========  ==============  =====  ====
@@ -173,10 +185,26 @@ nearest gated bank, which every ACC opens, gave 6.34 mW. Spare flops held
 out of the tree builder and joined to the nearest ungated leaf afterwards
 gave 6.31 mW, with 27 leaves: the tree of the function's registers alone
 had grown too, from the placement. Neither was kept. At the top, sign-off's
-full-rate power is 110.47 mW at 889 ps on layout r34f, under the cap of
-110.51 mW (release 2.1's 109.42 mW and 1%).
+full-rate power is 110.47 mW at 889 ps and 122.62 mW at 800 ps on layouts
+r34f and r34k, under the caps of 110.51 and 122.67 mW (release 2.1's
+figures and 1%).
 
-7. Not checked here
+7. Flat timing of layout r34k
+=============================
+
+Layout r34k passed all four whole sign-off runs (run r35's first pass), but
+the project's flat timing of both levels failed: a broadcast pair at SS
+(``u_ingress.tile_b[76]`` into ``u_tile_1_2/s0_b[12]``) stood at -17.5 ps
+against the 15 ps budget at both periods, and the hold of ``res_valid`` at
+FF read -0.7 ps with flat port budgets. Layout r34l, whose route stage moves
+no cells, passes at both corners and periods: broadcast pairs -12.5 to
++3.5 ps at SS and -3.4 to +8.6 ps at FF, readout pairs -2.9 to +8.9 ps and
+-7.7 to +3.4 ps, and the hold of ``res_valid`` at FF +0.4 ps. That last
+margin is small; flat timing counts the port budgets from the mean clock
+arrival over both levels, and the top's register tree stands about 10 ps
+before the tiles' registers at FF.
+
+8. Not checked here
 ===================
 
 Layouts r34a to r34d and r34g to r34j were judged at the global route and
