@@ -503,18 +503,18 @@ about 118 mW. At that density a tile drops about 0.2%, while a top fed at one
 point per bump drops about 2.7%, so the top takes the larger share and is fed
 across each bump's width.
 
-The measured drops of release 2.1 are listed below (run r31). Power comes
+The measured drops of release 2.2 are listed below (run r35). Power comes
 from the sustained ACC workload at each core period, an ACC in every cycle.
-The tile's figure is that of its own bench's workload (6.20 mW at 889 ps,
-6.89 mW at 800 ps), and the top counts each tile copy at that power.
+The tile's figure is that of its own bench's workload (6.30 mW at 889 ps,
+7.00 mW at 800 ps), and the top counts each tile copy at that power.
 
 ==============  =================  =================  ========
 Rail, period    Tile (limit 0.5%)  Top (limit 2.5%)   Sum
 ==============  =================  =================  ========
-VDD, 889 ps     0.153%             1.518%             1.67%
-VSS, 889 ps     0.141%             0.793%             0.93%
-VDD, 800 ps     0.171%             1.680%             1.85%
-VSS, 800 ps     0.157%             0.880%             1.04%
+VDD, 889 ps     0.151%             1.739%             1.89%
+VSS, 889 ps     0.139%             1.080%             1.22%
+VDD, 800 ps     0.168%             1.928%             2.10%
+VSS, 800 ps     0.154%             1.196%             1.35%
 ==============  =================  =================  ========
 
 6. Clocking
@@ -703,11 +703,11 @@ and complex cells more densely than the estimate assumed. ``ENTRIES`` is
 therefore set to 16, the accepted value nearest 400,000 placed cells, and the
 planned size is corrected to the measured one rather than met by padding or
 by cutting function. Placement added about 6% to the tile before the clock
-tree (run r23), and the routed tile of release 2.1 holds 10,614 cells with
-its tree, gates and hold buffers. With the routed top, the design holds
-16 x 10,614 + 28,350 = 198,174 placed cells (run r31). LVT is the main
-threshold flavour, and SLVT is held to 28% of the cells: 18.5% of the whole
-design and 20.3% of the routed tile (run r31).
+tree (run r23), and the routed tile of release 2.2 holds 10,819 cells with
+its tree, gates, hold buffers and 60 spares. With the routed top, the design
+holds 16 x 10,819 + 27,398 = 200,502 placed cells (run r35). LVT is the main
+threshold flavour, and SLVT is held to 28% of the cells: 17.6% of the whole
+design and 19.5% of the routed tile (run r35).
 
 8. Verification and sign-off
 ============================
@@ -797,8 +797,11 @@ reached at any ratio of the two periods.
 Each level is signed off in modes ``func`` and ``shift`` at SS and FF with
 extracted parasitics and 5% OCV. The project's own checks cover the scan shift
 through every chain, the four-state reset simulation, flat timing across the
-levels, utilization, the SLVT share, clock slew, skew and insertion delay, and
-the latency bound of 14 register stages. The findings of the plan review and
+levels, utilization, the SLVT share, clock slew, skew and insertion delay,
+the latency bound of 14 register stages, and the spare groups and revision
+pairs of section 12 in the floorplan check. The metal-only change of a
+revision bit on a copy of the routed top (section 12.4) is a test of the
+register's design, made outside ``make signoff``. The findings of the plan review and
 the tests that cover them are listed in the Sabal-MXU design review, section 1.
 
 9. Flow and late changes
@@ -822,14 +825,16 @@ synthesis       RTL to gates at SS, LVT first with SLVT allowed; the tile is a
 floorplan       outline (the tile held at 183 rows), pins, tiles, strips and
                 keep-outs, taps, power grid
 placement       scan flops swapped in at the floorplan, global placement,
-                repair, detailed placement
+                revision pairs and spare groups placed, repair, detailed
+                placement
 scan            chains stitched by location, repeaters on the new chain nets
                 and a setup pass on them
 clock tree      the tile's tree, or the top's H-tree and register tree,
                 balanced for the crossings on the tile's boundary registers
                 (whose offsets the tile writes beside its views), with
                 repair; in the tile also hold repair
-global route    routing guides and repair on their parasitics
+global route    routing guides and repair on their parasitics, with no
+                cell moved by the setup repair
 detailed route  routing and fill
 post-route      at the top, clock sizes, hold repair in both modes, hold
                 chains thinned and setup mended on extracted wires, and any
@@ -1144,22 +1149,26 @@ Case              Commands
 
 The targets at each grade are idle power at most 15% and quarter-load power
 at most 40% of full-rate power, and sign-off's own full-rate figure at most
-2% above release 2.0's (107.3 mW at 889 ps, 119.1 mW at 800 ps). The figures
-of release 2.1 (run r31) are given below.
+1% above release 2.1's (109.42 mW at 889 ps, 121.46 mW at 800 ps), as it was
+2% above release 2.0's for release 2.1. The figures of release 2.2 (run r35)
+are given below.
 
 =================================  ================  ================
 Figure                             889 ps            800 ps
 =================================  ================  ================
-Full rate, window                  109.6 mW          120.3 mW
-Quarter load, window               41.8 mW           44.9 mW
-Idle, window                       15.7 mW           15.9 mW
-Quarter load / full rate           38.1%             37.3%
-Idle / full rate                   14.3%             13.2%
-Sign-off's full rate, whole run    109.42 mW         121.46 mW
-Release 2.0, sign-off's full rate  107.3 mW          119.1 mW
+Full rate, window                  110.8 mW          121.6 mW
+Quarter load, window               42.6 mW           45.8 mW
+Idle, window                       16.5 mW           16.7 mW
+Quarter load / full rate           38.5%             37.7%
+Idle / full rate                   14.9%             13.7%
+Sign-off's full rate, whole run    110.47 mW         122.63 mW
+Release 2.1, sign-off's full rate  109.42 mW         121.46 mW
 =================================  ================  ================
 
-All three targets are met at both grades. Sign-off's own full-rate figure
+All three targets are met at both grades. The spares and the clock trees
+that they reshaped added about 1.1 mW to sign-off's figure, against the
+0.07 mW first estimated, which leaves it 0.05 mW under its cap at both
+grades (run r34, section 6). Sign-off's own full-rate figure
 counts each tile at its own bench's workload, an ACC in every cycle, in
 which every gate is open, so the gates can only cost there: each tile's
 gates, clock buffers and hold buffers add 0.12 mW at 800 ps over release

@@ -112,5 +112,7 @@ r34  Top, density 0.50 (g)             grt                                      
 r34  Top, padding in placement (h)     grt                                       1,357                      `r34 <r34_spares_layout.rst>`_
 r34  Top, output port nets (f, k)      GDS        +12.2     0         +11.4      0         0                `r34 <r34_spares_layout.rst>`_
 r34  Top, no moves in repair (l, m)    GDS        +9.6      0         +11.6      0         0                `r34 <r34_spares_layout.rst>`_
+r35  2.2 recorded, tile, both grades   GDS        +26.3     0         +8.5       0         0    1,714.8     `r35 <r35_signoff_record.rst>`_
+r35  2.2 recorded, top, both grades    GDS        +13.5     0         +7.4       0         0    3,419.1     `r35 <r35_signoff_record.rst>`_
 r36  Revision bit 8 in metal, a copy   GDS                                        0         0                `r36 <r36_metal_revision.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
