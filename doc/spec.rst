@@ -423,7 +423,7 @@ The block is full scan. Every register except the synchronizer flops
 (instances ``u_sync_*``, the ``reg_clk`` spares among them) and the reset
 synchronizer flops is on a chain, and so are the core-domain spare flops
 (section 12.2). The top has 8 chains of 3,896 or 3,897 flops and each tile
-2, of 891 and 890 flops (run r34e). ``scan_en`` is also the test enable of every
+2, of 891 and 890 flops (run r34m). ``scan_en`` is also the test enable of every
 clock gate. The chains are stitched by location after the first global
 placement, and until then ``scan_out`` is tied low. At the top, each chain's
 piece walks the flops behind clock gates apart from the others, since the
@@ -1191,7 +1191,7 @@ From release 2.2 both levels carry what a later fix needs to be made in the
 metal layers alone: a revision register whose every bit can be changed by
 moving one strap, and groups of spare cells near every register of the top
 and in every quarter of the tile. The layouts of release 2.2 were built with
-them in run r34e.
+them in run r34m.
 
 12.1 Revision pairs
 -------------------
@@ -1247,7 +1247,7 @@ legalization. Scan flops go one to each group and the rest by the ingress,
 handshake and register-port registers that a group serves. ``reg_clk``
 flops go to the south strip's groups by the ``reg_clk`` registers that they
 serve. Channel groups hold six gates, and the strip groups share the rest of
-at least 220. The groups of run r34e are listed below.
+at least 220. The groups of run r34m are listed below.
 
 ===============  ========  ==========  =============  =====  ====  =========
 Region           Groups    Scan flops  ``reg_clk``    Gates  Ties  Area
@@ -1260,7 +1260,7 @@ top, in all      22        48          32             223    22    48.2 um²
 tile, each       5         10          0              45     5     8.3 um²
 ===============  ========  ==========  =============  =====  ====  =========
 
-The farthest top register lies 20.6 um from its nearest group (run r34e). In
+The farthest top register lies 20.5 um from its nearest group (run r34m). In
 the tile each group holds a tie cell, two scan flops and nine gates, and the
 loop's group stands at the centre of the ``u_accum.g_entry*`` registers.
 The spares add 48.2 um² at the top and 8.3 um² in each tile. The tile's
@@ -1279,8 +1279,11 @@ bit ran into the channel and back to its P0 register, and 118 were wires of
 Barrett lane 3's quotient estimate, which had been placed across the mouth.
 Ports are therefore not buffered in global placement and get their buffer
 at the pin afterwards, the channel side of each mouth is closed to global
-placement only, and the placement density is 0.55. The top and the tile
-reach detailed routing with no overflow (run r34e).
+placement only, and the placement density is 0.55. The route stage's setup
+repair moves no cell: with its moves of cells off the supply rails that sag
+most, two gcell edges stood a track over capacity after it (run r34f). The top and the tile
+reach detailed routing with no overflow in any route of the stage (run
+r34m).
 
 12.4 A metal-only change
 ------------------------
