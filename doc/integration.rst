@@ -10,9 +10,10 @@ Sabal-MXU is delivered as one hard block, ``sabal_mxu``, which contains 16
 placements of the hardened tile ``mxu_tile``. The core sees only the ports of
 ``sabal_mxu``, which the Sabal-MXU interface specification describes. These
 notes give what the chip needs to place, time, clock, power and test the
-block. Figures name the run that gave them. The views of release 2.1 were
-written from a clean checkout in run r31. Section 9 lists what changed in
-release 2.0 from release 1.2, and section 10 what release 2.1 adds. One
+block. Figures name the run that gave them. The views of release 2.2 were
+written from a clean checkout in run r37. Section 9 lists what changed in
+release 2.0 from release 1.2, section 10 what release 2.1 adds, and section
+11 what release 2.2 adds. One
 layout serves both core clocks, 1.125 GHz (889 ps) and 1.25 GHz (800 ps);
 only the functional constraints differ between them.
 
@@ -53,7 +54,7 @@ carries fast delays only and no driver on a clock port enters its arcs. The
 models were timed against the routed top at SS and FF on every judged port
 (operand, command and register inputs, result, command, register and scan
 outputs). They agree with the routed top, as the sign-off timer times it,
-within 1.2 ps, against a limit of 5 ps (run r31, ``model_check.txt``),
+within 0.7 ps, against a limit of 5 ps (run r37, ``model_check.txt``),
 with the 889 ps constraints; the models' arcs do not depend on the period.
 
 The kit has one set of extraction rules, so the three SPEF files of the top
@@ -62,7 +63,7 @@ exists. The corners differ in the cell libraries only.
 
 The constraint files name no file of the flow or of the sign-off tool. Each
 was read into a plain OpenROAD session with the hand-off netlist, Liberty and
-SPEF, and matched every object with no unconstrained endpoint (run r31).
+SPEF, and matched every object with no unconstrained endpoint (run r37).
 
 2. Pins and layers
 ==================
@@ -71,7 +72,7 @@ The core-facing interfaces are on the west edge and the register port and
 scan on the south edge, at a pitch of 0.384 um within each group. The groups
 are listed below (run r12). The abstract of release 2.0 is byte-identical to
 that of releases 1.0.1 to 1.2 (run r24), and that of release 2.1 to release
-2.0's (run r31).
+2.0's (run r31), and that of release 2.2 to release 2.1's (run r37).
 
 ==================  =====  =====  =====  ==============================================
 Interface           Pins   Edge   Layer  Place along the edge
@@ -97,30 +98,28 @@ routing resource over the block.
 ``clk`` enters at the middle of the west edge and ``reg_clk`` on the south
 edge. Every port budget of the block counts from the mean arrival of its clock
 at the block's registers, and the hand-off constraints write that reference
-as one register's clock pin, whose arrival lies within 2.5 ps of the mean
-at SS, TT and FF (run r31). The chip's tree must therefore deliver ``clk``
+as one register's clock pin, whose arrival lies within 0.8 ps of the mean
+at SS, TT and FF (run r37). The chip's tree must therefore deliver ``clk``
 to the block's pin early by the mean arrival below, so that the block's
 registers are clocked with the chip's own. The figures are those of the routed block of
-release 2.1 as its sign-off measured them (run r31), and they are the same at
+release 2.2 as its sign-off measured them (run r35), and they are the same at
 both core clocks. The tile clock pin arrival was read on the routed top with
 the tile's timing views, midway between early and late.
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
-Mean ``clk`` arrival at registers      338 ps      253 ps      204 ps
-Mean ``reg_clk`` arrival at registers  351 ps      257 ps      201 ps
-Tile clock pin arrival                 218-221 ps              133-136 ps
-Tile insertion delay                   130 ps      94 ps       74 ps
+Mean ``clk`` arrival at registers      310 ps      231 ps      186 ps
+Mean ``reg_clk`` arrival at registers  299 ps      220 ps      173 ps
+Tile clock pin arrival                 189-196 ps              121-125 ps
+Tile insertion delay                   128 ps      93 ps       73 ps
 =====================================  ==========  ==========  ==========
 
-The registers at the ``clk`` ports (P0, R4 and the command registers) are
-clocked 4 to 18 ps before that mean at SS and up to 12 ps before it at FF,
-and the register port's within 1.5 ps of the ``reg_clk`` mean (run r31).
-Sign-off's clock check counts 417 registers, among them some of the Barrett
-lanes, and finds them within 35.3 ps of the mean at SS, 19.4 ps at TT and
-12.1 ps at FF, against 40 ps. The furthest at SS is a lane register
-(``u_readout.u_barrett_0.x_low[30]``). The port budgets, counted from the mean, are
+Sign-off's clock check counts 417 registers at the ``clk`` ports, among
+them some of the Barrett lanes, and finds them within 16.5 ps of the mean at
+SS, 10.4 ps at TT and 11.6 ps at FF, against 40 ps, and the register port's
+within 1.7 ps of the ``reg_clk`` mean (run r35). The furthest at SS is a
+command register (``u_ingress.tile_entry[3]``), 16.5 ps after the mean. The port budgets, counted from the mean, are
 listed below for each core clock.
 
 ==============================  ==================  ==================
@@ -151,14 +150,14 @@ fed across its width. ``sabal_mxu.power.txt`` lists the bump centres. The
 static drop limit of 3% per rail is shared as 0.5% inside the tile and 2.5%
 at the top. Power comes from the sustained ACC workload at each core clock,
 an ACC in every cycle, and the drops measured at that power are listed below
-(run r31). The tile's figure is that of its own bench's workload.
+(run r35). The tile's figure is that of its own bench's workload.
 
 ======================  ============  ============
 Figure                  1.125 GHz     1.25 GHz
 ======================  ============  ============
-Block power             109.42 mW     121.46 mW
-Tile power              6.20 mW       6.89 mW
-Top drop, worse rail    1.52%         1.68%
+Block power             110.47 mW     122.63 mW
+Tile power              6.30 mW       7.00 mW
+Top drop, worse rail    1.74%         1.93%
 Tile drop, worse rail   0.15%         0.17%
 ======================  ============  ============
 
@@ -176,9 +175,9 @@ section 4.2, gives what each reset clears and keeps.
 =======
 
 The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-south edge, four of 3,870 flops and four of 3,871 (run r31): a segment of
-328 or 329 of the top's own flops and then both chains of two tiles in one
-column. Chains 5 to 7 include
+south edge, four of 3,896 flops and four of 3,897 (run r35): a segment of
+334 or 335 of the top's own flops, spare scan flops among them, and then both
+chains of two tiles in one column. Chains 5 to 7 include
 registers of the register port, so ``clk`` and ``reg_clk`` must shift
 together. Shift runs at 100 MHz (10 ns) on both clocks, with ``scan_en`` and
 ``scan_mode`` at 1. ``scan_mode`` makes each synchronized reset follow its
@@ -191,10 +190,12 @@ netlist.
 7. Cells
 ========
 
-The block holds 198,174 placed cells with its 16 tiles (run r31), against the
+The block holds 200,502 placed cells with its 16 tiles (run r35), against the
 statement of work's estimate of about 400,000: the tile synthesizes to about
-8,800 cells against a planned 24,000. SLVT cells are 18.5% of all cells,
-against a limit of 28% (run r31). There is no macro other than the tiles.
+8,800 cells against a planned 24,000. SLVT cells are 17.6% of all cells,
+against a limit of 28% (run r35). 1,285 of the cells are spares, 325 at the
+top and 60 in each tile (Sabal-MXU specification, section 12.2), and 24 are
+the revision pairs. There is no macro other than the tiles.
 
 8. Not included or not checked
 ==============================
@@ -202,12 +203,14 @@ against a limit of 28% (run r31). There is no macro other than the tiles.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, and the tiles were traced to their pins, not inside.
 * Sign-off's design-rule deck runs on the whole tile but on a sample of the
-  top's windows, 151 of the die's 754 in run r31. The other windows of the
+  top's windows, 151 of the die's 754 in run r35. The other windows of the
   top were not checked by the deck. Its GDS checks (every wire, via, pin and
   cell of the database present in the GDS) cover the whole top.
 * The routed netlists of both levels are proved equal to their RTL in full
-  (run r32), the top with its tiles compared at their pins, and sign-off
-  proves each equal to its synthesis netlist (run r31). Every proof holds
+  (run r35), the top with its tiles compared at their pins, and sign-off
+  proves each equal to its synthesis netlist (run r35). The spare flops have
+  no counterpart in the RTL; their inputs are tied and their outputs reach
+  only the scan chains. Every proof holds
   ``scan_en`` and ``scan_mode`` at 0, so the scan paths rest on the scan
   shift simulations. The top's proof ties the tiles' scan inputs low, as the
   RTL does, and does not look for glitches on its clocks.
@@ -261,7 +264,8 @@ Release 2.1 gates the tiles' multiply stages, P1's broadcast registers and
 the Barrett lanes by their valids (Sabal-MXU specification, section 11). It
 is release 2.0 cycle for cycle and pin for pin: both LEFs are
 byte-identical to release 2.0's (run r31). Its netlists, timing views and
-parasitics are new. The figures below are those of its release run, r31.
+parasitics are new. The figures below are those of release 2.2 (run r37),
+whose spares add about 1 mW to each case.
 Power was taken from the whole block, the top's routed netlist with the 16
 tiles', at TT with sign-off's extracted parasitics, each over the window
 from the first to the last accepted command of its case.
@@ -269,17 +273,52 @@ from the first to the last accepted command of its case.
 =====================================  =====================  =====================
 Case and window                        1.125 GHz (889 ps)     1.25 GHz (800 ps)
 =====================================  =====================  =====================
-Full rate, 4,096 ACCs and the readout  109.6 mW, 3,697 ns     120.3 mW, 3,327 ns
-Quarter load, an ACC every 4 cycles    41.8 mW, 3,697 ns      44.9 mW, 3,327 ns
-Idle, 2,000 cycles between commands    15.7 mW, 1,795 ns      15.9 mW, 1,615 ns
+Full rate, 4,096 ACCs and the readout  110.8 mW, 3,697 ns     121.5 mW, 3,327 ns
+Quarter load, an ACC every 4 cycles    42.6 mW, 3,697 ns      45.8 mW, 3,327 ns
+Idle, 2,000 cycles between commands    16.4 mW, 1,795 ns      16.6 mW, 1,615 ns
 =====================================  =====================  =====================
 
 While the block is idle, the operand buses may move in every cycle without
 a command. P0 loads them in every cycle, and the idle figures above were
 taken with new random values on every command and operand pin in each
 cycle, which is the worst such case. P1's gates keep those changes from the
-tiles, so an idle block draws about 16 mW whatever the buses do, against
+tiles, so an idle block draws about 16.5 mW whatever the buses do, against
 about 120 mW in release 2.0 with the same traffic (run r26). Sign-off's own
 full-rate figure, in which each tile counts at its own bench's workload, is
-109.42 mW at 1.125 GHz and 121.46 mW at 1.25 GHz, within 2% of release
-2.0's 107.3 and 119.1 mW.
+110.47 mW at 1.125 GHz and 122.63 mW at 1.25 GHz, within 1% of release
+2.1's 109.42 and 121.46 mW (run r35).
+
+11. Changes in release 2.2
+==========================
+
+Release 2.2 is release 2.1 cycle for cycle and pin for pin, with a revision
+register and spare cells for later metal-only changes (Sabal-MXU
+specification, section 12). Both LEFs are byte-identical to release 2.1's
+(run r37). The changes that the chip sees are listed below, with the
+figures of run r35.
+
+===================  ==========================================================
+Item                 Change from release 2.1
+===================  ==========================================================
+Registers            REVISION at address 7 reads 0x0000_0022 (RELEASE 0x22,
+                     METAL 0); it read 0 before. CONFIG is unchanged
+                     (Sabal-MXU interface, section 6.8)
+Spares               325 spare cells at the top (48 scan flops, 32 ``reg_clk``
+                     flops, 223 gates, 22 ties) and 60 in each tile (10 scan
+                     flops); every top register within 21 um of a group
+Scan                 four chains of 3,896 flops and four of 3,897 (3,870 and
+                     3,871 before); tile chains of 891 and 890 flops (886 and
+                     885)
+Timing at 1.125 GHz  setup at SS +54.5 ps (was +55.5), hold at FF +7.4 ps
+                     (was +6.2)
+Timing at 1.25 GHz   setup at SS +13.5 ps (was +6.3)
+Clock                mean ``clk`` arrival at SS 310 ps (was 338); port
+                     registers within 16.5 ps of it (was 35.3)
+Power and drop       110.47 mW at 1.125 GHz (was 109.42 mW); top drop 1.74%
+                     VDD and 1.08% VSS (was 1.52% and 0.79%)
+===================  ==========================================================
+
+A metal-only change on this base moves straps and connects spares in the
+metal layers alone, keeps every cell in its place, and raises METAL by one.
+Software reads REVISION to tell such a change from the release it was made
+on.

@@ -1150,17 +1150,17 @@ Case              Commands
 The targets at each grade are idle power at most 15% and quarter-load power
 at most 40% of full-rate power, and sign-off's own full-rate figure at most
 1% above release 2.1's (109.42 mW at 889 ps, 121.46 mW at 800 ps), as it was
-2% above release 2.0's for release 2.1. The figures of release 2.2 (run r35)
+2% above release 2.0's for release 2.1. The figures of release 2.2 (run r37)
 are given below.
 
 =================================  ================  ================
 Figure                             889 ps            800 ps
 =================================  ================  ================
-Full rate, window                  110.8 mW          121.6 mW
+Full rate, window                  110.8 mW          121.5 mW
 Quarter load, window               42.6 mW           45.8 mW
-Idle, window                       16.5 mW           16.7 mW
-Quarter load / full rate           38.5%             37.7%
-Idle / full rate                   14.9%             13.7%
+Idle, window                       16.4 mW           16.6 mW
+Quarter load / full rate           38.4%             37.7%
+Idle / full rate                   14.8%             13.7%
 Sign-off's full rate, whole run    110.47 mW         122.63 mW
 Release 2.1, sign-off's full rate  109.42 mW         121.46 mW
 =================================  ================  ================

@@ -6,8 +6,9 @@
 Runs
 ====
 
-The RTL of release 2.1 is frozen at commit f778ec1, the clock gates of
-runs r27 and r28 on the RTL of release 2.0. That RTL is frozen at commit
+The RTL of release 2.2 is frozen at commit 54e6599, the revision register
+on the RTL of release 2.1. That RTL is frozen at commit f778ec1, the clock
+gates of runs r27 and r28 on the RTL of release 2.0. That RTL is frozen at commit
 0195adb, after the 1.25 GHz grade's changes (run r23) and their review. Releases 1.0 to 1.2 used the RTL
 frozen at commit d3cefd2 and release 1.1's ECO on it.
 
@@ -115,4 +116,6 @@ r34  Top, no moves in repair (l, m)    GDS        +9.6      0         +11.6     
 r35  2.2 recorded, tile, both grades   GDS        +26.3     0         +8.5       0         0    1,714.8     `r35 <r35_signoff_record.rst>`_
 r35  2.2 recorded, top, both grades    GDS        +13.5     0         +7.4       0         0    3,419.1     `r35 <r35_signoff_record.rst>`_
 r36  Revision bit 8 in metal, a copy   GDS                                        0         0                `r36 <r36_metal_revision.rst>`_
+r37  Release 2.2, tile, both grades    GDS        +26.3     0         +8.5       0         0    1,714.8     `r37 <r37_release.rst>`_
+r37  Release 2.2, top, both grades     GDS        +13.5     0         +7.4       0         0    3,419.1     `r37 <r37_release.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================

@@ -98,8 +98,8 @@ Drop at 800 ps, VDD and VSS    tile 0.171, 0.157;  tile 0.168, 0.154;
 Sign-off's full-rate power     109.42, 121.46 mW   110.47, 122.63 mW
 (889, 800 ps)                                      (caps 110.51,
                                                    122.67)
-Idle / full rate (889, 800)    14.3%, 13.2%        14.9%, 13.7%
-Quarter / full rate            38.1%, 37.3%        38.5%, 37.7%
+Idle / full rate (889, 800)    14.3%, 13.2%        14.8%, 13.7% (r37)
+Quarter / full rate            38.1%, 37.3%        38.4%, 37.7% (r37)
 Top cell area, wire length     3,494.5 um²,        3,419.1 um²,
                                343,740 um          281,210 um
 =============================  ==================  ==================
@@ -127,6 +127,14 @@ registers then beyond 25 um, the farthest at 27.4 um), a register moved
 99.2 um from every group, and one fault for each of the other rules; on
 the tile, a quarter group removed, the loop's group moved 12 um and a
 quarter group moved out of its quarter.
+
+The power check of the third pass reused the gate-level simulation built in
+the second pass from layout r34k's netlists, since that simulation does not
+depend on the netlists it reads, and it read 99.87% of the pins annotated
+against 100% in a fresh build. Its ratios (14.9% and 13.7% idle, 38.5% and
+37.7% at quarter load) are therefore not counted; the table gives those of
+the release run r37, which built the simulation from layout r34m's netlists
+in a clean checkout. Sign-off's own full-rate figures are not affected.
 
 Sign-off's mutants and coverage passed on both levels with the REVISION
 register in the RTL. Sign-off's design-rule deck ran on 151 of the top's 754
