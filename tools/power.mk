@@ -34,8 +34,13 @@ TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 POWER_SIM_ARGS := +verilator+rand+reset+2
 
 # The layouts' outputs are read but are no prerequisites, because make would
-# redo the layout for them
-$(POWER_SIM): $(CELL_MODELS) tb/mxu_tb_pkg.sv tb/sabal_mxu_tb.sv tb/power_tb.sv
+# redo the layout for them. A stamp of their content builds the simulation
+# again when they change; without it, run r35 reused a simulation of an
+# earlier layout's netlists.
+$(POWER_DIR)/stamps/netlists.sum: FORCE
+	$(call refresh_sum,$@,$(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST),power simulation)
+
+$(POWER_SIM): $(POWER_DIR)/stamps/netlists.sum $(CELL_MODELS) tb/mxu_tb_pkg.sv tb/sabal_mxu_tb.sv tb/power_tb.sv
 	@for input in $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST) $(POWER_TOP_SPEF) $(POWER_TILE_SPEF); do \
 	  [ -s $$input ] || { echo "power: FAIL, $$input is missing" ; exit 1 ; } ; \
 	done
