@@ -70,6 +70,9 @@ constraints' reference pins lie within 0.80 ps (``clk``) and 0.16 ps
 (``reg_clk``, and the tile's ``clk``) of their clocks' mean arrivals at SS,
 TT and FF.
 
+CI ran on the release commit from a fresh clone with an empty home folder
+and passed 13 of 13 steps in 9 min 35 s.
+
 4. Not checked
 ==============
 
