@@ -84,10 +84,13 @@ module mxu_handshake (
     end
   end
 
-  // From the copy until the acknowledge falls
+  // From the copy until the acknowledge falls. In a core reset it follows
+  // the synchronized request, because the core takes a request that is still
+  // high again after the reset, and the register side must not see the level
+  // fall before that repeated operation has ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engaged <= 1'b0;
+      engaged <= request_core;
     end else if (request_seen) begin
       engaged <= 1'b1;
     end else if (core_idle && !request_core) begin

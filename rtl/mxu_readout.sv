@@ -189,11 +189,13 @@ module mxu_readout
     end
   end
 
-  // Data and tag hold the last result between results, and a result cut
-  // off by the core reset is not loaded either. They are port registers, so
-  // they stay on an enable rather than a gate's lead behind the others.
+  // Data and tag hold the last result between results. Their enable is a
+  // register alone, because the core reset asserts between clk edges and,
+  // in the enable of these 134 registers without reset, could load part of
+  // a result. They are port registers, so they stay on an enable rather
+  // than a gate's lead behind the others.
   always_ff @(posedge clk) begin
-    if (rst_n && lane_valid[LANE_STAGES-1]) begin
+    if (lane_valid[LANE_STAGES-1]) begin
       res_data <= lane_result;
       res_tag  <= tag_line[LANE_STAGES+TILE_STAGES-1];
     end

@@ -52,6 +52,7 @@ module mxu_regs
   logic        answer;
   logic [31:0] read_q;
   logic        write;
+  logic        staging_write;
   logic        apply_write;
   logic        clear_write;
   logic [31:0] read_data;
@@ -87,14 +88,20 @@ module mxu_regs
   // Staging registers
   // ==========================================================================
 
+  // Written at the edge that completes the write, under the acknowledge
+  // register, because the register-port reset asserts between reg_clk edges
+  // and, in the enable of these registers without reset, could write part of
+  // a word. The host still presents the write at that edge.
+  assign staging_write = ack_q & reg_we;
+
   always_ff @(posedge reg_clk) begin
-    if (write && reg_addr == ADDR_Q) begin
+    if (staging_write && reg_addr == ADDR_Q) begin
       staged_q <= reg_wdata;
     end
-    if (write && reg_addr == ADDR_QINV) begin
+    if (staging_write && reg_addr == ADDR_QINV) begin
       staged_qinv <= reg_wdata;
     end
-    if (write && reg_addr == ADDR_MU) begin
+    if (staging_write && reg_addr == ADDR_MU) begin
       staged_mu <= reg_wdata[15:0];
     end
   end
