@@ -165,11 +165,13 @@ Tile drop, worse rail   0.15%         0.17%
 =========
 
 Both resets are asynchronous at their ports and active low, and each acts on
-its own domain. ``rst_n`` must be held for at least 4 ``clk`` cycles and
-``reg_rst_n`` for at least 4 ``reg_clk`` cycles; neither needs the other
-clock to run. After a core reset the modulus must be applied again through
+its own domain. ``rst_n`` must be held for at least 4 ``clk`` cycles, and
+``reg_clk`` need not run meanwhile. ``reg_rst_n`` must be held for at least 4
+``reg_clk`` cycles, and ``clk`` must run for at least three of its cycles
+within them. After a core reset the modulus must be applied again through
 the register port before ``cmd_ready`` rises. The Sabal-MXU specification,
-section 4.2, gives what each reset clears and keeps.
+section 4.2, gives what each reset clears and keeps, and the order in which
+the resets must be asserted at power-up.
 
 6. Test
 =======

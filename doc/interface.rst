@@ -179,8 +179,17 @@ A READ that is in the tile when ``rst_n`` is low at any of those edges never
 reaches ``out_data``, which keeps its old value through the reset. The READ
 still clears its entry if ``rst_n`` was high at the sampling edge and the nine
 edges after it, since the entry's enable is registered one edge before the
-clear. Before the
-first completed READ after power-up its value is unknown.
+clear. Before the first completed READ after power-up its value is unknown.
+
+The other commands obey the same reset rule. ACC and ZERO act on the entries,
+and LOAD clears them, only if ``rst_n`` was high at the sampling edge and the
+nine edges after it. LOAD copies q and q' if ``rst_n`` was high at its
+sampling edge.
+
+``in_load`` must follow the last ``in_acc`` by at least six cycles (the top
+leaves 20). A LOAD sampled two edges after an ACC gives that ACC the new q
+and q', and one sampled three to five edges after it gives the new q with the
+old q', so a READ between them returns a sum under mixed constants.
 
 3. Commands
 ===========
@@ -474,8 +483,9 @@ register-port reset alone                   not touched                         
 A read never returns bits of two different tiles, and never ERR_DEPTH 1 with
 a DEPTH_TILE other than the logged tile. ERR_DEPTH keeps the visibility given
 above, measured from the rise of ``cmd_err``, and DEPTH_TILE is visible in the
-same read. The Sabal-MXU specification, section 4.1, shows how the crossing
-gives this.
+same read. DEPTH_MULTI has the same visibility, measured from the ``cmd_err``
+of the refusal that sets it. The Sabal-MXU specification, section 4.1, shows
+how the crossing gives this.
 
 6.6 ERRCLR (address 5)
 ----------------------
@@ -583,19 +593,53 @@ A CTRL write with APPLY set or an ERRCLR write with a non-zero mask starts a
 transfer to the core. The request carries its type (apply or clear) and the
 clear mask, and Q, QINV and MU stand still while it is open. In the first
 ``clk`` cycle in which the core sees the synchronized request (the copy
-cycle) it copies Q, QINV, MU, the type and the mask, and it uses only that
-copy. The transfer is a four-phase handshake. BUSY is set by the write that
-starts it and cleared when it closes.
+cycle, cycle c below) it copies Q, QINV, MU, the type and the mask, and it
+uses only that copy. The transfer is a four-phase handshake. BUSY is set by
+the write that starts it and cleared when it closes.
+
+The timing of a transfer outside the resets is listed below. Edge r is the
+``reg_clk`` edge at which the write that starts the transfer is first sampled
+(sections 7.1 and 7.2). A first synchronizer stage that goes metastable can
+resolve either way, so a crossing is taken by the first or the second edge of
+the receiving clock after the change, and each figure is a range.
+
+======================  ======================================  ==============================
+Event                   Counted from                            Edge
+======================  ======================================  ==============================
+end of the copy cycle   edge r                                  3rd or 4th ``clk`` edge
+
+BUSY clears             first ``clk`` edge at which the core's  5th to 7th ``reg_clk`` edge
+                        acknowledge is high (edge c + 22 of
+                        an APPLY, at which ``cmd_ready`` is
+                        high again, and c + 3 of an error
+                        clear)
+
+BUSY clears after an    edge r                                  6th to 8th ``reg_clk`` edge
+error clear
+======================  ======================================  ==============================
+
+The core's synchronizer takes the request at the first or second ``clk`` edge
+after edge r, since the request reaches it within one ``clk`` period, and the
+copy follows two edges later. The register side takes the acknowledge at the
+first or second ``reg_clk`` edge after the ``clk`` edge that raises it, which
+is one cycle before the edge counted from, and the request falls two
+``reg_clk`` edges later. The core drops its acknowledge and the level that it
+holds from the copy (section 9) three or four ``clk`` edges after that. Both
+reach the register side within 4 · 889 + 889 = 4,445 ps of the fall of the
+request, so the next ``reg_clk`` edge takes them, and BUSY clears two edges
+after it. The acknowledge of an error clear rises within 6 · 889 = 5,334 ps
+of edge r and is taken by edge r + 3.
 
 8.2 APPLY
 ---------
 
-In the copy cycle the core lowers ``cmd_ready``, which is low from the next
-cycle. It waits 20 cycles, so that every command in flight has left the
-result register, then sends one LOAD through the pipeline to every tile, loads
-the readout's Q and MU, clears every depth count and row mask, and sets
-APPLIED. In the next cycle it raises its acknowledge and ``cmd_ready``. The
-outcome for commands that meet an APPLY is listed below.
+In the copy cycle the core lowers ``cmd_ready``. It waits 20 cycles, so that
+every command in flight has left the result register, then sends one LOAD
+through the pipeline to every tile, loads the readout's Q and MU, clears every
+depth count and row mask, and sets APPLIED. In the next cycle it raises its
+acknowledge and ``cmd_ready``. ``cmd_ready`` is low in cycles c + 1 to c + 21
+and high again in cycle c + 22. The outcome for commands that meet an APPLY is
+listed below.
 
 ===========================================  ==============================================
 Commands                                     Outcome
@@ -735,14 +779,18 @@ first cycles after ``reg_rst_n`` rises                  the first request is ans
 
 A request that the register port has raised is gated low as soon as
 ``reg_rst_n`` falls, whether or not ``reg_clk`` runs. The core takes it only
-if its synchronizer has passed it on while the core is idle, so a request cut
-short by the reset is either carried out once or lost, and the host reads
-which from STATUS after the reset (APPLIED, or the error bits of an error
-clear). The core holds a level, synchronized to ``reg_clk``, from the copy until
-its acknowledge has fallen, and the register side keeps the transfer open
-while that level is high. The acknowledge of an operation taken before a
-register-port reset therefore never closes a transfer started after it,
-whether or not ``clk`` ran during the reset.
+if its synchronizer has passed it on while the core is idle, and the ``clk``
+cycles that the reset must contain (Sabal-MXU specification, section 4.2) see
+it taken or dropped within the reset. A request cut short by the reset is
+therefore either carried out once, with the constants staged before the
+reset, or lost. STATUS tells which only for an APPLY written while APPLIED was
+0 (APPLIED) and for an error clear (its error bits). After a register-port
+reset that comes before the host has seen BUSY 0 for any other APPLY, the host
+writes that APPLY again. The core holds a level, synchronized to ``reg_clk``,
+from the copy until its acknowledge has fallen, and the register side keeps
+the transfer open while that level is high. The acknowledge of an operation
+taken before a register-port reset therefore never closes a transfer started
+after it.
 
 10. Scan ports
 ==============

@@ -163,8 +163,10 @@ and QINV as 32-bit values, and the readout uses Q and the 16 bits of MU. For
 every input, including operands at or above q, a q outside (2^30, 2^31), an
 even q, a q' that is not ``-q^-1 mod 2^32`` and an MU that is not
 ``floor(2^45/q)``, the result is defined bit for bit by the formulas of
-sections 2.2 and 2.3 as the reference model computes them. U is then any
-33-bit value that the formula gives, entries wrap modulo 2^44, and the
+sections 2.2 and 2.3 as the reference model computes them. U is then
+``T_hi + (m·q)_hi + (T_lo ≠ 0)``, the form of section 2.2, for any q'. For a
+q' that is not ``-q^-1 mod 2^32`` the division ``(T + m·q) / 2^32`` is no
+longer exact and can differ from it. Entries wrap modulo 2^44, and the
 readout result is ``r mod 2^32`` after two conditional subtractions, which
 can be at or above q. None of the bounds of sections 2.2, 2.3 and 2.5 holds
 for such inputs, and a result need not be congruent to the sum of the
@@ -342,7 +344,8 @@ therefore samples it by the second ``reg_clk`` edge after ``cmd_err`` rises,
 the second stage by the third, and the STATUS read register by the fourth, so
 ERR_DEPTH keeps the visibility of the Sabal-MXU interface specification,
 section 6.5, with DEPTH_TILE in the same read. The bound holds for a delay of
-up to four cycles (4,445 ps).
+up to four cycles (4,445 ps). The published DEPTH_MULTI rises one cycle after
+the ``cmd_err`` of the refusal that sets it, well within that bound.
 
 4.2 Resets
 ----------
@@ -360,9 +363,9 @@ row, that copies the synchronized core reset.
 
 Each reset acts on its own domain as the table below shows.
 
-=============  ==============================  ==============================  ================
+=============  ==============================  ==============================  ====================
 Reset          Clears                          Keeps                           Minimum length
-=============  ==============================  ==============================  ================
+=============  ==============================  ==============================  ====================
 ``rst_n``      pipeline valid bits, depth      register port, staging          4 ``clk``
                counts and masks, APPLIED,      registers and BUSY, entries     cycles,
                sticky errors and the depth     (undefined until the next       ``reg_clk`` need
@@ -372,9 +375,10 @@ Reset          Clears                          Keeps                           M
                once
 
 ``reg_rst_n``  ``reg_ack`` (low at once),      staging registers, status       4 ``reg_clk``
-               BUSY, the request, any held     synchronizers, the pipeline     cycles, ``clk``
-               write                           with its applied constants      need not run
-=============  ==============================  ==============================  ================
+               BUSY, the request, any held     synchronizers, the pipeline     cycles, with at
+               write                           with its applied constants      least three ``clk``
+                                                                               cycles within them
+=============  ==============================  ==============================  ====================
 
 After a core reset the modulus must be applied again, and ``cmd_ready`` stays
 low until that APPLY completes. A transfer that is open across a core reset
@@ -382,7 +386,10 @@ completes after the reset ends, because the core's request synchronizer has no
 reset and the core sees the request again. After a register-port reset the
 port starts no new transfer until the core has finished any operation that it
 took before the reset. When both resets are asserted together, each must meet
-its own minimum.
+its own minimum. At power-up ``reg_rst_n`` must be asserted no later than
+``rst_n``. A request from the register port's power-up state could otherwise
+reach the core after its reset and start an APPLY of whatever the staging
+registers hold, and ``cmd_ready`` would rise though no APPLY was written.
 
 The core reset's minimum follows from its deepest register. A top register
 clears at the first ``clk`` edge at which the synchronized reset is low, and a
@@ -399,13 +406,18 @@ cycles later, at the third edge, as section 4.1 requires. The third edge lies
 within the minimum of four cycles.
 
 The register-port reset clears its registers at the first ``reg_clk`` edge,
-and its minimum of four cycles (20 ns) keeps the same margin. An operation
-that the core took before the reset is finished by the core with its copy.
-The core holds a level from the copy until its acknowledge has fallen, and the
-register side, which sees it through a synchronizer, keeps the transfer open
-meanwhile. The acknowledge of that operation can therefore never close a
-transfer started after the reset, whether or not ``clk`` runs. The outcomes
-are listed in the Sabal-MXU interface specification, section 9.
+and its minimum of four cycles (20 ns) keeps the same margin. The request to
+the core is gated low at once, and three ``clk`` edges later the core has
+either copied a request cut short by the reset or dropped it from its two-flop
+synchronizer. ``clk`` must therefore run for at least three cycles within the
+reset. A request left in the synchronizer while ``clk`` stands would otherwise
+be copied after the reset, with any constant that the host has written since.
+An operation that the core took before the reset is finished by the core with
+its copy. The core holds a level from the copy until its acknowledge has
+fallen, and the register side, which sees it through a synchronizer, keeps the
+transfer open meanwhile. The acknowledge of that operation can therefore never
+close a transfer started after the reset. The outcomes are listed in the
+Sabal-MXU interface specification, section 9.
 
 4.3 Modes
 ---------
