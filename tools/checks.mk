@@ -11,7 +11,7 @@ CHECK_THREADS ?= 4
 
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
-.PHONY: tile-equiv top-equiv reset-sim vt-share tile-scan-sim top-scan-sim
+.PHONY: tile-equiv top-equiv reset-sim vt-share tile-scan-sim top-scan-sim reset-edge-sim
 
 # ============================================================================
 # Netlist of the tile's CI flow
@@ -181,3 +181,64 @@ top-scan-sim: $(CELL_MODELS)
 	if [ $$status -ne 0 ] || ! grep -q "^SCAN-SHIFT PASS" $$log; then \
 	  echo "top-scan-sim: FAIL on $(TOP_SCAN_NETLIST) (exit $$status)" ; exit 1 ; \
 	fi
+
+# ============================================================================
+# Reset fall stepped across a register-loading edge (laypnr, poppy)
+# ============================================================================
+
+RESET_EDGE_DIR       := $(CHECK_DIR)/reset_edge
+RESET_EDGE_TOP_DIR   ?= build/sabal_mxu/final
+RESET_EDGE_TILE_DIR  ?= build/mxu_tile/final
+RESET_EDGE_SDC       ?= constraints/sabal_mxu.func.sdc
+RESET_EDGE_CORNERS   ?= slow fast
+RESET_EDGE_STEP_PS   ?= 2
+RESET_EDGE_MARGIN_PS ?= 50
+RESET_EDGE_TIMEOUT_S ?= 600
+
+# Registers of the word that each case checks, as named in the netlist
+RESET_EDGE_WORDS ?= core=u_readout.res_data[,u_readout.res_tag[ reg=u_regs.staged_q[
+
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+# Every point is a run of its own from both resets. The routed top takes its
+# delays from the SDF, and each tile's netlist runs without delays inside the
+# clock-to-output and check times of its view. Timing checks report without
+# making a register unknown. A violation at a register of the checked word
+# fails the point, as that register's value is then unknown. Elsewhere the
+# register keeps the value that it sampled, because one register, such as
+# the acknowledge, feeds every bit of the word alike, and an unknown there
+# would make each bit unknown on its own.
+reset-edge-sim: $(CELL_MODELS)
+	@for input in $(RESET_EDGE_TOP_DIR)/sabal_mxu.odb $(RESET_EDGE_TOP_DIR)/sabal_mxu.v \
+	  $(foreach corner,$(RESET_EDGE_CORNERS),$(RESET_EDGE_TOP_DIR)/timing_$(corner).spef) \
+	  $(RESET_EDGE_TILE_DIR)/mxu_tile.v $(RESET_EDGE_TILE_DIR)/mxu_tile_SS.lib $(RESET_EDGE_TILE_DIR)/mxu_tile_FF.lib; do \
+	  [ -s $$input ] || { echo "reset-edge-sim: FAIL, $$input is missing" ; exit 1 ; } ; \
+	done
+	@rm -rf $(RESET_EDGE_DIR)
+	@status=0 ; start=$$(date +%s) ; \
+	for corner in $(RESET_EDGE_CORNERS) ; do \
+	  work=$(abspath $(RESET_EDGE_DIR))/$$corner ; mkdir -p $$work ; \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIBS) $(RESET_EDGE_TILE_DIR)/mxu_tile_SS.lib" ;; \
+	    fast) libs="$(FAST_LIBS) $(RESET_EDGE_TILE_DIR)/mxu_tile_FF.lib" ;; \
+	    *) echo "reset-edge-sim: FAIL, no corner $$corner" ; exit 1 ;; \
+	  esac ; \
+	  TIMING_CORNER=$$corner LIB_FILES="$$libs" DB_FILE=$(RESET_EDGE_TOP_DIR)/sabal_mxu.odb \
+	    SPEF_FILE=$(RESET_EDGE_TOP_DIR)/timing_$$corner.spef SDC_FILE=$(RESET_EDGE_SDC) \
+	    SDF_FILE=$$work/sabal_mxu.sdf WINDOW_FILE=$$work/window.txt \
+	    WINDOW_MARGIN_PS=$(RESET_EDGE_MARGIN_PS) WINDOW_STEP_PS=$(RESET_EDGE_STEP_PS) \
+	    $(PNR_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/reset_edge_sdf.tcl \
+	    > $$work/sdf.log 2>&1 || { tail -5 $$work/sdf.log ; echo "reset-edge-sim: FAIL, no SDF at $$corner" ; exit 1 ; } ; \
+	  cat $$work/window.txt ; \
+	  python3 tools/reset_edge_points.py rows --window $$work/window.txt --step $(RESET_EDGE_STEP_PS) \
+	    > $$work/rows.txt || exit 1 ; \
+	  poppy batch --plain --lanes $$work/rows.txt --out $$work/points -j $(CHECK_THREADS) \
+	    --build-threads $(CHECK_THREADS) --timeout $(RESET_EDGE_TIMEOUT_S) --threads 1 --top reset_edge_tb \
+	    -sdf max:reset_edge_tb.dut=$$work/sabal_mxu.sdf -sdf_port_wires +neg_tchk --violations warn \
+	    -tchk_report tchk.txt $(abspath $(CELL_MODELS) rtl/mxu_pkg.sv $(RESET_EDGE_TILE_DIR)/mxu_tile.v \
+	    $(RESET_EDGE_TOP_DIR)/sabal_mxu.v tb/mxu_tb_pkg.sv tb/reset_edge_tb.sv) > $$work/batch.log 2>&1 ; \
+	  python3 tools/reset_edge_points.py verdict --corner $$corner --rows $$work/rows.txt --points $$work/points \
+	    --words $(RESET_EDGE_WORDS) --step $(RESET_EDGE_STEP_PS) --out $$work/points.txt || status=1 ; \
+	done ; \
+	echo "reset-edge-sim: exit $$status after $$(( $$(date +%s) - start )) s" ; \
+	exit $$status
