@@ -101,9 +101,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Asynchronous resets
 # ============================================================================
 
-# Each reset reaches only its synchronizer's asynchronous pins and, through
-# them, the gating of cmd_ready or reg_ack. It has no time against a clock at
-# the port, so its path is bounded by its own domain's period, without hold.
+# Each reset reaches its synchronizer's asynchronous pins. Through the
+# synchronized reset, which asserts at once, it reaches the synchronous resets
+# of its own domain, the gating of cmd_ready or of reg_ack and the request, and
+# the enables of registers that are written again before they are used. It
+# has no time against a clock at the port, so its path is bounded by its own
+# domain's period, without hold.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]

@@ -10,6 +10,12 @@ synth = "build/sabal_mxu/synth/sabal_mxu.v"
 def   = "build/sabal_mxu/final/sabal_mxu.def"
 gds   = "build/sabal_mxu/final/sabal_mxu.gds"
 
+# Release 2.2's routed top, on whose spare gates the reset mends are wired
+[frozen]
+start  = "build/sabal_mxu/release/src/build/sabal_mxu/final/sabal_mxu.def"
+keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+reason = "the reset mends use three spare gates of release 2.2's top and change its wires alone"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -67,11 +73,31 @@ reason = "register-port reset port into its two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
+from   = ["rst_n"]
+to     = ["u_ingress.u_depth_guard.*", "u_ingress.valid_p0", "u_ingress.tile_acc", "u_ingress.tile_read",
+          "u_ingress.tile_zero", "u_ingress.tile_load", "u_ingress.read_valid", "u_ingress.cmd_err",
+          "u_ingress.errors", "u_ingress.depth_tile_log", "u_ingress.depth_multi", "u_ingress.depth_error_d1",
+          "u_ingress.depth_error_d2", "u_ingress.depth_error_out", "u_ingress.state", "u_ingress.ready_q",
+          "u_ingress.applied", "u_readout.valid_line", "u_readout.lane_valid", "u_readout.res_valid",
+          "u_handshake.acknowledge", "u_handshake.engaged", "u_ingress.tile_rst_n", "u_ingress.q_copy",
+          "u_ingress.qinv_copy", "u_ingress.mu_copy", "u_ingress.apply_copy", "u_ingress.clear_copy"]
 modes  = ["func"]
-reason = """each reset asserts at once through its synchronizer's clear and reaches the synchronous resets and \
-enables of its own domain; those registers stay in reset for at least four cycles of their clock, so a value \
-taken at the asserting edge is overwritten at the next edge, and release is synchronized"""
+reason = """the core reset asserts at once through its synchronizer's set pin; it reaches the synchronous resets \
+of these registers, which hold them in reset for at least four clk cycles, the tile reset registers, which copy \
+it, and the enable of the core's copy of the constants and transfer type, which the core takes again at its next \
+copy before any use; release is synchronized"""
+
+[[crossing]]
+scheme = "other"
+from   = ["reg_rst_n"]
+to     = ["u_regs.ack_q", "u_regs.busy", "u_handshake.request", "u_regs.read_q", "u_regs.staged_apply",
+          "u_regs.staged_clear", "u_handshake.u_sync_request.first_stage"]
+modes  = ["func"]
+reason = """the register-port reset asserts at once through its synchronizer's set pin; it reaches the \
+synchronous resets of the acknowledge, BUSY and request registers, which hold them in reset for at least four \
+reg_clk cycles, the read data register, which loads in every cycle and is zero on the bus while reg_ack is low, \
+the transfer type, which is written again before a request carries it, and the request into the core's \
+synchronizer, which it holds low; release is synchronized"""
 
 [[crossing]]
 scheme   = "synchroniser"

@@ -229,6 +229,48 @@ $(TOP_ECO): $(TOP_DIR)/stamps/eco.sum
 	cp $(TOP_RESULTS)/5_route_eco.odb $@
 
 # ============================================================================
+# Release 2.2's routed top and the reset mends on its spare gates
+# ============================================================================
+
+# The top of record is release 2.2's routed database with the reset mends
+# wired to spare gates in metal (run r38). Make rebuilds that database from
+# the release commit's own sources and scripts, so the commit must be in the
+# checkout's history.
+RELEASE_COMMIT := dace0b4f4ddc8ded0b4201a4cb804dc432dc8609
+RELEASE_DIR    := $(TOP_DIR)/release
+RELEASE_SRC    := $(RELEASE_DIR)/src
+RELEASE_FINAL  := $(RELEASE_SRC)/build/$(TOP)/final/$(TOP).odb
+
+$(RELEASE_SRC)/Makefile:
+	rm -rf $(RELEASE_SRC)
+	mkdir -p $(RELEASE_SRC)/build
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SRC)
+
+$(RELEASE_FINAL): $(RELEASE_SRC)/Makefile
+	$(MAKE) -C $(RELEASE_SRC) --no-print-directory NUM_CORES=$(NUM_CORES) tile-final top-final \
+	  > $(RELEASE_DIR)/build.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/build.log ; exit 1 ; }
+
+RESET_ECO         := $(TOP_DIR)/reset_eco/$(TOP).odb
+RESET_ECO_VARIANT := reset_eco
+RESET_ECO_RESULTS := $(TOP_WORK)/results/asap7/$(TOP)/$(RESET_ECO_VARIANT)
+RESET_ECO_FLOW     = $(FLOW) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
+                     FLOW_VARIANT=$(RESET_ECO_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
+
+# The global router's layers, as the flow's settings give them
+RESET_ECO_ROUTE_ENV = $$($(RESET_ECO_FLOW) print-FASTROUTE_TCL print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+                      print-MIN_CLK_ROUTING_LAYER | sed 's/: /=/')
+
+$(TOP_DIR)/stamps/reset_eco.sum: $(RELEASE_FINAL) FORCE
+	$(call refresh_sum,$@,$(RELEASE_FINAL) flow/$(TOP)/reset_eco.tcl $(TOP_CONFIG) flow/$(TOP)/config.mk,$(PNR_SETTINGS))
+
+$(RESET_ECO): $(TOP_DIR)/stamps/reset_eco.sum
+	mkdir -p $(@D)
+	env $(RESET_ECO_ROUTE_ENV) DB_FILE=$(RELEASE_FINAL) DRC_FILE=$(@D)/drc.rpt ODB_FILE=$@ \
+	  $(PNR_BATCH) flow/$(TOP)/reset_eco.tcl > $(@D)/reset_eco.log 2>&1 || \
+	  { tail -n 20 $(@D)/reset_eco.log ; rm -f $@ ; exit 1 ; }
+	grep -h "FLW-097[45]\|FLW-0982" $(@D)/reset_eco.log
+
+# ============================================================================
 # Final database, DEF, netlist and GDS merged with the tile's
 # ============================================================================
 
@@ -237,18 +279,22 @@ TOP_FINAL     := $(TOP_FINAL_DIR)/$(TOP).odb
 
 top-final: $(TOP_FINAL) top-timing top-final-picture
 
-$(TOP_DIR)/stamps/final.sum: $(TOP_ECO) FORCE
-	$(call refresh_sum,$@,$(TOP_ECO) $(TILE_FINAL_GDS) $(TOP_CONFIG) flow/$(TOP)/config.mk,$(PNR_SETTINGS))
+$(TOP_DIR)/stamps/final.sum: $(RESET_ECO) FORCE
+	$(call refresh_sum,$@,$(RESET_ECO) $(TILE_FINAL_GDS) $(TOP_CONFIG) flow/$(TOP)/config.mk,$(PNR_SETTINGS))
 
+# The flow's final report and GDS merge run on the edited database as the
+# filled one of a variant of their own
 $(TOP_FINAL): $(TOP_DIR)/stamps/final.sum
-	mkdir -p $(@D)
-	cp $(TOP_ECO) $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_DIR)/eco/$(TOP).sdc $(TOP_RESULTS)/5_route.sdc
-	$(TOP_FLOW) do-finish do-gds
+	mkdir -p $(@D) $(RESET_ECO_RESULTS)
+	rm -f $(RESET_ECO_RESULTS)/6_*
+	cp $(RESET_ECO) $(RESET_ECO_RESULTS)/6_1_fill.odb
+	cp $(RELEASE_SRC)/build/$(TOP)/final/$(TOP).sdc $(RESET_ECO_RESULTS)/6_1_fill.sdc
+	cp $(RELEASE_SRC)/build/$(TOP)/final/$(TOP).sdc $(RESET_ECO_RESULTS)/6_final.sdc
+	$(RESET_ECO_FLOW) do-6_report do-gds
 	for kind in def v sdc gds spef; do \
-	  cp $(TOP_RESULTS)/6_final.$$kind $(@D)/$(TOP).$$kind || exit 1; \
+	  cp $(RESET_ECO_RESULTS)/6_final.$$kind $(@D)/$(TOP).$$kind || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(RESET_ECO_RESULTS)/6_final.odb $@
 
 $(TOP_FINAL_DIR)/$(TOP).def $(TOP_FINAL_DIR)/$(TOP).gds $(TOP_FINAL_DIR)/$(TOP).v: $(TOP_FINAL)
 
