@@ -9,7 +9,6 @@ include flow/flow.mk
 -include tools/checks.mk
 -include tools/power.mk
 -include flow/handoff.mk
--include flow/metal_eco.mk
 
 SIGNOFF_CORES ?= 6
 POWER_JOBS    ?= 6
