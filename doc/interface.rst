@@ -301,8 +301,12 @@ cycles, and their results come out in four consecutive cycles.
 Between their events the outputs hold defined values. ``res_valid`` is low
 except in a result cycle. ``res_data`` and ``res_tag`` keep the last result
 while ``res_valid`` is low, and before the first result after power-up they
-are undefined. ``cmd_err`` is low except for its pulse. Every READ produces
-exactly one result and no other command produces one.
+are undefined. A core reset can replace them, at one of the first two
+``clk`` edges at which ``rst_n`` is low, with the result of a READ that the
+reset cut off. They then hold that whole result and its own tag, without
+``res_valid``, and never a mix of two results. ``cmd_err`` is low except for
+its pulse. Every READ produces exactly one result and no other command
+produces one.
 
 5. Commands that meet
 =====================
@@ -737,13 +741,18 @@ first cycles after ``rst_n`` rises                      ``cmd_ready`` stays low 
                                                         later
 
 ``rst_n`` meets an open transfer, in any phase          the transfer completes after the reset ends.
-                                                        If the request is still high, the core takes
-                                                        it again, copies the constants again and
-                                                        carries out the operation before it
-                                                        acknowledges. If the request has already
-                                                        fallen, the transfer closes when the
-                                                        register side sees the acknowledge low. Held
-                                                        writes stay held until it closes
+                                                        If the core still sees the request when the
+                                                        reset ends, it takes it again, copies the
+                                                        constants again and carries out the
+                                                        operation before it acknowledges, and the
+                                                        transfer closes only after that, even if
+                                                        the register side has already seen an
+                                                        acknowledge from before the reset. If the
+                                                        core has seen the request fall, the transfer
+                                                        closes when the register side sees the
+                                                        acknowledge low. Held writes stay held until
+                                                        it closes, and an acknowledge never closes
+                                                        a transfer other than its own
 
 ``rst_n`` while no transfer is open                     the register port is not affected. A new
                                                         APPLY can be written at any time, and it
@@ -751,10 +760,12 @@ first cycles after ``rst_n`` rises                      ``cmd_ready`` stays low 
 
 ``reg_rst_n`` falls during a request                    ``reg_ack`` falls at once. A request that
                                                         the host has not seen acknowledged must be
-                                                        presented again. A write that was performed
-                                                        before the reset may be repeated with the
-                                                        same outcome, except that a repeated CTRL
-                                                        APPLY applies again
+                                                        presented again. A write that the reset cuts
+                                                        short is performed whole or not at all. A
+                                                        write that was performed before the reset
+                                                        may be repeated with the same outcome,
+                                                        except that a repeated CTRL APPLY applies
+                                                        again
 
 ``reg_rst_n`` meets an open transfer                    BUSY clears and any held write is dropped
                                                         without ``reg_ack``. The operation that the
@@ -788,7 +799,9 @@ reset, or lost. STATUS tells which only for an APPLY written while APPLIED was
 reset that comes before the host has seen BUSY 0 for any other APPLY, the host
 writes that APPLY again. The core holds a level, synchronized to ``reg_clk``,
 from the copy until its acknowledge has fallen, and the register side keeps
-the transfer open while that level is high. The acknowledge of an operation
+the transfer open while that level is high. In a core reset the level follows
+the core's synchronized request, so it stays high across the reset while the
+core still sees the request and will carry it out again. The acknowledge of an operation
 taken before a register-port reset therefore never closes a transfer started
 after it.
 

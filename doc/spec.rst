@@ -361,6 +361,14 @@ readout data, the tiles' q and q') have none. The tile's own ``rst_n`` is a
 synchronous reset driven by a register tree at the top, one stage per tile
 row, that copies the synchronized core reset.
 
+The synchronized reset falls between clock edges and reaches its registers
+at different times, so it stays out of the load enables of registers without
+reset where a part-loaded word could outlast the reset. R4's data and tag
+load on the last lane's valid bit alone, and the staging registers on the
+register port's acknowledge register, each a single register of the domain.
+The reset still reaches the enables of the core's copy of the constants and
+of the port's read data, which are written again before they are used.
+
 Each reset acts on its own domain as the table below shows.
 
 =============  ==============================  ==============================  ====================
@@ -371,8 +379,9 @@ Reset          Clears                          Keeps                           M
                sticky errors and the depth     (undefined until the next       ``reg_clk`` need
                error log, the core side of     LOAD), the tiles' q and q'      not run
                the handshake (acknowledge
-               low). ``cmd_ready`` is low at
-               once
+               low, the engaged level
+               following the request).
+               ``cmd_ready`` is low at once
 
 ``reg_rst_n``  ``reg_ack`` (low at once),      staging registers, status       4 ``reg_clk``
                BUSY, the request, any held     synchronizers, the pipeline     cycles, with at
@@ -383,7 +392,9 @@ Reset          Clears                          Keeps                           M
 After a core reset the modulus must be applied again, and ``cmd_ready`` stays
 low until that APPLY completes. A transfer that is open across a core reset
 completes after the reset ends, because the core's request synchronizer has no
-reset and the core sees the request again. After a register-port reset the
+reset and the core sees the request again. The core's engaged level follows
+that synchronizer through the reset, so the register side keeps the transfer
+open until the repeated operation has ended. After a register-port reset the
 port starts no new transfer until the core has finished any operation that it
 took before the reset. When both resets are asserted together, each must meet
 its own minimum. At power-up ``reg_rst_n`` must be asserted no later than
@@ -863,15 +874,18 @@ notes, section 1), and ``make ci`` runs the checks of every landing.
 9.2 Late changes
 ----------------
 
-A change to the released design is taken as an ECO on the released database.
-The frozen RTL, constraints and scripts stay as they are, so that make still
-rebuilds the released database exactly. The ECO is a script of its own that
-reads that database and edits it, in the manner of the post-route stage. A
-change to the RTL or to a test comes as a patch in ``eco/``, which make
-applies to a copy of the sources for the ECO's own synthesis, simulation and
-equivalence runs, never to the released files. Each ECO has its own sign-off
-configuration in ``signoff/``, with the same locked limits, a ``[frozen]``
-table naming what must not change, and targets of its own in the Makefile.
+A change to the released design is made in the RTL and then either laid out
+again or taken as an ECO on the released database. For an ECO, make rebuilds
+the released database from the release commit's own sources and scripts, and
+a script of the ECO reads that database and edits it in the manner of the
+post-route stage, on the spare cells of section 12 where the change fits
+them. The sign-off configurations of both grades then judge the edited layout
+against the changed RTL, with a ``[frozen]`` table that names what must not
+change. The reset mends of run r38 were taken in this way, on three spare
+gates of release 2.2's top. An ECO that must leave the released RTL in place
+comes instead as a patch in ``eco/``, which make applies to a copy of the
+sources, with a sign-off configuration and targets of its own, as the
+metal-only revision change of run r36 did.
 
 10. The 1.25 GHz grade
 ======================
@@ -1271,6 +1285,10 @@ south strip      4         4           32             52     4
 top, in all      22        48          32             223    22    48.2 um²
 tile, each       5         10          0              45     5     8.3 um²
 ===============  ========  ==========  =============  =====  ====  =========
+
+The reset mends of run r38 took three of the west strip's gates, an
+inverter in one group and a NOR2 and an AO22 in another, so 220 spare gates
+remain free at the top.
 
 The farthest top register lies 20.5 um from its nearest group (run r34m). In
 the tile each group holds a tie cell, two scan flops and nine gates, and the
