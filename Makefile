@@ -83,10 +83,10 @@ floorplan-tile: early-tile
 	  --config flow/mxu_tile/config.mk --netlist $(TILE_NETLIST)
 
 TOP_CHECK_DEF       ?= build/sabal_mxu/final/sabal_mxu.def
-TOP_CHECK_FLOORPLAN ?= build/sabal_mxu/floorplan/sabal_mxu.def
+TOP_CHECK_FLOORPLAN ?= $(TOP_RECORD_FLOORPLAN)
 TOP_CHECK_TILE_LEF  ?= build/mxu_tile/final/mxu_tile.lef
 TOP_CHECK_TILE_V    ?= build/mxu_tile/final/mxu_tile.v
-TOP_CHECK_CHAINS    ?= build/sabal_mxu/scan_chains.txt
+TOP_CHECK_CHAINS    ?= $(TOP_RECORD_CHAINS)
 TOP_CHECK_LENGTHS   ?= 3896,3897
 
 # The layouts' outputs are read but are no prerequisites, because make would
@@ -113,7 +113,8 @@ $(TOP_SCANNED_DEF): $(TOP_SCANNED) flow/scripts/write_def.tcl
 floorplan-top-placed:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory $(TOP_SCANNED_DEF)
-	$(MAKE) --no-print-directory floorplan-top TOP_CHECK_DEF=$(TOP_SCANNED_DEF)
+	$(MAKE) --no-print-directory floorplan-top TOP_CHECK_DEF=$(TOP_SCANNED_DEF) \
+	  TOP_CHECK_FLOORPLAN=$(TOP_DIR)/floorplan/$(TOP).def TOP_CHECK_CHAINS=$(TOP_SCAN_CHAINS)
 
 latency: $(TILE_NETLIST) top-synth
 	$(PYTHON) scripts/check_latency.py --top build/sabal_mxu/synth/sabal_mxu.v --tile $(TILE_NETLIST)
@@ -157,7 +158,7 @@ signoff: tile-final top-final top-timing
 	$(MAKE) --no-print-directory vt-share VT_DESIGN=build/sabal_mxu/final/sabal_mxu.v \
 	  VT_BLOCKS=mxu_tile=build/mxu_tile/final/mxu_tile.v || status=1 ; \
 	$(MAKE) --no-print-directory tile-scan-sim SCAN_NETLIST=build/mxu_tile/final/mxu_tile.v \
-	  SCAN_ARGS="$$(awk 'NR > 1 { printf " +chain%s_inversions=%s", $$1, $$3 }' $(TOP_TILE_CHAINS))" || status=1 ; \
+	  SCAN_ARGS="$$(awk 'NR > 1 { printf " +chain%s_inversions=%s", $$1, $$3 }' $(TOP_RECORD_TILE_CHAINS))" || status=1 ; \
 	$(MAKE) -k --no-print-directory top-scan-sim top-flat-timing floorplan-top || status=1 ; \
 	$(MAKE) --no-print-directory tile-equiv EQUIV_NETLIST=build/mxu_tile/final/mxu_tile.v || status=1 ; \
 	$(MAKE) --no-print-directory top-equiv TOP_EQUIV_NETLIST=build/sabal_mxu/final/sabal_mxu.v || status=1 ; \

@@ -10,7 +10,7 @@ HANDOFF_CORNERS := SS TT FF
 # Final layouts and sign-off reports that the views are written from
 HANDOFF_TOP_DIR    := $(TOP_FINAL_DIR)
 HANDOFF_TOP_DB     := $(TOP_FINAL)
-HANDOFF_TOP_CHAINS := $(TOP_SCAN_CHAINS)
+HANDOFF_TOP_CHAINS := $(TOP_RECORD_CHAINS)
 HANDOFF_TOP_REPORT := build/signoff/$(TOP)/report.json
 
 -include flow/handoff_timing.mk
@@ -46,8 +46,8 @@ HANDOFF_SUM := $(HANDOFF_DIR:%=%_inputs.sum)
 
 $(HANDOFF_SUM): FORCE
 	$(call refresh_sum,$@,$(wildcard $(HANDOFF_TOP_DIR)/$(TOP).* $(TILE_FINAL_DIR)/$(TILE)*.* \
-	  $(HANDOFF_TOP_REPORT) build/signoff/$(TILE)/report.json $(TOP_DIR)/bumps.csv \
-	  $(HANDOFF_TOP_CHAINS) $(TOP_TILE_CHAINS) constraints/*.sdc signoff/*.limits.toml),handoff)
+	  $(HANDOFF_TOP_REPORT) build/signoff/$(TILE)/report.json $(TOP_RECORD_BUMPS) \
+	  $(HANDOFF_TOP_CHAINS) $(TOP_RECORD_TILE_CHAINS) constraints/*.sdc signoff/*.limits.toml),handoff)
 
 $(HANDOFF_PHYSICAL) $(HANDOFF_TIMING_FILES): $(HANDOFF_SUM)
 
@@ -149,11 +149,11 @@ $(HANDOFF_TOP)/$(TOP).scan.txt: $(HANDOFF_TOP_DIR)/$(TOP).v $(TILE_FINAL_DIR)/$(
 	  --tile-module $(TILE) --lef $(CELL_LEFS) --chain-list $(HANDOFF_TOP_CHAINS) --out $@.tmp
 	mv $@.tmp $@
 
-$(HANDOFF_TILE)/$(TILE).scan.txt: $(TILE_FINAL_DIR)/$(TILE).v $(TOP_TILE_CHAINS) scripts/handoff_scan.py \
+$(HANDOFF_TILE)/$(TILE).scan.txt: $(TILE_FINAL_DIR)/$(TILE).v $(TOP_RECORD_TILE_CHAINS) scripts/handoff_scan.py \
   scripts/netlist.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_scan.py --netlist $< --module $(TILE) --lef $(CELL_LEFS) \
-	  --chain-list $(TOP_TILE_CHAINS) --out $@.tmp
+	  --chain-list $(TOP_RECORD_TILE_CHAINS) --out $@.tmp
 	mv $@.tmp $@
 
 # ============================================================================
@@ -161,12 +161,12 @@ $(HANDOFF_TILE)/$(TILE).scan.txt: $(TILE_FINAL_DIR)/$(TILE).v $(TOP_TILE_CHAINS)
 # ============================================================================
 
 $(HANDOFF_TOP)/$(TOP).power.txt: $(HANDOFF_TOP_REPORT) build/signoff/$(TILE)/report.json \
-  signoff/$(TOP).limits.toml $(HANDOFF_TOP_DIR)/$(TOP).def $(HANDOFF_TOP)/$(TOP).lef $(TOP_DIR)/bumps.csv \
+  signoff/$(TOP).limits.toml $(HANDOFF_TOP_DIR)/$(TOP).def $(HANDOFF_TOP)/$(TOP).lef $(TOP_RECORD_BUMPS) \
   scripts/handoff_power.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_power.py --level $(TOP) --report $< --block-report build/signoff/$(TILE)/report.json \
 	  --limits signoff/$(TOP).limits.toml --layout $(HANDOFF_TOP_DIR)/$(TOP).def --lef $(HANDOFF_TOP)/$(TOP).lef \
-	  --bumps $(TOP_DIR)/bumps.csv --out $@.tmp
+	  --bumps $(TOP_RECORD_BUMPS) --out $@.tmp
 	mv $@.tmp $@
 
 $(HANDOFF_TILE)/$(TILE).power.txt: build/signoff/$(TILE)/report.json signoff/$(TILE).limits.toml \

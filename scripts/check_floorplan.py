@@ -424,7 +424,7 @@ def spare_problems(spares, directions, pin_nets, nets):
     groups = sorted(set(group for group, _, _ in spares.values()))
     ties = {group: pin_nets.get((f"{group}_tie", "L")) for group in groups if f"{group}_tie" in spares}
     problems = {"master": [], "slvt": [], "untied group": [name for name in groups if not ties.get(name)],
-                "flop input": [], "gate input": [], "gate output": []}
+                "flop input": [], "gate wiring": [], "gate taken": []}
     for name, (group, kind, master) in sorted(spares.items()):
         pins = directions.get(master, {})
         tie = ties.get(group)
@@ -434,13 +434,17 @@ def spare_problems(spares, directions, pin_nets, nets):
             problems["slvt"].append(name)
         if kind.endswith("flop") and (not tie or pin_nets.get((name, "D")) != tie):
             problems["flop input"].append(name)
+        # A gate is free, or taken by a change with every pin wired
         if kind == "gate":
             inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
-            if not tie or any(pin_nets.get((name, pin)) != tie for pin in inputs):
-                problems["gate input"].append(name)
+            tied = [pin for pin in inputs if tie and pin_nets.get((name, pin)) == tie]
             outputs = [(name, pin) for pin, direction in pins.items() if direction == "OUTPUT"]
-            if any(connection not in outputs for output in outputs for connection in nets.get(pin_nets.get(output), [])):
-                problems["gate output"].append(name)
+            loaded = any(connection not in outputs
+                         for output in outputs for connection in nets.get(pin_nets.get(output), []))
+            if inputs and not tied and loaded and all(pin_nets.get((name, pin)) for pin in inputs):
+                problems["gate taken"].append(name)
+            elif len(tied) != len(inputs) or loaded:
+                problems["gate wiring"].append(name)
     return problems
 
 
@@ -796,10 +800,10 @@ spare_flops = [name for kind in kinds if kind.endswith("flop") for name in by_ki
 judge(spare_flops and not faults["flop input"],
       f"spare flops' D on their group's tie net ({len(faults['flop input'])} of {len(spare_flops)} off it"
       f"{listed(faults['flop input'])})")
-judge(by_kind["gate"] and not faults["gate input"] and not faults["gate output"],
-      f"spare gates' inputs on their group's tie net and outputs without loads ({len(by_kind['gate'])} gates, "
-      f"{len(faults['gate input'])} with inputs off it{listed(faults['gate input'])}, "
-      f"{len(faults['gate output'])} with loads{listed(faults['gate output'])})")
+judge(by_kind["gate"] and not faults["gate wiring"],
+      f"spare gates free, with every input on their group's tie net and no load, or taken with every pin "
+      f"wired ({len(by_kind['gate'])} gates, {len(faults['gate taken'])} taken{listed(faults['gate taken'])}, "
+      f"{len(faults['gate wiring'])} wired in part{listed(faults['gate wiring'])})")
 
 if args.level == "sabal_mxu":
     # Spare regions
@@ -827,9 +831,10 @@ if args.level == "sabal_mxu":
             notes.append(f"  {kind + 's':<14} {columns}  {sum(table[kind].values()):7d}{over}")
 
         counts = {kind: len(by_kind[kind]) for kind in kinds}
+        counts["gate"] -= len(faults["gate taken"])
         judge(all(counts[kind] >= minimum for kind, minimum in SPARE_MINIMUM.items()),
               f"spares of at least {SPARE_MINIMUM['scan flop']} scan flops, {SPARE_MINIMUM['reg_clk flop']} "
-              f"reg_clk flops and {SPARE_MINIMUM['gate']} gates "
+              f"reg_clk flops and {SPARE_MINIMUM['gate']} free gates "
               f"({', '.join(f'{counts[kind]} {kind}s' for kind in kinds)})")
         groups_in = {region: sorted(group for group in members if group.startswith(f"spare_{region}"))
                      for region in region_order}

@@ -241,6 +241,14 @@ RELEASE_DIR    := $(TOP_DIR)/release
 RELEASE_SRC    := $(RELEASE_DIR)/src
 RELEASE_FINAL  := $(RELEASE_SRC)/build/$(TOP)/final/$(TOP).odb
 
+# Views of the release's layout that the checks and the hand-off read with it
+TOP_RECORD_CHAINS      := $(RELEASE_SRC)/build/$(TOP)/scan_chains.txt
+TOP_RECORD_TILE_CHAINS := $(RELEASE_SRC)/build/$(TOP)/scan/tile_chains.txt
+TOP_RECORD_FLOORPLAN   := $(RELEASE_SRC)/build/$(TOP)/floorplan/$(TOP).def
+TOP_RECORD_BUMPS       := $(RELEASE_SRC)/build/$(TOP)/bumps.csv
+
+$(TOP_RECORD_CHAINS) $(TOP_RECORD_TILE_CHAINS) $(TOP_RECORD_FLOORPLAN) $(TOP_RECORD_BUMPS): $(RELEASE_FINAL)
+
 $(RELEASE_SRC)/Makefile:
 	rm -rf $(RELEASE_SRC)
 	mkdir -p $(RELEASE_SRC)/build
