@@ -155,7 +155,7 @@ tile-scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
 
 TOP_SCAN_NETLIST      ?= build/sabal_mxu/final/sabal_mxu.v
 TOP_SCAN_TILE_NETLIST ?= build/mxu_tile/final/mxu_tile.v
-TOP_SCAN_CHAIN_LIST   ?= build/sabal_mxu/scan_chains.txt
+TOP_SCAN_CHAIN_LIST   ?= $(TOP_RECORD_CHAINS)
 
 # The layouts' outputs are read but are no prerequisites, because make would
 # redo the layout for them. Lengths and inversions of each chain come from
