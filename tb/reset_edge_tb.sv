@@ -351,8 +351,8 @@ module reset_edge_tb;
     // The fall is placed against the port edge that loads R4
     load_time = accepted + load_edges * CLK_PERIOD_PS * 1ps;
     fall      = load_time + offset_ps * 1ps;
-    if (offset_ps <= -CLK_PERIOD_PS / 2 || offset_ps >= CLK_PERIOD_PS / 2)
-      cannot_run("offset outside half a period of the edge");
+    if (offset_ps <= -CLK_PERIOD_PS || offset_ps >= CLK_PERIOD_PS)
+      cannot_run("offset a period or more from the edge");
     #(fall - $realtime);
     rst_n = 1'b0;
   endtask

@@ -41,19 +41,19 @@ write_sdf -corner $corner -divider . -digits 1 -no_timestamp $::env(SDF_FILE)
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-# For every register of a group whose D input a reset port reaches, the
-# time of the port's fall against the rising edge of the register's clock
-# at its port at which the fall reaches D as the edge reaches CLK. Setup and
-# hold are left to the margin.
-proc reset_offsets {port clock pattern} {
+# For every register of a clock whose D input the clock's reset port
+# reaches, the time of the port's fall against the rising edge at the clock
+# port at which the fall reaches D as the edge reaches CLK. The window spans
+# the whole reset tree of the domain. Setup and hold are left to the margin.
+proc reset_offsets {port clock} {
   set offsets {}
   foreach register [all_registers -cells] {
-    if {![string match $pattern [get_full_name $register]]} {
-      continue
-    }
     set data [get_pins -quiet -of_objects $register -filter "name == D"]
     set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
     if {![llength $data] || ![llength $clock_pin]} {
+      continue
+    }
+    if {$clock ni [lmap edge_clock [get_property $clock_pin clocks] {get_name $edge_clock}]} {
       continue
     }
     set path [find_timing_paths -fall_from [get_ports $port] -to $data -path_delay max]
@@ -68,15 +68,15 @@ proc reset_offsets {port clock pattern} {
 set margin $::env(WINDOW_MARGIN_PS)
 set step $::env(WINDOW_STEP_PS)
 set groups {
-  core rst_n     clk     u_readout.*
-  reg  reg_rst_n reg_clk u_regs.*
+  core rst_n     clk
+  reg  reg_rst_n reg_clk
 }
 
 set report [open $::env(WINDOW_FILE) w]
 puts $report "Reset fall against the clock edge at the ports, $corner corner, in ps\n"
 puts $report [format "%-6s %-10s %-8s %9s %9s %9s %7s %7s" group port clock registers earliest latest from to]
-foreach {group port clock pattern} $groups {
-  set offsets [reset_offsets $port $clock $pattern]
+foreach {group port clock} $groups {
+  set offsets [reset_offsets $port $clock]
   if {![llength $offsets]} {
     puts $report [format "%-6s %-10s %-8s %9d   no register reached" $group $port $clock 0]
     continue
