@@ -160,6 +160,7 @@ signoff: tile-final top-final top-timing
 	$(MAKE) --no-print-directory tile-scan-sim SCAN_NETLIST=build/mxu_tile/final/mxu_tile.v \
 	  SCAN_ARGS="$$(awk 'NR > 1 { printf " +chain%s_inversions=%s", $$1, $$3 }' $(TOP_RECORD_TILE_CHAINS))" || status=1 ; \
 	$(MAKE) -k --no-print-directory top-scan-sim top-flat-timing floorplan-top || status=1 ; \
+	$(MAKE) --no-print-directory reset-edge-sim || status=1 ; \
 	$(MAKE) --no-print-directory tile-equiv EQUIV_NETLIST=build/mxu_tile/final/mxu_tile.v || status=1 ; \
 	$(MAKE) --no-print-directory top-equiv TOP_EQUIV_NETLIST=build/sabal_mxu/final/sabal_mxu.v || status=1 ; \
 	$(MAKE) --no-print-directory -j $(POWER_JOBS) power || status=1 ; \
