@@ -7,7 +7,8 @@ Runs
 ====
 
 The RTL of release 2.2 is frozen at commit 54e6599, the revision register
-on the RTL of release 2.1. That RTL is frozen at commit f778ec1, the clock
+on the RTL of release 2.1, and the reset mends of run r38 changed it at
+commit 8f3e000. That RTL is frozen at commit f778ec1, the clock
 gates of runs r27 and r28 on the RTL of release 2.0. That RTL is frozen at commit
 0195adb, after the 1.25 GHz grade's changes (run r23) and their review. Releases 1.0 to 1.2 used the RTL
 frozen at commit d3cefd2 and release 1.1's ECO on it.
@@ -23,7 +24,9 @@ top, from the run's sign-off report; the top's runs before r08 kept no such
 figure. The rows of run r34 give the flow's own routed timing of the top at
 800 ps, setup at SS and hold at FF, and the overflow of the first global
 route; the layouts r34k and r34m are signed off in run r35, and the others
-were not signed off.
+were not signed off. The rows of run r38 give the same figures; its
+layouts a to c were not signed off, and layout b's routed timing was not
+read.
 
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
 Run  What                              Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
@@ -118,4 +121,8 @@ r35  2.2 recorded, top, both grades    GDS        +13.5     0         +7.4      
 r36  Revision bit 8 in metal, a copy   GDS                                        0         0                `r36 <r36_metal_revision.rst>`_
 r37  Release 2.2, tile, both grades    GDS        +26.3     0         +8.5       0         0    1,714.8     `r37 <r37_release.rst>`_
 r37  Release 2.2, top, both grades     GDS        +13.5     0         +7.4       0         0    3,419.1     `r37 <r37_release.rst>`_
+r38  Mended RTL laid out again (a)     GDS        +11.8     0         +12.0      4         0                `r38 <r38_reset_mends.rst>`_
+r38  Core and port regions (b)         GDS                                       2         0                `r38 <r38_reset_mends.rst>`_
+r38  South strip cut at column 0 (c)   GDS        +6.3      0         +11.7      0         0                `r38 <r38_reset_mends.rst>`_
+r38  Mends on 2.2's spares, top        GDS        +9.6      0         +11.4      0         0    3,419.1     `r38 <r38_reset_mends.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
