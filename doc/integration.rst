@@ -324,3 +324,34 @@ A metal-only change on this base moves straps and connects spares in the
 metal layers alone, keeps every cell in its place, and raises METAL by one.
 Software reads REVISION to tell such a change from the release it was made
 on.
+
+12. Reset mends on release 2.2
+==============================
+
+Two reset faults of release 2.2's top are mended in metal on its layout
+(run r38): three spare gates of the top are wired in, 13 nets are routed
+again, and every cell keeps its place. The pins, the outline and the clock
+tree are those of release 2.2, and the RTL changed at commit 8f3e000. The
+changes that the chip sees are listed below, with the figures of run r39.
+
+===================  ==========================================================
+Item                 Change from release 2.2
+===================  ==========================================================
+Transfers            after a core reset that meets an open transfer, the
+                     transfer closes only when the operation that the core
+                     repeats has ended, and an acknowledge closes only its own
+                     transfer (Sabal-MXU interface, section 9)
+Result port          a core reset can leave in ``res_data`` and ``res_tag`` the
+                     whole result of a READ that it cut off, without
+                     ``res_valid`` (Sabal-MXU interface, section 4)
+Register port        a write that a register-port reset cuts short is
+                     performed whole or not at all
+Registers            REVISION still reads 0x0000_0022. The mends do not raise
+                     METAL, so software cannot tell this layout from release
+                     2.2 by REVISION
+Spares               220 free spare gates at the top (223 before); the tile's
+                     are unchanged
+Timing and power     unchanged: setup at SS +54.5 ps at 1.125 GHz and +13.5 ps
+                     at 1.25 GHz, hold at FF +7.4 ps, 110.47 and 122.63 mW
+Views                both LEFs as in release 2.2
+===================  ==========================================================

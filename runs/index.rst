@@ -125,4 +125,6 @@ r38  Mended RTL laid out again (a)     GDS        +11.8     0         +12.0     
 r38  Core and port regions (b)         GDS                                       2         0                `r38 <r38_reset_mends.rst>`_
 r38  South strip cut at column 0 (c)   GDS        +6.3      0         +11.7      0         0                `r38 <r38_reset_mends.rst>`_
 r38  Mends on 2.2's spares, top        GDS        +9.6      0         +11.4      0         0    3,419.1     `r38 <r38_reset_mends.rst>`_
+r39  Mends signed off, tile, both      GDS        +26.3     0         +8.5       0         0    1,714.8     `r39 <r39_mends_signoff.rst>`_
+r39  Mends signed off, top, both       GDS        +13.5     0         +7.4       0         0    3,419.1     `r39 <r39_mends_signoff.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
