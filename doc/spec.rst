@@ -866,6 +866,11 @@ post-route      at the top, clock sizes, hold repair in both modes, hold
 final           GDS merged with the tile's, netlist, DEF, timing at SS and FF
 ==============  ===========================================================
 
+The top of record is release 2.2's, whose stages make runs from the release
+commit's own sources, with the reset mends of run r38 wired to its spare
+gates before the final stage (section 9.2). The stages above, run on the
+current sources, serve CI up to the scan stage.
+
 ``make signoff`` runs every stage of both levels and the four whole sign-off
 runs,
 ``make handoff`` writes the views for chip integration (Sabal-MXU integration
