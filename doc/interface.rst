@@ -799,11 +799,11 @@ reset, or lost. STATUS tells which only for an APPLY written while APPLIED was
 reset that comes before the host has seen BUSY 0 for any other APPLY, the host
 writes that APPLY again. The core holds a level, synchronized to ``reg_clk``,
 from the copy until its acknowledge has fallen, and the register side keeps
-the transfer open while that level is high. In a core reset the level follows
-the core's synchronized request, so it stays high across the reset while the
-core still sees the request and will carry it out again. The acknowledge of an operation
+the transfer open while that level is high. The acknowledge of an operation
 taken before a register-port reset therefore never closes a transfer started
-after it.
+after it. In a core reset the level follows the core's synchronized request,
+so it stays high across the reset while the core still sees the request and
+will carry it out again.
 
 10. Scan ports
 ==============
