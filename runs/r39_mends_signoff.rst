@@ -101,7 +101,11 @@ dde1940 mended (run r38).
 ==============
 
 The sign-off ran on the working build of runs r38 and r39, not on a fresh
-clone, although the release's top in it was rebuilt from its commit. The
+clone. A fresh clone of commit 5c9e16c then built both levels to GDS
+(``make tile-final top-final top-timing``, release 2.2's top from its commit
+included) in 7 min 4 s, with DEFs, netlists and timing reports
+byte-identical to the signed-off ones and GDS files equal to them in every
+record but the time stamps; sign-off was not run again on that clone. The
 layout of record's timing, drop and power rest on release 2.2's extraction
 with the 13 rerouted nets; no separate hold check of the three spare gates'
 paths was made beyond sign-off's own.
