@@ -48,7 +48,7 @@ DEPTH_MULTI    = 1 << 12
 
 # REVISION fields
 RELEASE        = 0x22
-METAL          = 0x0
+METAL          = 0x1
 METAL_LSB      = 8
 
 CTRL_APPLY     = 1 << 0

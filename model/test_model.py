@@ -466,13 +466,13 @@ class RegisterTest(unittest.TestCase):
     def test_revision(self):
         model = SabalMxu(ENTRIES)
         self.assertEqual(REG_REVISION, 7)
-        self.assertEqual((RELEASE, METAL, METAL_LSB), (0x22, 0, 8))
-        self.assertEqual(model.read(REG_REVISION), 0x00000022)
+        self.assertEqual((RELEASE, METAL, METAL_LSB), (0x22, 1, 8))
+        self.assertEqual(model.read(REG_REVISION), 0x00000122)
 
         # Writes to read-only and unused addresses change nothing
-        for data in (MASK32, 0, ~0x22 & MASK32):
+        for data in (MASK32, 0, ~0x122 & MASK32):
             model.write(REG_REVISION, data)
-            self.assertEqual(model.read(REG_REVISION), 0x00000022)
+            self.assertEqual(model.read(REG_REVISION), 0x00000122)
         for address in range(8, 16):
             model.write(address, MASK32)
         for address in range(8, 16):
@@ -483,8 +483,8 @@ class RegisterTest(unittest.TestCase):
         model = applied_model()
         model.core_reset()
         model.register_reset()
-        self.assertEqual(model.read(REG_REVISION), 0x00000022)
-        self.assertEqual(SabalMxu(4).read(REG_REVISION), 0x00000022)
+        self.assertEqual(model.read(REG_REVISION), 0x00000122)
+        self.assertEqual(SabalMxu(4).read(REG_REVISION), 0x00000122)
 
     def test_apply_needs_staged_constants(self):
         model = SabalMxu(ENTRIES)
