@@ -21,8 +21,8 @@ package mxu_pkg;
   // Depth guard
   localparam int DEPTH_LIMIT = 4096;
 
-  // Revision: release 2.2, laid out in full
+  // Revision: release 2.2, first metal-only change
   localparam logic [7:0] REVISION_RELEASE = 8'h22;
-  localparam logic [3:0] REVISION_METAL   = 4'h0;
+  localparam logic [3:0] REVISION_METAL   = 4'h1;
 
 endpackage
