@@ -10,11 +10,11 @@ synth = "build/sabal_mxu/synth/sabal_mxu.v"
 def   = "build/sabal_mxu/final/sabal_mxu.def"
 gds   = "build/sabal_mxu/final/sabal_mxu.gds"
 
-# Release 2.2's routed top, on whose spare gates the reset mends are wired
+# Release 2.2's routed top with the reset mends and METAL bit 0 in metal
 [frozen]
 start  = "build/sabal_mxu/release/src/build/sabal_mxu/final/sabal_mxu.def"
 keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-reason = "the reset mends use three spare gates of release 2.2's top and change its wires alone"
+reason = "the reset mends use three spare gates of release 2.2's top, and METAL bit 0 moves from its tie-low to its tie-high; both change wires alone"
 
 # ----------------------------------------------------------------------------
 # Modes

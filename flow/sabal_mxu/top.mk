@@ -229,13 +229,13 @@ $(TOP_ECO): $(TOP_DIR)/stamps/eco.sum
 	cp $(TOP_RESULTS)/5_route_eco.odb $@
 
 # ============================================================================
-# Release 2.2's routed top and the reset mends on its spare gates
+# Release 2.2's routed top with its metal-only changes
 # ============================================================================
 
 # The top of record is release 2.2's routed database with the reset mends
-# wired to spare gates in metal (run r38). Make rebuilds that database from
-# the release commit's own sources and scripts, so the commit must be in the
-# checkout's history.
+# wired to spare gates and METAL bit 0 strapped high, in metal alone. Make
+# rebuilds that database from the release commit's own sources and scripts,
+# so the commit must be in the checkout's history.
 RELEASE_COMMIT := dace0b4f4ddc8ded0b4201a4cb804dc432dc8609
 RELEASE_DIR    := $(TOP_DIR)/release
 RELEASE_SRC    := $(RELEASE_DIR)/src
@@ -258,25 +258,44 @@ $(RELEASE_FINAL): $(RELEASE_SRC)/Makefile
 	$(MAKE) -C $(RELEASE_SRC) --no-print-directory NUM_CORES=$(NUM_CORES) tile-final top-final \
 	  > $(RELEASE_DIR)/build.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/build.log ; exit 1 ; }
 
-RESET_ECO         := $(TOP_DIR)/reset_eco/$(TOP).odb
-RESET_ECO_VARIANT := reset_eco
-RESET_ECO_RESULTS := $(TOP_WORK)/results/asap7/$(TOP)/$(RESET_ECO_VARIANT)
-RESET_ECO_FLOW     = $(FLOW) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
-                     FLOW_VARIANT=$(RESET_ECO_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
+ECO_VARIANT := eco
+ECO_RESULTS := $(TOP_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_FLOW     = $(FLOW) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
+               FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
 
 # The global router's layers, as the flow's settings give them
-RESET_ECO_ROUTE_ENV = $$($(RESET_ECO_FLOW) print-FASTROUTE_TCL print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
-                      print-MIN_CLK_ROUTING_LAYER | sed 's/: /=/')
+ECO_ROUTE_ENV = $$($(ECO_FLOW) print-FASTROUTE_TCL print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+                print-MIN_CLK_ROUTING_LAYER | sed 's/: /=/')
+
+# Reset mends
+RESET_ECO := $(TOP_DIR)/reset_eco/$(TOP).odb
 
 $(TOP_DIR)/stamps/reset_eco.sum: $(RELEASE_FINAL) FORCE
 	$(call refresh_sum,$@,$(RELEASE_FINAL) flow/$(TOP)/reset_eco.tcl $(TOP_CONFIG) flow/$(TOP)/config.mk,$(PNR_SETTINGS))
 
 $(RESET_ECO): $(TOP_DIR)/stamps/reset_eco.sum
 	mkdir -p $(@D)
-	env $(RESET_ECO_ROUTE_ENV) DB_FILE=$(RELEASE_FINAL) DRC_FILE=$(@D)/drc.rpt ODB_FILE=$@ \
+	env $(ECO_ROUTE_ENV) DB_FILE=$(RELEASE_FINAL) DRC_FILE=$(@D)/drc.rpt ODB_FILE=$@ \
 	  $(PNR_BATCH) flow/$(TOP)/reset_eco.tcl > $(@D)/reset_eco.log 2>&1 || \
 	  { tail -n 20 $(@D)/reset_eco.log ; rm -f $@ ; exit 1 ; }
 	grep -h "FLW-097[45]\|FLW-0982" $(@D)/reset_eco.log
+
+# REVISION bit 8 is bit 0 of METAL. Its load moves from the pair's tie-low
+# to its tie-high, after the reset mends.
+REVISION_STRAP       := $(TOP_DIR)/revision_strap/$(TOP).odb
+REVISION_STRAP_BIT   := 8
+REVISION_STRAP_VALUE := 1
+
+$(TOP_DIR)/stamps/revision_strap.sum: $(RESET_ECO) FORCE
+	$(call refresh_sum,$@,$(RESET_ECO) flow/$(TOP)/metal_strap.tcl $(TOP_CONFIG) flow/$(TOP)/config.mk,$(PNR_SETTINGS) bit $(REVISION_STRAP_BIT)=$(REVISION_STRAP_VALUE))
+
+$(REVISION_STRAP): $(TOP_DIR)/stamps/revision_strap.sum
+	mkdir -p $(@D)
+	env $(ECO_ROUTE_ENV) DB_FILE=$(RESET_ECO) STRAP_BIT=$(REVISION_STRAP_BIT) STRAP_VALUE=$(REVISION_STRAP_VALUE) \
+	  STRAP_THREADS=$(NUM_CORES) DRC_FILE=$(@D)/drc.rpt ODB_FILE=$@ DEF_FILE=$(@D)/$(TOP).def \
+	  NETLIST_FILE=$(@D)/$(TOP).v $(PNR_BATCH) flow/$(TOP)/metal_strap.tcl > $(@D)/metal_strap.log 2>&1 || \
+	  { tail -n 20 $(@D)/metal_strap.log ; rm -f $@ ; exit 1 ; }
+	grep -h "FLW-099[36]" $(@D)/metal_strap.log
 
 # ============================================================================
 # Final database, DEF, netlist and GDS merged with the tile's
@@ -287,22 +306,22 @@ TOP_FINAL     := $(TOP_FINAL_DIR)/$(TOP).odb
 
 top-final: $(TOP_FINAL) top-timing top-final-picture
 
-$(TOP_DIR)/stamps/final.sum: $(RESET_ECO) FORCE
-	$(call refresh_sum,$@,$(RESET_ECO) $(TILE_FINAL_GDS) $(TOP_CONFIG) flow/$(TOP)/config.mk,$(PNR_SETTINGS))
+$(TOP_DIR)/stamps/final.sum: $(REVISION_STRAP) FORCE
+	$(call refresh_sum,$@,$(REVISION_STRAP) $(TILE_FINAL_GDS) $(TOP_CONFIG) flow/$(TOP)/config.mk,$(PNR_SETTINGS))
 
 # The flow's final report and GDS merge run on the edited database as the
 # filled one of a variant of their own
 $(TOP_FINAL): $(TOP_DIR)/stamps/final.sum
-	mkdir -p $(@D) $(RESET_ECO_RESULTS)
-	rm -f $(RESET_ECO_RESULTS)/6_*
-	cp $(RESET_ECO) $(RESET_ECO_RESULTS)/6_1_fill.odb
-	cp $(RELEASE_SRC)/build/$(TOP)/final/$(TOP).sdc $(RESET_ECO_RESULTS)/6_1_fill.sdc
-	cp $(RELEASE_SRC)/build/$(TOP)/final/$(TOP).sdc $(RESET_ECO_RESULTS)/6_final.sdc
-	$(RESET_ECO_FLOW) do-6_report do-gds
+	mkdir -p $(@D) $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	cp $(REVISION_STRAP) $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RELEASE_SRC)/build/$(TOP)/final/$(TOP).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RELEASE_SRC)/build/$(TOP)/final/$(TOP).sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds
 	for kind in def v sdc gds spef; do \
-	  cp $(RESET_ECO_RESULTS)/6_final.$$kind $(@D)/$(TOP).$$kind || exit 1; \
+	  cp $(ECO_RESULTS)/6_final.$$kind $(@D)/$(TOP).$$kind || exit 1; \
 	done
-	cp $(RESET_ECO_RESULTS)/6_final.odb $@
+	cp $(ECO_RESULTS)/6_final.odb $@
 
 $(TOP_FINAL_DIR)/$(TOP).def $(TOP_FINAL_DIR)/$(TOP).gds $(TOP_FINAL_DIR)/$(TOP).v: $(TOP_FINAL)
 
