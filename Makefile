@@ -147,9 +147,11 @@ ci:
 # One layout per level is signed off in the configurations of both grades.
 # The project's own checks all run, each failure failing the target. A
 # release is signed off with SIGNOFF_FLAGS=--release, sign-off's release bars.
+# The top's configurations compare its routed netlist with a synthesis of the
+# current RTL, which the top of record's stages do not build.
 SIGNOFF_CONFIGS := mxu_tile mxu_tile_1250 sabal_mxu sabal_mxu_1250
 
-signoff: tile-final top-final top-timing
+signoff: tile-final top-synth top-final top-timing
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || exit 1; \
 	done
