@@ -30,7 +30,7 @@ sabal_mxu,bench_tile_read_cycles,4
 sabal_mxu,cell_area_um2,3419.13
 sabal_mxu,core_area_um2,72626.2
 sabal_mxu,die_area_um2,73796.7
-sabal_mxu,excepted_endpoints,1242
+sabal_mxu,excepted_endpoints,1240
 sabal_mxu,exceptions,12
 sabal_mxu,hold_slack_ns,0.00741
 sabal_mxu,max_delays_ns,5.889
@@ -45,7 +45,7 @@ sabal_mxu_1250,bench_tile_read_cycles,4
 sabal_mxu_1250,cell_area_um2,3419.13
 sabal_mxu_1250,core_area_um2,72626.2
 sabal_mxu_1250,die_area_um2,73796.7
-sabal_mxu_1250,excepted_endpoints,1242
+sabal_mxu_1250,excepted_endpoints,1240
 sabal_mxu_1250,exceptions,12
 sabal_mxu_1250,hold_slack_ns,0.00741
 sabal_mxu_1250,max_delays_ns,5.8
