@@ -302,9 +302,9 @@ figures of run r35.
 ===================  ==========================================================
 Item                 Change from release 2.1
 ===================  ==========================================================
-Registers            REVISION at address 7 reads 0x0000_0022 (RELEASE 0x22,
-                     METAL 0); it read 0 before. CONFIG is unchanged
-                     (Sabal-MXU interface, section 6.8)
+Registers            REVISION at address 7 reads 0x0000_0022 in release 2.2
+                     as laid out (RELEASE 0x22, METAL 0); it read 0 before.
+                     CONFIG is unchanged (Sabal-MXU interface, section 6.8)
 Spares               325 spare cells at the top (48 scan flops, 32 ``reg_clk``
                      flops, 223 gates, 22 ties) and 60 in each tile (10 scan
                      flops); every top register within 21 um of a group
@@ -323,16 +323,18 @@ Power and drop       110.47 mW at 1.125 GHz (was 109.42 mW); top drop 1.74%
 A metal-only change on this base moves straps and connects spares in the
 metal layers alone, keeps every cell in its place, and raises METAL by one.
 Software reads REVISION to tell such a change from the release it was made
-on.
+on. The reset mends of section 12 are the first such change.
 
 12. Reset mends on release 2.2
 ==============================
 
 Two reset faults of release 2.2's top are mended in metal on its layout
-(run r38): three spare gates of the top are wired in, 13 nets are routed
-again, and every cell keeps its place. The pins, the outline and the clock
-tree are those of release 2.2, and the RTL changed at commit 8f3e000. The
-changes that the chip sees are listed below, with the figures of run r39.
+(run r38): three spare gates of the top are wired in, METAL bit 0 is moved
+from its tie-low to its tie-high, 15 nets are routed again, and every cell
+keeps its place (run r40). The pins, the outline and the clock tree are
+those of release 2.2, and the RTL changed at commits 8f3e000 and cbf37d6.
+The changes that the chip sees are listed below, with the figures of run
+r40.
 
 ===================  ==========================================================
 Item                 Change from release 2.2
@@ -346,9 +348,9 @@ Result port          a core reset can leave in ``res_data`` and ``res_tag`` the
                      ``res_valid`` (Sabal-MXU interface, section 4)
 Register port        a write that a register-port reset cuts short is
                      performed whole or not at all
-Registers            REVISION still reads 0x0000_0022. The mends do not raise
-                     METAL, so software cannot tell this layout from release
-                     2.2 by REVISION
+Registers            REVISION reads 0x0000_0122 (METAL 1), so software tells
+                     this layout from release 2.2 (Sabal-MXU interface,
+                     section 6.8)
 Spares               220 free spare gates at the top (223 before); the tile's
                      are unchanged
 Timing and power     unchanged: setup at SS +54.5 ps at 1.125 GHz and +13.5 ps

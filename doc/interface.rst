@@ -531,13 +531,15 @@ by one with each later change made in the metal layers alone.
 Bits      Field       Access  Reset       Description
 ========  ==========  ======  ==========  ============================================
 31:12                 R       0           read 0
-11:8      METAL       R       constant    metal revision, 0 in this release
+11:8      METAL       R       constant    metal revision, 1 in the delivered layout
 7:0       RELEASE     R       constant    release number, major in 7:4 and minor in
-                                          3:0, 0x22 in this release
+                                          3:0, 0x22 in the delivered layout
 ========  ==========  ======  ==========  ============================================
 
-In this release REVISION reads 0x0000_0022. Address 7 reads 0 in every
-release before 2.2, so software tells the releases apart as follows.
+The delivered layout is release 2.2 with one change made in the metal layers
+alone, which gives the resets the behaviour of section 9, and REVISION reads
+0x0000_0122. Address 7 reads 0 in every release before 2.2, so software tells
+the releases apart as follows.
 
 ==========================  =======================================================
 REVISION reads              Release
@@ -545,8 +547,12 @@ REVISION reads              Release
 0                           before 2.2. DEPTH_TILE and DEPTH_MULTI are present
                             from release 1.1 on, and nothing in the register map
                             tells 1.1 to 2.1 from earlier releases
-RELEASE 0x22 or higher      the release that RELEASE names, with METAL metal-only
-                            changes
+0x0000_0022                 release 2.2 as laid out in full, whose resets differ
+                            from section 9 (Sabal-MXU integration notes,
+                            section 12)
+0x0000_0122                 release 2.2 with the reset mends
+Any other value with        the release that RELEASE names, with METAL metal-only
+RELEASE 0x22 or higher      changes
 ==========================  =======================================================
 
 CONFIG keeps the value of earlier releases, so software that compares the

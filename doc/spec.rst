@@ -868,8 +868,9 @@ final           GDS merged with the tile's, netlist, DEF, timing at SS and FF
 
 The top of record is release 2.2's, whose stages make runs from the release
 commit's own sources, with the reset mends of run r38 wired to its spare
-gates before the final stage (section 9.2). The stages above, run on the
-current sources, serve CI up to the scan stage.
+gates and METAL bit 0 strapped high before the final stage (section 9.2).
+The stages above, run on the current sources, serve CI up to the scan
+stage.
 
 ``make signoff`` runs every stage of both levels and the four whole sign-off
 runs,
@@ -887,10 +888,11 @@ post-route stage, on the spare cells of section 12 where the change fits
 them. The sign-off configurations of both grades then judge the edited layout
 against the changed RTL, with a ``[frozen]`` table that names what must not
 change. The reset mends of run r38 were taken in this way, on three spare
-gates of release 2.2's top. An ECO that must leave the released RTL in place
-comes instead as a patch in ``eco/``, which make applies to a copy of the
-sources, with a sign-off configuration and targets of its own, as the
-metal-only revision change of run r36 did.
+gates of release 2.2's top, with METAL raised to 1 by a strap (run r40). An
+ECO that must leave the released RTL in place comes instead as a patch in
+``eco/``, which make applies to a copy of the sources, with a sign-off
+configuration and targets of its own, as the metal-only revision change of
+run r36 did.
 
 10. The 1.25 GHz grade
 ======================
@@ -1325,9 +1327,9 @@ r34m).
 
 A change on this base takes the steps below.
 
-1. The RTL change is made as a patch in ``eco/`` (section 9.2), with
-   REVISION_METAL raised by one, and synthesized on its own to find the
-   registers and gates that it needs.
+1. The RTL change is made as section 9.2 describes, with REVISION_METAL
+   raised by one, and synthesized on its own to find the registers and gates
+   that it needs.
 2. Each new register takes a spare flop of the nearest group: a core-domain
    register a scan flop, which keeps its place on its chain, and a new
    synchronizer a ``reg_clk`` spare. Each new gate takes a spare gate of the
@@ -1338,9 +1340,8 @@ A change on this base takes the steps below.
 4. Only the touched nets are rerouted (global route started and ended
    incrementally, their wires destroyed, detailed route), and the GDS is
    written again. No cell is added, moved or resized.
-5. The ECO's own sign-off configuration holds the base layers frozen, its
-   netlist is proved equal to the patched RTL, and the benches run on the
-   patched copy.
+5. The sign-off configurations hold the base layers frozen, the routed
+   netlist is proved equal to the changed RTL, and the benches run on both.
 
 13. References
 ==============
