@@ -7,11 +7,12 @@ Runs
 ====
 
 The RTL of release 2.2 is frozen at commit 54e6599, the revision register
-on the RTL of release 2.1, and the reset mends of run r38 changed it at
-commit 8f3e000. That RTL is frozen at commit f778ec1, the clock
-gates of runs r27 and r28 on the RTL of release 2.0. That RTL is frozen at commit
-0195adb, after the 1.25 GHz grade's changes (run r23) and their review. Releases 1.0 to 1.2 used the RTL
-frozen at commit d3cefd2 and release 1.1's ECO on it.
+on the RTL of release 2.1. The reset mends of run r38 changed it at commit
+8f3e000, and METAL rose to 1 at commit cbf37d6 (run r40). The RTL of
+release 2.1 is frozen at commit f778ec1, the clock gates of runs r27 and r28
+on the RTL of release 2.0. That RTL is frozen at commit 0195adb, after the
+1.25 GHz grade's changes (run r23) and their review. Releases 1.0 to 1.2
+used the RTL frozen at commit d3cefd2 and release 1.1's ECO on it.
 
 Every run that decided something is listed in the table below, failed runs
 included, with a record of its own. Slack is at SS with 5% OCV and the
@@ -127,4 +128,7 @@ r38  South strip cut at column 0 (c)   GDS        +6.3      0         +11.7     
 r38  Mends on 2.2's spares, top        GDS        +9.6      0         +11.4      0         0    3,419.1     `r38 <r38_reset_mends.rst>`_
 r39  Mends signed off, tile, both      GDS        +26.3     0         +8.5       0         0    1,714.8     `r39 <r39_mends_signoff.rst>`_
 r39  Mends signed off, top, both       GDS        +13.5     0         +7.4       0         0    3,419.1     `r39 <r39_mends_signoff.rst>`_
+r40  METAL 1, failed on old synthesis  GDS        +13.5     0         +7.4       0         0    3,419.1     `r40 <r40_metal_revision.rst>`_
+r40  METAL 1 signed off, tile, both    GDS        +26.3     0         +8.5       0         0    1,714.8     `r40 <r40_metal_revision.rst>`_
+r40  METAL 1 signed off, top, both     GDS        +13.5     0         +7.4       0         0    3,419.1     `r40 <r40_metal_revision.rst>`_
 ===  ================================  =========  ========  ========  =========  ========  ===  ==========  ================================
